@@ -1,0 +1,240 @@
+=================================
+Field Regulator Integration Notes
+=================================
+
+1 Block
+=======
+
+The field regulator is a hardened block of about 2,400 µm by 1,500 µm of core
+(the final size follows the first synthesis), with its eight SRAMs along the
+north edge. The ADC bus enters at the west edge, the DAC bus leaves at the
+east edge, and the host, timing and test ports are on the south edge. The
+north edge has no pins. Signals and clocks are routed on Metal1 to Metal5,
+and the block's power grid ends on TopMetal1. TopMetal2 belongs to the chip
+top. The top may route over the block on TopMetal2 only.
+
+The ports and their behaviour are given in the Field Regulator Interface.
+The floorplan and the budgets behind it are in the Field Regulator
+Specification, sections 7 to 9.
+
+2 Clocks
+========
+
+Each functional clock enters at its pin and reaches its flops through the
+block's tree. ``clk_core`` and ``clk_dac`` pass an OCC, and ``clk_adc``
+and ``hclk`` a test clock mux. The insertion delay from the block pin to every
+flop and SRAM clock pin, through the OCC or mux, is 2.7 ns or less in
+``clk_core``, ``clk_dac`` and ``clk_adc``, and the skew is 0.6 ns or less in
+every domain and mode. The neighbours' trees are built to the same 2.7 ns,
+and the top balances its clock distribution so that the block's flops and the
+neighbours' flops on each port path see the same arrival. The block's Liberty
+views give the latency that the top balances to.
+
+The functional clocks are derived from one LO but have no known phase at the
+block, so the top must not time paths between them, and there are none
+through the block's ports. The block contains no divided clock. Each port is
+timed on the clock that it is listed with, at that clock's pin.
+
+The clocks are listed below with the frequency at which the block is timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - MHz
+     - Period (ns)
+     - Entry
+   * - ``clk_core``
+     - 120.000
+     - 8.333
+     - South edge, middle, through its OCC
+   * - ``clk_dac``
+     - 188.571
+     - 5.303
+     - East edge, middle of the DAC pins, through its OCC
+   * - ``clk_adc``
+     - 94.286
+     - 10.606
+     - West edge, middle of the ADC pins, through a test mux
+   * - ``hclk``
+     - 50.000
+     - 20.000
+     - South edge, with the host pins, through a test mux
+   * - ``scan_clk``
+     - 25.000
+     - 40.000
+     - South edge, with the test pins
+
+3 Port budgets
+==============
+
+Each budget below is the time left to the outside, counted from the mean
+clock arrival at the block's port registers. The rest of the period, less the
+setup uncertainty of 3%, is the block's. The minimum outside delay is 0 ns,
+which the block's hold timing assumes. Inputs are assumed driven by
+``sg13g2_buf_4`` (clocks by ``sg13g2_buf_8``), and outputs are loaded with
+15 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 30
+
+   * - Ports
+     - Clock
+     - Outside (ns)
+     - Inside (ns)
+     - Modes
+   * - ``adc_valid``, ``adc_frame``, ``adc_data`` in
+     - ``clk_adc``
+     - 4.2
+     - 6.09
+     - func
+   * - ``dac_data`` out
+     - ``clk_dac``
+     - 2.4
+     - 2.74
+     - func, capture
+   * - AHB-Lite inputs
+     - ``hclk``
+     - 11.0
+     - 8.40
+     - func
+   * - AHB-Lite outputs
+     - ``hclk``
+     - 10.0
+     - 9.40
+     - func
+   * - ``trig_pulse``, ``trig_segment`` in
+     - ``clk_core``
+     - 4.2
+     - 3.88
+     - func, capture
+   * - ``irq`` out
+     - ``clk_core``
+     - 4.2
+     - 3.88
+     - func, capture
+   * - test ports, and every port in the test modes
+     - own clock
+     - half the period
+     - half the period, less uncertainty
+     - all
+
+``dac_data``, ``irq`` and the AHB-Lite outputs leave the block straight from
+flops, and the ADC bus and the triggers are registered at their first flop,
+so those paths spend their inside time on wires and buffers.
+
+4 Resets
+========
+
+Every reset is active low and can be asserted asynchronously, alone or with
+others, at any time. The release rules are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Release
+   * - ``hresetn``
+     - Must be released synchronously to ``hclk`` by the system, because it
+       resets the AHB slave directly. The block times it as recovery and
+       removal on ``hclk``, with half the period outside the block. A
+       transfer may start in the first cycle after the release.
+   * - ``rst_core_n``, ``rst_adc_n``, ``rst_dac_n``
+     - May be released at any time. Each is released inside the block
+       through its domain's two-flop synchronizer.
+
+Each crossing between two domains reopens only after a four-phase handshake
+between its sides, so both clocks of a crossing must run for a reset to
+complete. While one of them is stopped, the crossing stays closed and, for
+the bridge, the host gets ERROR. At power-up all resets may be held together
+and released in any order once the clocks run.
+
+5 Test access
+=============
+
+5.1 Static inputs
+-----------------
+
+``test_mode`` and ``test_domain`` are static during a pattern. In function
+``test_mode`` must be 0, and ``scan_en``, ``test_domain`` and ``scan_in`` are
+then ignored. They should be tied low. In test mode the reset synchronizers
+are bypassed, so the tester holds ``rst_core_n``, ``rst_adc_n`` and
+``rst_dac_n`` high, or drives them, directly.
+
+5.2 Scan chains
+---------------
+
+The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each of
+at most 300 flops of one clock domain. The chains are stitched in the layout,
+so the RTL leaves ``scan_in`` unread and ties ``scan_out`` low, and only the
+netlist and the GDS carry them. The OCC flops are not on any chain. Shift runs
+on ``scan_clk`` at up to 25 MHz with ``test_mode`` and ``scan_en`` high.
+
+5.3 Capture
+-----------
+
+With ``test_domain`` 0 or 1, the OCC of ``clk_core`` or ``clk_dac`` issues
+two pulses of the functional clock, one period apart, after ``scan_en``
+falls. The tester must run that functional clock during capture, keep
+``scan_clk`` still, and hold ``scan_en`` low for at least 8 cycles of the
+functional clock (two ``scan_clk`` periods are enough for both), since the
+OCC synchronizes ``scan_en`` before it opens its gate. With ``test_domain``
+2 or 3 the OCCs issue nothing, and the ``clk_adc`` and ``hclk`` flops capture
+on the ``scan_clk`` pulses that the tester applies. There are no paths
+between these two domains.
+
+6 Power
+=======
+
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, which
+run north-south over the whole block. The top connects them from its
+TopMetal2 straps by vias, and places no other TopMetal1 wire over the block.
+The top's grid and the package are the top's design.
+
+The static IR drop of the block is 2.5% or less of the supply on each rail,
+measured from the block's TopMetal1 pins. This is the block's share of the
+chip's drop, because the drops at the levels add, so the top must keep its
+grid and package drop within the chip's budget less this 2.5%.
+
+7 Hand-off views
+================
+
+The views are built from a clean checkout by ``make views`` into
+``build/views/``. The views and what each is for are listed below. None of
+them is committed. The Liberty views are written one corner per session, so
+each view has the clock-to-output of its corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - View
+     - File
+     - Use
+   * - GDS
+     - ``field_regulator.gds``
+     - Layout for the top's merge, DRC and LVS
+   * - LEF abstract
+     - ``field_regulator.lef``
+     - Outline, pins and obstructions on Metal1 to TopMetal1
+   * - Liberty
+     - ``field_regulator_MODE_CORNER.lib`` for func, shift and capture at
+       the slow, typical and fast corners
+     - The top's timing in each mode
+   * - SDC
+     - ``field_regulator_MODE.sdc`` for func, shift and capture
+     - The block's constraints, with a written reason for every exception
+   * - Netlist
+     - ``field_regulator.v``
+     - Final netlist with scan chains, for simulation and LVS
+   * - SPEF
+     - ``field_regulator_CORNER.spef``
+     - Extracted parasitics for flat timing of the top
+
+The LEF abstract carries no antenna figures for the block's pins, so the top
+protects each net that drives a block input itself. The results of the OCC
+simulation and the table of insertion delay and skew per domain and mode are
+recorded with the runs and are handed off with the views.

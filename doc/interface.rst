@@ -1,0 +1,756 @@
+=========================
+Field Regulator Interface
+=========================
+
+1 Ports
+=======
+
+The field regulator has the ports listed below. Data ports are synchronous to
+the clock given. ``dac_data``, ``irq`` and the AHB-Lite outputs come straight
+from flops. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low,
+because the chains are stitched in the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 7 11 8 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     - 120 MHz main clock, through its OCC
+   * - ``clk_dac``
+     - in
+     - 1
+     -
+     - east
+     - 188.571 MHz DAC clock, through its OCC
+   * - ``clk_adc``
+     - in
+     - 1
+     -
+     - west
+     - 94.286 MHz ADC clock, through a test clock mux
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - south
+     - 50 MHz host clock, through a test clock mux
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - south
+     - 25 MHz scan clock, test only
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     - Core reset, active low
+   * - ``rst_dac_n``
+     - in
+     - 1
+     - async
+     - east
+     - DAC reset, active low
+   * - ``rst_adc_n``
+     - in
+     - 1
+     - async
+     - west
+     - ADC reset, active low
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - south
+     - AHB reset, active low, asserted asynchronously, released
+       synchronously
+   * - ``adc_valid``
+     - in
+     - 1
+     - ``clk_adc``
+     - west
+     - The word on ``adc_data`` is valid
+   * - ``adc_frame``
+     - in
+     - 1
+     - ``clk_adc``
+     - west
+     - Marks the cavity-0 word of a frame, qualified by ``adc_valid``
+   * - ``adc_data``
+     - in
+     - 72
+     - ``clk_adc``
+     - west
+     - Probe I [71:54], probe Q [53:36], forward I [35:18], forward Q
+       [17:0], 18-bit two's complement each
+   * - ``dac_data``
+     - out
+     - 288
+     - ``clk_dac``
+     - east
+     - Cavity ``c`` in [36c+35:36c], I in [36c+35:36c+18], Q in
+       [36c+17:36c], 18-bit two's complement each
+   * - ``ahb_sel``
+     - in
+     - 1
+     - ``hclk``
+     - south
+     - HSEL
+   * - ``ahb_addr``
+     - in
+     - 16
+     - ``hclk``
+     - south
+     - HADDR
+   * - ``ahb_trans``
+     - in
+     - 2
+     - ``hclk``
+     - south
+     - HTRANS
+   * - ``ahb_write``
+     - in
+     - 1
+     - ``hclk``
+     - south
+     - HWRITE
+   * - ``ahb_size``
+     - in
+     - 3
+     - ``hclk``
+     - south
+     - HSIZE
+   * - ``ahb_ready``
+     - in
+     - 1
+     - ``hclk``
+     - south
+     - HREADY of the bus
+   * - ``ahb_wdata``
+     - in
+     - 32
+     - ``hclk``
+     - south
+     - HWDATA
+   * - ``ahb_rdata``
+     - out
+     - 32
+     - ``hclk``
+     - south
+     - HRDATA
+   * - ``ahb_readyout``
+     - out
+     - 1
+     - ``hclk``
+     - south
+     - HREADYOUT
+   * - ``ahb_resp``
+     - out
+     - 1
+     - ``hclk``
+     - south
+     - HRESP, 0 OKAY, 1 ERROR
+   * - ``trig_pulse``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+     - Pulse trigger, the event is a rising edge
+   * - ``trig_segment``
+     - in
+     - 1
+     - ``clk_core``
+     - south
+     - Segment trigger, the event is a rising edge
+   * - ``irq``
+     - out
+     - 1
+     - ``clk_core``
+     - south
+     - Level interrupt
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - Test mode, 0 in function
+   * - ``scan_en``
+     - in
+     - 1
+     - ``scan_clk``
+     - south
+     - Scan shift enable
+   * - ``test_domain``
+     - in
+     - 2
+     - static
+     - south
+     - Capture domain, 0 ``clk_core``, 1 ``clk_dac``, 2 ``clk_adc``,
+       3 ``hclk``
+   * - ``scan_in``
+     - in
+     - 32
+     - ``scan_clk``
+     - south
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     - ``scan_clk``
+     - south
+     - Scan chain outputs
+
+The outputs take the reset values below while their domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Output
+     - Value
+     - Reset that sets it
+   * - ``dac_data``
+     - 0
+     - ``rst_dac_n``, and within 4 DAC cycles ``rst_core_n``
+   * - ``ahb_readyout``, ``ahb_resp``
+     - 1, 0
+     - ``hresetn``
+   * - ``ahb_rdata``
+     - 0
+     - ``hresetn``
+   * - ``irq``
+     - 0
+     - ``rst_core_n``
+
+2 Streams and triggers
+======================
+
+2.1 ADC bus
+-----------
+
+A word is taken in each ``clk_adc`` cycle with ``adc_valid`` high. A frame is
+a word with ``adc_frame`` high (cavity 0) followed by seven valid words
+(cavities 1 to 7), with any number of gaps. The handling of early and late
+markers, dropped words and the realign mark is given in the Field Regulator
+Specification, section 4.1. The bus has no back pressure. Words that the
+block cannot take are dropped.
+
+2.2 DAC bus
+-----------
+
+Each cavity's I and Q lanes change their output in every ``clk_dac`` cycle,
+as the CIC interpolators of the Field Regulator Specification, section 4.5,
+give. A constant drive word ``u`` settles to ``4u`` on the bus. The lanes
+output 0 after a reset of either side of the output FIFO and after a realign
+mark, until the schedule restarts. Outside a pulse the drive words are 0, so
+the bus settles to 0.
+
+2.3 Triggers and interrupt
+--------------------------
+
+An event on ``trig_pulse`` or ``trig_segment`` is a rising edge, a low
+``clk_core`` sample followed by a high one. Samples are taken only while the
+core is out of reset, so an input that is high when the core reset ends makes
+no event until it has been low for a cycle. Each level must last at least one
+``clk_core`` cycle.
+
+``irq`` is the registered OR of ``STATUS[13:8] & IRQ_ENABLE[13:8]``. It
+follows a change of either register one ``clk_core`` cycle later.
+
+3 AHB-Lite slave
+================
+
+3.1 Transfers
+-------------
+
+The slave takes an address phase when ``ahb_sel`` and ``ahb_ready`` are high
+and ``ahb_trans`` is NONSEQ or SEQ. SEQ is treated as NONSEQ, so a burst runs
+as single transfers. A transfer with ``ahb_trans`` IDLE or BUSY gets a
+zero-wait OKAY. Only 32-bit transfers (``ahb_size`` = 2) at word-aligned
+addresses are served. ``ahb_wdata`` is taken in the data phase.
+
+The data phase of a served transfer has wait states (``ahb_readyout`` low,
+``ahb_resp`` 0) while the request crosses into ``clk_core`` and back. Their
+number is not fixed, and a transfer that reaches the core completes within
+32 ``hclk`` cycles. An OKAY ends with one cycle of ``ahb_readyout`` high and
+``ahb_resp`` 0, in which ``ahb_rdata`` holds the read data. An ERROR ends with
+the two cycles of AHB-Lite, first ``ahb_readyout`` low with ``ahb_resp`` 1,
+then ``ahb_readyout`` high with ``ahb_resp`` 1. Wait states can come before
+it. ``ahb_rdata`` has no meaning outside the last cycle of an OKAY read.
+
+3.2 Responses
+-------------
+
+The response to each kind of transfer is listed below. A pulse counts from
+the trigger that makes it pending to its end, and an automatic update follows
+its pulse without an idle cycle between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Transfer
+     - Response
+   * - ``ahb_trans`` IDLE or BUSY
+     - OKAY, no wait state
+   * - ``ahb_size`` other than 2, or ``ahb_addr[1:0]`` not 0
+     - ERROR
+   * - Unmapped address
+     - ERROR
+   * - Any transfer while the core is in reset or its handshake runs
+     - ERROR
+   * - Read of a register
+     - OKAY with the value
+   * - Write to an RW register, or to a locked register while idle
+     - OKAY, written
+   * - Write to a read-only register or field
+     - OKAY, ignored
+   * - Write to a locked register during a pulse or an update
+     - ERROR, unchanged
+   * - Read or write of a table or record while idle
+     - OKAY
+   * - Read or write of a table or record during a pulse or an update
+     - ERROR, unchanged
+   * - Transfer in the first cycle after ``hresetn`` rises
+     - Held with wait states until the reset handshake ends, then served
+
+4 Register map
+==============
+
+4.1 Registers
+-------------
+
+The registers are listed below. Access RO is read-only, RW is read and write,
+and RW-L is read and write, locked against writes during a pulse or an update.
+Unused bits read 0, and writes to them are ignored. Reset values are 0 unless
+given. Fields are stored as written and are not sign-extended, except the
+snapshot values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 52
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - [31:16] 0x4652, [15:8] version 0x01, [7:0] ``CAVITIES`` (reads
+       0x46520108)
+   * - 0x0004
+     - ``CONTROL``
+     - RW
+     - See section 4.2
+   * - 0x0008
+     - ``STATUS``
+     - RO, W1C
+     - See section 4.3
+   * - 0x000C
+     - ``IRQ_ENABLE``
+     - RW
+     - [13:8] enables of ``STATUS[13:8]``
+   * - 0x0010
+     - ``FILL_HOLD``
+     - RW-L
+     - [5:0] fill hold minus 1 (1 to 64 frames)
+   * - 0x0014
+     - ``FILL_LAST``
+     - RW-L
+     - [8:0] last fill point ``LF``
+   * - 0x0018
+     - ``FILL_RATE``
+     - RW-L
+     - [15:0] fill rate ``a``
+   * - 0x001C
+     - ``FLATTOP_HOLD``
+     - RW-L
+     - [5:0] flattop hold minus 1
+   * - 0x0020
+     - ``FLATTOP_START``
+     - RW-L
+     - [8:0] first flattop point ``PS``
+   * - 0x0024
+     - ``FLATTOP_LAST``
+     - RW-L
+     - [8:0] last flattop point ``LT``
+   * - 0x0028
+     - ``CLIP_LIMIT``
+     - RW-L
+     - [14:0] clip limit ``L``, reset 0x7FFF
+   * - 0x0030
+     - ``PLAYED_FILL``
+     - RO
+     - [8:0] first played point, [24:16] last played point, [31] played
+   * - 0x0034
+     - ``PLAYED_FLATTOP``
+     - RO
+     - As ``PLAYED_FILL``, for the flattop
+   * - 0x0038
+     - ``UPDATE_CYCLES``
+     - RO
+     - [31:0] core cycles of the last update
+   * - 0x0040
+     - ``SNAP_PROBE_I``
+     - RO
+     - Probe I, sign-extended
+   * - 0x0044
+     - ``SNAP_PROBE_Q``
+     - RO
+     - Probe Q, sign-extended
+   * - 0x0048
+     - ``SNAP_FORWARD_I``
+     - RO
+     - Forward I, sign-extended
+   * - 0x004C
+     - ``SNAP_FORWARD_Q``
+     - RO
+     - Forward Q, sign-extended
+   * - 0x0050
+     - ``SNAP_DRIVE``
+     - RO
+     - [31:16] ``u.i``, [15:0] ``u.q``
+   * - 0x0054
+     - ``SNAP_DISTURBANCE_I``
+     - RO
+     - ``d_new.i``, 28 bits, sign-extended
+   * - 0x0058
+     - ``SNAP_DISTURBANCE_Q``
+     - RO
+     - ``d_new.q``, 28 bits, sign-extended
+   * - 0x0080 + 0x20·s + 4·k
+     - ``HORIZON``
+     - RW-L
+     - Gain ``L_s[k]`` (``s`` 0 fill, 1 flattop, ``k`` 0 to 7), [31:16]
+       I, [15:0] Q
+
+4.2 CONTROL
+-----------
+
+The fields of ``CONTROL`` are listed below. ``CONTROL`` is never locked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Bits
+     - Field
+     - Function
+   * - [0]
+     - ``run_enable``
+     - ``trig_pulse`` is taken only while it is 1
+   * - [1]
+     - ``auto_update``
+     - An update starts at the normal end of a pulse, read at that end
+   * - [2]
+     - ``start_update``
+     - Writing 1 requests an update, reads 0
+   * - [3]
+     - ``snapshot_request``
+     - Writing 1 requests a snapshot of ``snapshot_cavity``, reads 0
+   * - [6:4]
+     - ``snapshot_cavity``
+     - Cavity of the snapshot
+
+A write that sets a command bit applies the other fields of the same write
+first, so one write can select the snapshot cavity and request it.
+
+4.3 STATUS
+----------
+
+The bits of ``STATUS`` are listed below. Writing 1 to a W1C bit clears it,
+and writing 0 has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 12 54
+
+   * - Bits
+     - Field
+     - Access
+     - Meaning
+   * - [0]
+     - ``pulse_active``
+     - RO
+     - A pulse is pending or running
+   * - [1]
+     - ``flattop``
+     - RO
+     - The flattop is running
+   * - [2]
+     - ``update_busy``
+     - RO
+     - An update is running
+   * - [3]
+     - ``snapshot_valid``
+     - RO
+     - The snapshot registers hold one complete update
+   * - [8]
+     - ``PULSE_DONE``
+     - W1C
+     - A pulse ended
+   * - [9]
+     - ``UPDATE_DONE``
+     - W1C
+     - An update ended
+   * - [10]
+     - ``TRIGGER_ERROR``
+     - W1C
+     - A trigger or update request was ignored (section 5.2)
+   * - [11]
+     - ``INPUT_LOST``
+     - W1C
+     - A pulse ended by the input-loss timeout
+   * - [12]
+     - ``OUTPUT_MISSING``
+     - W1C
+     - A lane missed its word at its slot
+   * - [13]
+     - ``FRAME_ERROR``
+     - W1C
+     - An early or late frame marker
+   * - [31:16]
+     - ``PULSE_COUNT``
+     - RO
+     - Pulses started, counted modulo 65536
+
+4.4 Cavity settings
+-------------------
+
+Each cavity ``c`` (0 to 7) has the block of settings below at
+0x0100 + 0x20·c. All are locked. The offset 0x1C is unmapped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Offset
+     - Name
+     - Fields
+   * - 0x00
+     - ``K1``
+     - [27:16] ``k1.i``, [11:0] ``k1.q``, signed
+   * - 0x04
+     - ``K2``
+     - [27:16] ``k2.i``, [11:0] ``k2.q``, signed
+   * - 0x08
+     - ``SHIFTS``
+     - [3:0] ``s1``, [11:8] ``s2``, [18:16] ``D`` minus 1
+   * - 0x0C
+     - ``Q_GAIN``
+     - [11:0] ``q_gain``, unsigned
+   * - 0x10
+     - ``KP``
+     - [11:0] ``kp``, signed
+   * - 0x14
+     - ``KI``
+     - [11:0] ``ki``, signed
+   * - 0x18
+     - ``SETPOINT``
+     - [31:16] ``sp_ft.i``, [15:0] ``sp_ft.q``
+
+4.5 Memory windows
+------------------
+
+The tables and records are reached through the windows below, one word per
+cavity and point, with I in [31:16] and Q in [15:0]. A host write changes only
+its cavity's half of the memory word. Both windows are locked against reads
+and writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Address
+     - Name
+     - Contents
+   * - 0x4000 + 0x800·c + 4·p
+     - ``FF_TABLE``
+     - Feedforward value of cavity ``c`` at point ``p`` (table ``c/2``,
+       half ``c%2``)
+   * - 0x8000 + 0x800·c + 4·p
+     - ``ERROR_RECORD``
+     - Mean error of cavity ``c`` at point ``p`` (record ``c/2``, half
+       ``c%2``)
+
+The unmapped ranges are 0x002C, 0x003C, 0x005C to 0x007C, 0x00C0 to 0x00FC,
+offset 0x1C of each cavity block, 0x0200 to 0x3FFC and 0xC000 to 0xFFFC.
+
+5 Requests that meet
+====================
+
+5.1 Host against the sequencer and the update engine
+----------------------------------------------------
+
+Locked registers and the memory windows are refused with ERROR from the cycle
+in which a pulse becomes pending until its end, and until the end of the
+automatic update that follows it. A host write and a trigger or update start
+that reach the core in the same cycle are taken in either order. The write
+then either completes with OKAY before the lock, and the pulse or update uses
+the new value, or it gets ERROR and leaves the old value. A memory access is
+not split by the lock, and it does not disturb the pulse or the update.
+
+Reads of locked registers are served at any time. ``PLAYED_FILL`` and
+``PLAYED_FLATTOP`` are cleared at the start of a pulse and follow it, and
+they are final once ``PULSE_DONE`` is set. The value of ``UPDATE_CYCLES`` is
+free while an update runs, and final once ``UPDATE_DONE`` is set.
+
+A clear of ``run_enable`` does not end a pulse that is pending or running.
+``auto_update`` is read when the pulse ends.
+
+A host read-modify-write of a table that spans a pulse silently loses that
+pulse's update (DR-15). To detect it, the host reads ``PULSE_COUNT`` before
+the read and again after the write, and repeats the sequence if the count has
+changed or ``UPDATE_DONE`` has been set between.
+
+The fill and the flattop share the table and record words of their points.
+If their ranges overlap, the flattop's records overwrite the fill's, and each
+shared table word is updated once for each segment.
+
+5.2 Triggers
+------------
+
+The outcome of each trigger and update request is listed below. The state
+is the one in which the sequencer takes the event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Request
+     - State
+     - Outcome
+   * - ``trig_pulse``
+     - ``run_enable`` 0, any state
+     - Ignored, no flag
+   * - ``trig_pulse``
+     - idle, ``run_enable`` 1
+     - Pulse pending, starts at the next frame tick
+   * - ``trig_pulse``
+     - pending, pulse or update, ``run_enable`` 1
+     - Ignored, ``TRIGGER_ERROR``
+   * - ``trig_segment``
+     - fill
+     - The fill point ends at the next tick, the flattop starts at ``PS``
+   * - ``trig_segment``
+     - fill, with a switch already requested
+     - No further effect, no flag
+   * - ``trig_segment``
+     - idle, pending, flattop or update
+     - Ignored, ``TRIGGER_ERROR``
+   * - ``start_update``
+     - idle
+     - The update starts
+   * - ``start_update``
+     - pending, pulse or update
+     - Ignored, ``TRIGGER_ERROR``
+   * - ``trig_pulse`` and ``start_update`` together
+     - idle, ``run_enable`` 1
+     - One of them is taken and the other is ignored with
+       ``TRIGGER_ERROR``. Which one is free.
+
+The state changes at frame ticks, at the pulse end and at the input-loss
+timeout. An event whose pin edge lies within 3 ``clk_core`` cycles of such a
+change can be taken in the state before or after it. The order is free, and
+the outcome is the one of the table for the state in which it is taken. A
+``trig_segment`` at the tick that ends point ``LF`` therefore either ends the
+fill with the same result or is ignored with ``TRIGGER_ERROR``. A
+``trig_pulse`` at the tick that ends a pulse either starts the next pulse or
+is ignored with ``TRIGGER_ERROR``.
+
+A pending pulse has no timeout. It starts at the next frame tick, and while
+no frames arrive it stays pending until a core reset.
+
+5.3 Snapshot
+------------
+
+A write of ``snapshot_request`` = 1 clears ``snapshot_valid`` and arms the
+capture of ``snapshot_cavity``. The engine captures the first update of that
+cavity that it accepts after the request, in or out of a pulse, and then sets
+``snapshot_valid``. A second request before the capture replaces the first,
+and the newest cavity is captured. The snapshot registers can change between
+a request and ``snapshot_valid``. Values read while ``snapshot_valid`` is 1
+and before the next request all come from one update. While no word of the
+cavity arrives, ``snapshot_valid`` stays 0.
+
+5.4 Status flags
+----------------
+
+A flag is set by its event and cleared by writing 1 to it. When an event and
+a clear of its flag meet in the same cycle, the event wins and the flag stays
+set. ``FRAME_ERROR`` and ``OUTPUT_MISSING`` come from other domains and are
+set a few core cycles after their event. ``OUTPUT_MISSING`` is raised at most
+once per 16-cycle round of the schedule.
+
+A reset of the ADC side or the DAC side alone can set ``FRAME_ERROR`` or
+``OUTPUT_MISSING`` once, because it returns that side's event toggle to 0.
+The host clears both flags after such a reset.
+
+6 Resets
+========
+
+Each reset can be asserted alone at any time, and the block handles any
+order and overlap of resets. While a domain is in reset, no port of that
+domain accepts a transfer or a word. The ports behave as listed below during
+each reset, in the first cycle after its release and until normal service
+resumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 29 29 29
+
+   * - Reset
+     - During
+     - First cycle after release
+     - Normal service
+   * - ``hresetn``
+     - ``ahb_readyout`` 1, ``ahb_resp`` 0, no transfer is taken. An open
+       request that the core side has not passed to the register file is
+       dropped. One already passed completes there and its answer is lost,
+       so a write open at ``hresetn`` may or may not take effect.
+     - A transfer can start. It is held with wait states while the reset
+       handshake ends, then served.
+     - From the first cycle.
+   * - ``rst_core_n``
+     - Every transfer gets ERROR, and one open at the assertion ends with
+       ERROR and is not repeated. ``irq`` is 0. ADC words are dropped.
+       ``dac_data`` becomes 0 within 4 DAC cycles. Triggers are ignored.
+     - The core's own synchronizer holds it in reset for two more cycles,
+       and transfers get ERROR.
+     - Transfers get OKAY again within 16 ``hclk`` cycles of the release,
+       and the first transfer after the handshake is served. Registers hold
+       their reset values, so ``trig_pulse`` is ignored until
+       ``run_enable`` is set. ``dac_data`` stays 0 until the first cavity-0
+       word reaches the DAC side.
+   * - ``rst_adc_n``
+     - ADC words are ignored. A running pulse ends by the input-loss
+       timeout, 64 core cycles after the last cavity-0 word.
+     - The capture's synchronizer holds it in reset for two more cycles.
+       Words are dropped until the input FIFO is open and a frame marker
+       arrives.
+     - The FIFO opens within 16 ``clk_adc`` cycles of the release. The
+       first cavity-0 word written carries the realign mark, which clears
+       the lanes and restarts the schedule.
+   * - ``rst_dac_n``
+     - ``dac_data`` is 0. The engine goes on, and its words are dropped.
+     - ``dac_data`` is 0.
+     - The FIFO opens within 16 ``clk_dac`` cycles. The first cavity-0 word
+       at the FIFO head starts the schedule, slot 0 follows 3 DAC cycles
+       later, and each lane's output first changes within 3 DAC cycles of
+       its slot.
+
+The memories keep their contents through all resets. In test mode the
+reset synchronizers are bypassed, and the reset pins act on the flops
+directly.
