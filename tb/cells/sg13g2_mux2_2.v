@@ -1,0 +1,15 @@
+// -----------------------------------------------------------------------------
+// sg13g2_mux2_2.v
+// Behavioural model of the two-input multiplexer
+// -----------------------------------------------------------------------------
+
+module sg13g2_mux2_2 (
+    input  wire A0,
+    input  wire A1,
+    input  wire S,
+    output wire X
+);
+
+    assign X = S ? A1 : A0;
+
+endmodule
