@@ -1,0 +1,172 @@
+# -----------------------------------------------------------------------------
+# pnr.mk
+# Place-and-route tool invocations and layout targets
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Tools and folders
+# -----------------------------------------------------------------------------
+
+PNR_EXE        ?= $(shell command -v laypnr)
+VIEW_EXE       ?= $(shell command -v openroad)
+FLOW_HOME      ?= /opt/orfs/flow
+
+FLOW_CONFIG    := $(abspath flow/config.mk)
+FLOW_WORK      := $(abspath $(BUILD)/flow)
+FLOW_RESULTS   := $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+FLOW_LOGS      := $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/base
+FLOW_REPORTS   := $(FLOW_WORK)/reports/ihp-sg13g2/$(DESIGN)/base
+FLOW_DIGESTS   := $(FLOW_WORK)/digests
+
+FLOW_NETLIST   ?= $(BUILD)/synth/$(DESIGN).v
+FLOW_SDC       ?= $(BUILD)/synth/$(DESIGN).sdc
+
+# The stock flow's make, one step at a time. Steps are chosen here, by the
+# digest of their inputs, so the flow's own time stamps play no part.
+FLOW = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
+
+# A digest of the inputs' content, rewritten only when it changes
+define digest
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | awk '{ n = split($$2, p, "/"); print $$1, p[n] }' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $(basename $@))"; fi
+endef
+
+# $(1) step, $(2) inputs, $(3) the flow's targets
+define flow_step
+$(FLOW_DIGESTS)/$(1).sha: $(2) FORCE
+	$$(digest)
+
+$(FLOW_RESULTS)/$(1).odb: $(FLOW_DIGESTS)/$(1).sha
+	@mkdir -p $(FLOW_WORK)
+	@start=$$$$(date +%s); $$(FLOW) $(3); \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $$(STAGE_TIMES)
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# -----------------------------------------------------------------------------
+# Steps
+# -----------------------------------------------------------------------------
+
+FLOW_SCRIPTS_FLOORPLAN := flow/floorplan.tcl flow/pins.tcl flow/tracks.tcl flow/scan_swap.tcl
+
+$(eval $(call flow_step,1_synth,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG),do-yosys do-1_synth))
+$(eval $(call flow_step,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) $(FLOW_SCRIPTS_FLOORPLAN),do-2_1_floorplan))
+$(eval $(call flow_step,2_2_floorplan_macro,$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_1_floorplan.sdc $(FLOW_CONFIG) flow/floorplan.tcl,do-2_2_floorplan_macro))
+$(eval $(call flow_step,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_CONFIG),do-2_3_floorplan_tapcell))
+$(eval $(call flow_step,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_CONFIG) flow/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call flow_step,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG),do-3_1_place_gp_skip_io))
+$(eval $(call flow_step,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_CONFIG),do-3_2_place_iop))
+$(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) flow/scan_stitch.tcl,do-3_3_place_gp))
+$(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG),do-3_4_place_resized))
+$(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_CONFIG) flow/channels.tcl flow/place_checks.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
+
+# Files that a step writes beside its database
+$(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_RESULTS)/1_synth.odb
+	@test -f $@
+$(FLOW_RESULTS)/2_1_floorplan.sdc: $(FLOW_RESULTS)/2_1_floorplan.odb
+	@test -f $@
+$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
+	@test -f $@
+$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc: $(FLOW_RESULTS)/3_5_place_dp.odb
+	@test -f $@
+
+# -----------------------------------------------------------------------------
+# Views of the layout
+# -----------------------------------------------------------------------------
+
+# The viewer can't read the router's database, so each stage is also written
+# as DEF and drawn from that.
+$(FLOW_WORK)/%.def: $(FLOW_RESULTS)/%.odb
+	printf 'read_db %s\nwrite_def %s\n' $< $@ > $(FLOW_WORK)/write_$*.tcl
+	$(PNR_EXE) -no_init -threads $(THREADS) -exit $(FLOW_WORK)/write_$*.tcl > $(FLOW_WORK)/write_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_WORK)/write_$*.log; exit 1; }
+
+$(FLOW_WORK)/2_floorplan.png: IMAGE_VIEW = grid
+$(FLOW_WORK)/3_place.png: IMAGE_VIEW = cells
+
+$(FLOW_WORK)/%.png: $(FLOW_WORK)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ IMAGE_VIEW=$(IMAGE_VIEW) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		$(VIEW_EXE) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(FLOW_WORK)/picture_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_WORK)/picture_$*.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Placed timing by mode
+# -----------------------------------------------------------------------------
+
+TIMING_MODES := func capture shift
+TIMING_DIR   := $(FLOW_WORK)/timing
+
+$(TIMING_DIR)/%.txt: $(FLOW_RESULTS)/3_5_place_dp.odb constraints/%.sdc constraints/common.sdc \
+		constraints/functional.sdc flow/placed_timing.tcl
+	@mkdir -p $(TIMING_DIR)
+	PLACED_DB=$< PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TIMING_SDC=constraints/$*.sdc \
+		TIMING_REPORT=$@.new TIMING_PATHS=$(TIMING_DIR)/$*_paths.txt \
+		$(PNR_EXE) -no_init -threads 4 -exit flow/placed_timing.tcl > $(TIMING_DIR)/$*.log 2>&1 \
+		|| { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+	@echo "$* mode, slow corner, placed:"; cat $@
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+.PHONY: floorplan place early check-floorplan check-floorplan-fails pnr-tools-present
+
+floorplan: $(FLOW_WORK)/2_floorplan.def $(FLOW_WORK)/2_floorplan.png
+
+place: floorplan $(FLOW_WORK)/3_place.def $(FLOW_WORK)/3_place.png \
+	$(addprefix $(TIMING_DIR)/,$(addsuffix .txt,$(TIMING_MODES)))
+
+# Sign-off's early checks run again only when the placed layout, the
+# constraints or the sign-off configuration change
+EARLY_DIR  := $(BUILD)/signoff/early
+EARLY_PASS := $(BUILD)/signoff/early.pass
+
+early: place $(EARLY_PASS)
+
+$(BUILD)/signoff/early.sha: $(FLOW_WORK)/3_place.def $(wildcard constraints/*.sdc) $(CONFIG) \
+		$(wildcard signoff/*.toml) design.json FORCE
+	$(digest)
+
+$(EARLY_PASS): $(BUILD)/signoff/early.sha
+	rm -f $@
+	@start=$$(date +%s); \
+	signoff run $(CONFIG) --early $(FLOW_WORK)/3_place.def --out $(EARLY_DIR) > $(BUILD)/signoff/early.log 2>&1 \
+		|| { tail -30 $(BUILD)/signoff/early.log; exit 1; }; \
+	echo "early $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
+	tail -4 $(BUILD)/signoff/early.log
+	grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff/early.log || { echo "early checks did not end in SIGNOFF PARTIAL"; exit 1; }
+	cp $(BUILD)/signoff/early.sha $@
+
+FLOW_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+
+check-floorplan: place check-floorplan-fails
+	@start=$$(date +%s); \
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_WORK)/3_place.def \
+		--netlist $(FLOW_RESULTS)/1_2_yosys.v --config $(FLOW_CONFIG) $(FLOW_LEFS); \
+	echo "check-floorplan $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
+
+# The check must reject a layout whose SRAM pins face away from the channels
+check-floorplan-fails:
+	@if $(PYTHON) scripts/check_floorplan.py --stage floorplan --def tests/cases/floorplan_bad.def \
+		--netlist tests/cases/floorplan_bad.v --config $(FLOW_CONFIG) $(FLOW_LEFS); then \
+		echo "check_floorplan.py passed a bad layout"; exit 1; \
+	else echo "check_floorplan.py rejected the bad layout, as it must"; fi
+
+# -----------------------------------------------------------------------------
+# Tools on this machine
+# -----------------------------------------------------------------------------
+
+tools-present: pnr-tools-present
+
+pnr-tools-present:
+	@test -x "$(PNR_EXE)" || { echo "missing place-and-route tool"; exit 1; }
+	@test -x "$(VIEW_EXE)" || { echo "missing layout viewer"; exit 1; }
+	@test -f "$(FLOW_HOME)/Makefile" || { echo "missing flow scripts in $(FLOW_HOME)"; exit 1; }
