@@ -1,0 +1,57 @@
+# -----------------------------------------------------------------------------
+# flow.sdc
+# Layout constraints, functional and shift timing together
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+# test_mode and scan_en are left free, so every register behind a clock mux
+# sees its functional clock and scan_clk, and shift paths get hold repair
+create_clock -name clk_core -period  8.333 [get_ports clk_core]
+create_clock -name clk_dac  -period  5.303 [get_ports clk_dac]
+create_clock -name clk_adc  -period 10.606 [get_ports clk_adc]
+create_clock -name hclk     -period 20.000 [get_ports hclk]
+create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 0.250 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.160 [get_clocks clk_dac]
+set_clock_uncertainty -setup 0.319 [get_clocks clk_adc]
+set_clock_uncertainty -setup 0.600 [get_clocks hclk]
+set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.050 [get_clocks {clk_core clk_dac clk_adc hclk scan_clk}]
+
+source constraints/common.sdc
+source constraints/functional.sdc
+
+# -----------------------------------------------------------------------------
+# Test access (scan_clk)
+# -----------------------------------------------------------------------------
+
+set scan_edge [at_mean_arrival scan_clk]
+set_input_delay  {*}$scan_edge -max 20.0 [get_ports {scan_en scan_in*}]
+set_input_delay  {*}$scan_edge -min  0.0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$scan_edge -max 20.0 [get_ports scan_out*]
+set_output_delay {*}$scan_edge -min  0.0 [get_ports scan_out*]
+
+# test_mode and test_domain are static for a whole test. They set the clock
+# muxes and OCCs and are bounded to half the scan period without a hold check.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {test_mode test_domain*}]
+set_false_path -hold -from [get_ports {test_mode test_domain*}]
+
+# -----------------------------------------------------------------------------
+# Scan clock against the functional clocks
+# -----------------------------------------------------------------------------
+
+# A register runs on scan_clk or on its functional clock, never both, so a
+# path launched by one and captured by the other is real only in capture,
+# between domains, where the functional crossings above already bound it. It
+# is bounded here to one scan period, which covers the scan pin budgets, and
+# has no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_dac clk_adc hclk}]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks {clk_core clk_dac clk_adc hclk}]
+
+# Functional launch, scan_clk capture: the same registers seen the other way
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks {clk_core clk_dac clk_adc hclk}] -to [get_clocks scan_clk]
+set_false_path -hold -from [get_clocks {clk_core clk_dac clk_adc hclk}] -to [get_clocks scan_clk]

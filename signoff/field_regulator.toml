@@ -1,0 +1,136 @@
+# -----------------------------------------------------------------------------
+# field_regulator.toml
+# Sign-off configuration of the field regulator
+# -----------------------------------------------------------------------------
+
+include = "signoff/field_regulator.limits.toml"
+design = "design.json"
+
+# -----------------------------------------------------------------------------
+# Build products
+# -----------------------------------------------------------------------------
+
+[files]
+synth = "build/synth/field_regulator.v"
+def   = "build/flow/6_final.def"
+gds   = "build/flow/results/ihp-sg13g2/field_regulator/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Timing modes, functional first
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# The functional clocks keep running in shift mode, where they clock only the
+# OCC pulse generators. They are held to their functional period and
+# uncertainty there as well.
+[[timing.clock]]
+name           = ["clk_core"]
+modes          = ["shift"]
+period_ns      = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = ["clk_dac"]
+modes          = ["shift"]
+period_ns      = 5.303
+uncertainty_ns = [0.05, 0.16]
+
+# -----------------------------------------------------------------------------
+# Memories
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout flow; the RTL leaves scan_in unread and ties scan_out low"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_input_fifo.wr_gray", "u_input_fifo.rd_gray", "u_output_fifo.wr_gray", "u_output_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per word"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_input_fifo.u_clear.a_request", "u_input_fifo.u_clear.a_acknowledge",
+    "u_input_fifo.u_clear.b_request", "u_input_fifo.u_clear.b_acknowledge",
+    "u_output_fifo.u_clear.a_request", "u_output_fifo.u_clear.a_acknowledge",
+    "u_output_fifo.u_clear.b_request", "u_output_fifo.u_clear.b_acknowledge",
+    "u_ahb_bridge.u_clear.a_request", "u_ahb_bridge.u_clear.a_acknowledge",
+    "u_ahb_bridge.u_clear.b_request", "u_ahb_bridge.u_clear.b_acknowledge",
+]
+reason = "four-phase reset handshake levels, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["frame_error_toggle", "output_missing_toggle", "u_ahb_bridge.request_toggle", "u_ahb_bridge.acknowledge_toggle"]
+reason = "event toggles, edge-detected after the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["scan_en"]
+reason = "test input, synchronized into each functional clock by its OCC to start the capture pulses"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_input_fifo.entry*", "u_output_fifo.entry*"]
+reason = "FIFO storage written on the write clock and read only at entries that the synchronized Gray write pointer shows full"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.address", "u_ahb_bridge.write", "u_ahb_bridge.write_data"]
+reason = "request held stable while the request toggle is open, taken into clk_core after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.host_rdata", "u_ahb_bridge.error_hold"]
+reason = "answer held until the next request, taken into hclk after the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_domain"]
+reason = "held for a whole test pattern, selects the OCC that issues the capture pulses"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_dac_n", "rst_adc_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_dac_n", "rst_adc_n", "hresetn"]
+modes  = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds every reset inactive through shift and capture"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_trans[0]"]
+reason = "a transfer is NONSEQ or SEQ, which bit 1 alone tells apart from IDLE and BUSY"
