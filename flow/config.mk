@@ -1,0 +1,77 @@
+# -----------------------------------------------------------------------------
+# config.mk
+# Layout settings of the field regulator
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Design and kit
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME         = field_regulator
+export PLATFORM            = ihp-sg13g2
+export NUM_CORES           = 8
+
+export SYNTH_NETLIST_FILES ?= $(abspath $(DESIGN_DIR)/../build/synth/field_regulator.v)
+export SDC_FILE            ?= $(abspath $(DESIGN_DIR)/../build/synth/field_regulator.sdc)
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_GDS      = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+
+# Setup at the slow corner, hold at the fast corner
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                             $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The outline is sized by query before the flow makes it, so no utilization
+# is given here. The same script places the SRAMs and later blocks their
+# channels.
+export PRE_FLOORPLAN_TCL   = $(DESIGN_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO    = 15 15
+export IO_CONSTRAINTS      = $(DESIGN_DIR)/pins.tcl
+export MAKE_TRACKS         = $(DESIGN_DIR)/tracks.tcl
+
+# Scan flops go in before the grid, since scan replacement fails once it exists
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
+
+# The grid script also checks the built grid
+export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(DESIGN_DIR)/pdn.tcl
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# Timing-driven placement keeps the read capture registers beside the SRAM
+# pins, whose data arrives late in the cycle
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(DESIGN_DIR)/channels.tcl
+export POST_DETAIL_PLACE_TCL  = $(DESIGN_DIR)/place_checks.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+
+# The library allows a fanout of 8, clock nets included
+export CTS_CLUSTER_SIZE    = 8
+export CTS_BUF_DISTANCE    = 100
+export HOLD_SLACK_MARGIN   = 0.1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# TopMetal1 carries the grid only, TopMetal2 belongs to the chip
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5

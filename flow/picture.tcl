@@ -1,0 +1,23 @@
+# -----------------------------------------------------------------------------
+# picture.tcl
+# Layout picture of one stage from its DEF
+# -----------------------------------------------------------------------------
+
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
+read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+read_lef $::env(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+read_def $::env(DEF_FILE)
+
+# Floorplan: macros, pins and the upper grid, without the rails and Metal4
+# straps. Placement: cells and macros, without the grid.
+if {$::env(IMAGE_VIEW) eq "grid"} {
+    set options {Layers/Metal1 Layers/Metal4}
+} else {
+    set options {Nets/Power Nets/Ground Nets/Signal Nets/Clock}
+}
+set display {}
+foreach option $options {
+    lappend display -display_option [list $option false]
+}
+
+save_image -resolution 1.0 {*}$display $::env(IMAGE_FILE)

@@ -1,0 +1,565 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# check_floorplan.py
+# Placed design and layout settings against the floorplan targets
+# -----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from collections import defaultdict
+
+UTILIZATION = 0.54
+UTILIZATION_TOLERANCE = 0.005
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
+CHANNEL_WIDTH = 100.0
+PAIR_GAP = 30.0
+SPACING_TOLERANCE = 0.1
+MAX_CHAINS = 32
+MAX_CHAIN_LENGTH = 300
+TOP_SIGNAL_LAYER = "Metal5"
+GRID_LAYER = "TopMetal1"
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+
+CLOCK_PORTS = {"clk_core", "clk_dac", "clk_adc", "hclk", "scan_clk"}
+SCAN_CLOCK = "scan_clk"
+
+# Interface of each port by name, and its edge
+EDGES = [
+    (r"^(adc_.*|rst_adc_n|clk_adc)$", "west"),
+    (r"^(dac_.*|rst_dac_n|clk_dac)$", "east"),
+    (r"^(ahb_.*|hresetn|hclk)$", "south"),
+    (r"^(trig_.*|irq|rst_core_n|clk_core)$", "south"),
+    (r"^(test_mode|scan_en|test_domain.*|scan_in.*|scan_out.*|scan_clk)$", "south"),
+]
+
+# Turned orientations in DEF: pin edge of the unturned macro (y = 0) maps to
+# this side, and the position along the pin edge maps to the height
+TURNED = {"W": "east", "FW": "west", "E": "west", "FE": "east"}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print("FAIL " + message)
+
+
+passes = []
+
+
+def ok(message):
+    passes.append(message)
+    print("ok   " + message)
+
+
+# -----------------------------------------------------------------------------
+# Readers
+# -----------------------------------------------------------------------------
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        master = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = {"size": (0.0, 0.0), "pins": {}}
+                masters[words[1]] = master
+            elif master is None:
+                continue
+            elif words[0] == "SIZE":
+                master["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = {"name": words[1], "direction": "", "use": "SIGNAL", "rect": None}
+                master["pins"][words[1]] = pin
+            elif pin is None:
+                continue
+            elif words[0] == "DIRECTION":
+                pin["direction"] = words[1]
+            elif words[0] == "USE":
+                pin["use"] = words[1]
+            elif words[0] == "RECT" and pin["rect"] is None:
+                pin["rect"] = tuple(float(w) for w in words[1:5])
+            elif words[0] == "END" and words[1:] == [pin["name"]]:
+                pin = None
+    return masters
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "blockages": [], "special_layers": set()}
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(v) for v in match.groups())
+        design["rows"].append((x / units, y / units, (x + count_x * step_x) / units, y / units))
+
+    def section(name):
+        found = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        return found.group(1) if found else ""
+
+    for entry in section("COMPONENTS").split(";"):
+        match = re.search(r"- (\S+) (\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", rest)
+        design["components"][name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / units if place else None,
+            "y": int(place.group(3)) / units if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": [int(v) / units for v in halo.groups()] if halo else None,
+        }
+
+    for entry in section("PINS").split(";"):
+        match = re.search(r"- (\S+) \+ NET (\S+)", entry)
+        if not match:
+            continue
+        layers = re.findall(r"\+ LAYER (\S+)", entry)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        design["pins"][match.group(1)] = {
+            "net": match.group(2),
+            "layers": set(layers),
+            "x": int(place.group(1)) / units if place else None,
+            "y": int(place.group(2)) / units if place else None,
+        }
+
+    for entry in section("NETS").split(";\n"):
+        match = re.search(r"- (\S+)", entry)
+        if not match:
+            continue
+        connections = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+        design["nets"][match.group(1)] = connections
+        for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", entry):
+            design.setdefault("signal_layers", set()).add(layer)
+
+    for match in re.finditer(r"- PLACEMENT([^;]*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("BLOCKAGES")):
+        kind = match.group(1)
+        box = [int(v) / units for v in match.groups()[1:]]
+        design["blockages"].append((kind, box))
+
+    for match in re.finditer(r"(?:ROUTED|NEW) (\S+) \d+", section("SPECIALNETS")):
+        design["special_layers"].add(match.group(1))
+    return design
+
+
+def read_netlist_area(path, masters):
+    area = 0.0
+    macro_area = 0.0
+    pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\(")
+    for line in open(path):
+        match = pattern.match(line)
+        if match and match.group(1) in masters:
+            width, height = masters[match.group(1)]["size"]
+            if match.group(1).startswith("RM_"):
+                macro_area += width * height
+            else:
+                area += width * height
+    return area, macro_area
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+def check_outline(design, cell_area, macro_area):
+    x1, y1, x2, y2 = design["die"]
+    width, height = x2 - x1, y2 - y1
+    aspect = width / height
+    if abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE and width > height:
+        ok("outline %.1f x %.1f um, %.3f:1, wide east-west" % (width, height, aspect))
+    else:
+        fail("outline %.1f x %.1f um is %.3f:1, not %.1f:1 wide east-west" % (width, height, aspect, ASPECT))
+
+    rows = design["rows"]
+    if not rows:
+        fail("no rows, so no core")
+        return None
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[2] for r in rows), max(r[1] for r in rows) + row_height(design))
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = (cell_area + macro_area) / core_area
+    if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE:
+        ok("utilization at the floorplan %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)"
+           % (100 * utilization, cell_area, macro_area, core_area))
+    else:
+        fail("utilization at the floorplan %.2f%%, not %.0f%%" % (100 * utilization, 100 * UTILIZATION))
+    return core
+
+
+def row_height(design):
+    ys = sorted(set(r[1] for r in design["rows"]))
+    steps = [b - a for a, b in zip(ys, ys[1:]) if b > a]
+    return min(steps) if steps else 0.0
+
+
+def check_macros(design, masters, core):
+    macros = [(name, c) for name, c in design["components"].items()
+              if masters.get(c["master"], {}).get("size", (0, 0))[0] > 100]
+    if len(macros) != 8:
+        fail("%d macros, not 8" % len(macros))
+        return
+    macros.sort(key=lambda item: item[1]["x"])
+    for name, component in macros:
+        width, height = masters[component["master"]]["size"]
+        side = TURNED.get(component["orient"])
+        top = component["y"] + width
+        problems = []
+        if component["status"] != "FIXED":
+            problems.append("not fixed")
+        if side is None:
+            problems.append("not turned (%s)" % component["orient"])
+        if abs(top - core[3]) > 0.01:
+            problems.append("top at %.2f, core top at %.2f" % (top, core[3]))
+        if component["x"] < core[0] - 0.01 or component["x"] + height > core[2] + 0.01 or component["y"] < core[1] - 0.01:
+            problems.append("outside the core")
+        if component["halo"] is None or min(component["halo"]) < 10:
+            problems.append("halo %s" % component["halo"])
+        component["side"] = side
+        component["right"] = component["x"] + height
+        if problems:
+            fail("macro %s: %s" % (name, ", ".join(problems)))
+
+    # Facing pairs, table west with pins east, record east with pins west
+    for pair in range(4):
+        (west_name, west), (east_name, east) = macros[2 * pair], macros[2 * pair + 1]
+        channel = east["x"] - west["right"]
+        problems = []
+        if west["side"] != "east" or east["side"] != "west":
+            problems.append("pins face %s and %s" % (west["side"], east["side"]))
+        if re.search(r"record|err", west_name, re.I) or not re.search(r"record|err", east_name, re.I):
+            problems.append("table and record swapped")
+        if abs(channel - CHANNEL_WIDTH) > CHANNEL_WIDTH * SPACING_TOLERANCE:
+            problems.append("channel %.1f um" % channel)
+        blocked = [b for kind, b in design["blockages"]
+                   if b[0] >= west["right"] - 0.01 and b[2] <= east["x"] + 0.01 and b[3] > west["y"]]
+        if not blocked:
+            problems.append("no blockage in the channel")
+        if pair < 3:
+            gap = macros[2 * pair + 2][1]["x"] - east["right"]
+            if abs(gap - PAIR_GAP) > PAIR_GAP * SPACING_TOLERANCE:
+                problems.append("gap to the next pair %.1f um" % gap)
+        if problems:
+            fail("pair %d (%s, %s): %s" % (pair, west_name, east_name, ", ".join(problems)))
+        else:
+            ok("pair %d: pins face a %.1f um channel with its blockage" % (pair, channel))
+
+    # No cell in a halo
+    inside = 0
+    for name, component in design["components"].items():
+        if component["x"] is None or component["master"] not in masters:
+            continue
+        cell_width, cell_height = masters[component["master"]]["size"]
+        if cell_width > 100:
+            continue
+        for _, macro in macros:
+            halo = macro["halo"] or [0, 0, 0, 0]
+            width, height = masters[macro["master"]]["size"]
+            if (component["x"] < macro["x"] + height + halo[2] and component["x"] + cell_width > macro["x"] - halo[0]
+                    and component["y"] < macro["y"] + width + halo[3] and component["y"] + cell_height > macro["y"] - halo[1]):
+                inside += 1
+    if inside:
+        fail("%d cells inside macro halos" % inside)
+    else:
+        ok("no cell inside a macro halo")
+
+
+def check_pins(design):
+    x1, y1, x2, y2 = design["die"]
+    sides = {}
+    for name, pin in design["pins"].items():
+        if pin["x"] is None:
+            continue
+        distances = {"west": pin["x"] - x1, "east": x2 - pin["x"], "south": pin["y"] - y1, "north": y2 - pin["y"]}
+        sides[name] = min(distances, key=distances.get)
+
+    wrong = []
+    for name, side in sides.items():
+        if name in ("VDD", "VSS"):
+            continue
+        for pattern, edge in EDGES:
+            if re.match(pattern, name.replace("\\", "")):
+                if side != edge:
+                    wrong.append("%s on %s" % (name, side))
+                break
+        else:
+            wrong.append("%s belongs to no interface" % name)
+    if wrong:
+        fail("pin sides: " + ", ".join(wrong[:10]))
+    else:
+        ok("%d pins on the edges of their interfaces" % len(sides))
+
+    # Clock pins at the middle of their spans
+    def span(pattern, axis):
+        values = [pin[axis] for name, pin in design["pins"].items() if re.match(pattern, name)]
+        return (min(values) + max(values)) / 2, (max(values) - min(values)) / max(1, len(values) - 1)
+
+    for clock, pattern, axis in (("clk_adc", r"^(adc_|rst_adc_n|clk_adc)", "y"),
+                                 ("clk_dac", r"^(dac_|rst_dac_n|clk_dac)", "y")):
+        middle, pitch = span(pattern, axis)
+        if clock in design["pins"] and abs(design["pins"][clock][axis] - middle) <= 1.5 * pitch:
+            ok("%s at the middle of its span" % clock)
+        else:
+            fail("%s is not at the middle of its span" % clock)
+    if "clk_core" in design["pins"] and abs(design["pins"]["clk_core"]["x"] - (x1 + x2) / 2) <= 10:
+        ok("clk_core at the middle of the south edge")
+    else:
+        fail("clk_core is not at the middle of the south edge")
+
+    # DAC bits in cavity order, south to north
+    bits = sorted((int(m.group(1)), pin["y"]) for name, pin in design["pins"].items()
+                  for m in [re.match(r"^dac_data\\?\[(\d+)\\?\]$", name)] if m)
+    if bits and all(a[1] < b[1] for a, b in zip(bits, bits[1:])):
+        ok("DAC pins in cavity order")
+    else:
+        fail("DAC pins are not in cavity order")
+
+    supply = [name for name in ("VDD", "VSS") if design["pins"].get(name, {}).get("layers") != {GRID_LAYER}]
+    if supply:
+        fail("supply pins not on %s alone: %s" % (GRID_LAYER, supply))
+    else:
+        ok("supply pins on %s" % GRID_LAYER)
+
+
+def check_layers(design, settings):
+    problems = []
+    if settings.get("MAX_ROUTING_LAYER") != TOP_SIGNAL_LAYER:
+        problems.append("MAX_ROUTING_LAYER is %s" % settings.get("MAX_ROUTING_LAYER"))
+    allowed = set(SIGNAL_LAYERS)
+    signal = design.get("signal_layers", set()) - allowed
+    if signal:
+        problems.append("signal wires on %s" % sorted(signal))
+    pins = set(l for name, pin in design["pins"].items() if name not in ("VDD", "VSS") for l in pin["layers"]) - allowed
+    if pins:
+        problems.append("signal pins on %s" % sorted(pins))
+    grid = design["special_layers"] - allowed - {GRID_LAYER}
+    if grid:
+        problems.append("grid on %s" % sorted(grid))
+    if GRID_LAYER not in design["special_layers"]:
+        problems.append("no grid on %s" % GRID_LAYER)
+    if problems:
+        fail("layers: " + ", ".join(problems))
+    else:
+        ok("signals up to %s, %s for the grid only" % (TOP_SIGNAL_LAYER, GRID_LAYER))
+
+
+def check_chains(design, masters):
+    components = design["components"]
+    pin_net = {}
+    loads = defaultdict(list)
+    driver = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                pin_net[pin] = net
+                continue
+            pin_net[(inst, pin)] = net
+            direction = masters.get(components.get(inst, {}).get("master"), {}).get("pins", {}).get(pin, {}).get("direction")
+            if direction == "OUTPUT":
+                driver[net] = (inst, pin)
+            else:
+                loads[net].append((inst, pin))
+        for inst, pin in connections:
+            if inst == "PIN" and net not in driver:
+                driver[net] = ("PIN", pin)
+
+    def master_pins(inst):
+        return masters.get(components[inst]["master"], {}).get("pins", {})
+
+    def is_buffer(inst):
+        return re.match(r"sg13g2_(buf|dlygate)", components[inst]["master"]) is not None
+
+    def is_sequential(inst):
+        return re.match(r"sg13g2_(s?df|dl|lgcp|slgcp)|RM_", components[inst]["master"]) is not None
+
+    clock_cache = {}
+
+    def clock_ports(net, depth=0):
+        if net in clock_cache:
+            return clock_cache[net]
+        clock_cache[net] = set()
+        found = set()
+        source = driver.get(net)
+        if source and source[0] == "PIN":
+            found = {source[1]} & CLOCK_PORTS
+        elif source and depth < 40:
+            inst = source[0]
+            pins = master_pins(inst)
+            clocked = [p for p, info in pins.items() if info["use"] == "CLOCK" and info["direction"] == "INPUT"]
+            if is_sequential(inst) and not re.match(r"sg13g2_s?lgcp", components[inst]["master"]):
+                found = set()
+            else:
+                inputs = clocked or [p for p, info in pins.items() if info["direction"] == "INPUT"]
+                for pin in inputs:
+                    if (inst, pin) in pin_net:
+                        found |= clock_ports(pin_net[(inst, pin)], depth + 1)
+        clock_cache[net] = found
+        return found
+
+    def domain(inst):
+        ports = clock_ports(pin_net.get((inst, "CLK"), ""))
+        functional = ports - {SCAN_CLOCK}
+        return next(iter(functional)) if len(functional) == 1 and SCAN_CLOCK in ports else None
+
+    def through_buffers(net):
+        # Loads of a net, looking through buffers
+        found = []
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for inst, pin in loads.get(current, []):
+                if is_buffer(inst):
+                    output = [p for p, info in master_pins(inst).items() if info["direction"] == "OUTPUT"][0]
+                    stack.append(pin_net.get((inst, output)))
+                else:
+                    found.append((inst, pin))
+            for name, pin_info in design["pins"].items():
+                if pin_info["net"] == current and name.startswith("scan_out"):
+                    found.append(("PIN", name))
+        return found
+
+    def data_source(inst):
+        net = pin_net.get((inst, "D"))
+        for _ in range(8):
+            source = driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return "port"
+            if not is_buffer(source[0]):
+                return source[0]
+            net = pin_net.get((source[0], "A"))
+        return None
+
+    scan_flops = [name for name, c in components.items() if "SCD" in masters.get(c["master"], {}).get("pins", {})]
+    stitched = [name for name in scan_flops if (name, "SCD") in pin_net]
+    if not stitched:
+        fail("chains: %d scan flops, none stitched" % len(scan_flops))
+        return
+
+    chains = []
+    problems = []
+    seen = set()
+    inputs = sorted((int(m.group(1)), name) for name in design["pins"] for m in [re.match(r"^scan_in\\?\[(\d+)\\?\]$", name)] if m)
+    for index, port in inputs:
+        reached = through_buffers(design["pins"][port]["net"])
+        flops = [inst for inst, pin in reached if pin == "SCD"]
+        if not flops:
+            continue
+        chain = []
+        current = flops[0]
+        while True:
+            if current in seen:
+                problems.append("scan_in[%d] runs into flop %s twice" % (index, current))
+                break
+            seen.add(current)
+            chain.append(current)
+            following = through_buffers(pin_net.get((current, "Q")))
+            next_flops = [inst for inst, pin in following if pin == "SCD"]
+            outputs = [pin for inst, pin in following if inst == "PIN"]
+            if len(next_flops) == 1:
+                current = next_flops[0]
+            elif outputs:
+                if outputs[0].replace("\\", "") != "scan_out[%d]" % index:
+                    problems.append("scan_in[%d] ends at %s" % (index, outputs[0]))
+                break
+            else:
+                problems.append("scan_in[%d] breaks after %s" % (index, current))
+                break
+        chains.append((index, chain))
+
+    lengths = [len(chain) for _, chain in chains]
+    if len(chains) > MAX_CHAINS:
+        problems.append("%d chains" % len(chains))
+    if max(lengths) > MAX_CHAIN_LENGTH:
+        problems.append("a chain of %d flops" % max(lengths))
+    if sum(lengths) != len(scan_flops):
+        problems.append("%d of %d scan flops in chains" % (sum(lengths), len(scan_flops)))
+    per_domain = defaultdict(int)
+    for index, chain in chains:
+        domains = set(domain(inst) for inst in chain)
+        if len(domains) != 1 or None in domains:
+            problems.append("chain %d spans clocks %s" % (index, sorted(str(d) for d in domains)))
+            continue
+        chain_domain = domains.pop()
+        per_domain[chain_domain] += 1
+        source = data_source(chain[-1])
+        if source == "port" or (source and is_sequential(source) and source in components
+                                and ("SCD" not in master_pins(source) or domain(source) != chain_domain)):
+            problems.append("chain %d ends on a synchronizer first stage %s" % (index, chain[-1]))
+    if problems:
+        fail("chains: " + "; ".join(problems[:10]))
+    else:
+        ok("%d chains of %d to %d flops, one clock each: %s" % (
+            len(chains), min(lengths), max(lengths), ", ".join("%s %d" % item for item in sorted(per_domain.items()))))
+
+    # Every clock gate with a test enable opens in shift, so its flops shift
+    def enable_source(net):
+        for _ in range(16):
+            source = driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            if not is_buffer(source[0]):
+                return source[0]
+            net = pin_net.get((source[0], "A"))
+        return None
+
+    gates = [name for name, c in components.items() if "SCE" in master_pins(name) and "GCLK" in master_pins(name)]
+    loose = [name for name in gates if enable_source(pin_net.get((name, "SCE"))) != "scan_en"]
+    if loose:
+        fail("clock gates: %d of %d test enables not driven by scan_en, such as %s" % (len(loose), len(gates), loose[0]))
+    else:
+        ok("clock gates: all %d test enables driven by scan_en" % len(gates))
+
+
+# -----------------------------------------------------------------------------
+# Main
+# -----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Check a placed design against the floorplan targets.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, before scan and repair")
+    parser.add_argument("--config", required=True, help="layout settings")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--stage", choices=["floorplan", "place"], default="place")
+    args = parser.parse_args()
+
+    masters = read_lef(args.lef)
+    design = read_def(args.def_file)
+    settings = read_settings(args.config)
+    cell_area, macro_area = read_netlist_area(args.netlist, masters)
+
+    core = check_outline(design, cell_area, macro_area)
+    if core:
+        check_macros(design, masters, core)
+    check_pins(design)
+    check_layers(design, settings)
+    if args.stage == "place":
+        check_chains(design, masters)
+
+    print("%d passed, %d failed" % (len(passes), len(failures)))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
