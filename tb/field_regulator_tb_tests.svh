@@ -1,0 +1,1297 @@
+// -----------------------------------------------------------------------------
+// field_regulator_tb_tests.svh
+// Test sequences of the field regulator testbench
+// -----------------------------------------------------------------------------
+
+// =============================================================================
+// Shared pieces
+// =============================================================================
+
+// Largest |d >>> 12| over the active updates logged for a range of slot tags
+function automatic longint largest_disturbance(int cavity_number, int first_slot, int last_slot);
+  longint largest;
+  update_log_t entry;
+  largest = 0;
+  for (int s = first_slot; s <= last_slot; s++)
+    if (model.find_update(s, cavity_number, entry) && entry.active && entry.frame == (s & 32'hFFFF)) begin
+      longint di, dq;
+      di = entry.disturbance_i >>> 12;
+      dq = entry.disturbance_q >>> 12;
+      if (di < 0) di = -di;
+      if (dq < 0) dq = -dq;
+      if (di > largest) largest = di;
+      if (dq > largest) largest = dq;
+    end
+  return largest;
+endfunction
+
+task automatic wait_lanes_locked(string what);
+  int guard;
+  guard = 0;
+  while (!lanes_all_locked()) begin
+    @(negedge clk_dac);
+    if (++guard > 20000) begin
+      check_lanes_locked(what);
+      return;
+    end
+  end
+endtask
+
+// Hold the output at zero for a while, sampled on every DAC cycle
+task automatic check_dac_zero(real duration_ns, string what);
+  realtime stop;
+  int bad;
+  stop = $realtime + duration_ns;
+  bad = 0;
+  while ($realtime < stop) begin
+    @(posedge clk_dac);
+    if (dac_data != '0) bad++;
+  end
+  check(bad == 0, $sformatf("%s: dac_data not zero in %0d DAC cycles", what, bad));
+endtask
+
+// Wait for the start of an empty slot (the first word position has been driven)
+task automatic wait_empty_slot_start();
+  int guard;
+  guard = 0;
+  do begin
+    @(negedge clk_adc);
+    #0.5;
+    if (++guard > 10000) begin
+      fail("bench: no empty slot came");
+      return;
+    end
+  end while (!(slot_empty && slot_cycle == 1 && !custom_active));
+endtask
+
+task automatic wait_frame_slot_start();
+  int guard;
+  guard = 0;
+  do begin
+    @(negedge clk_adc);
+    #0.5;
+    if (++guard > 10000) begin
+      fail("bench: no frame slot came");
+      return;
+    end
+  end while (!(!slot_empty && slot_cycle == 1 && !custom_active));
+endtask
+
+// Move the ADC and DAC clocks against each other and the core while both
+// domains are in reset, so that the core keeps its configuration
+task automatic rephase(int adc_ps, int dac_ps, int core_ps);
+  adc_stream_on = 0;
+  wait_slots(2);
+  rst_dac_n = 0;
+  rst_adc_n = 0;
+  adc_pause_ps = adc_ps;
+  dac_pause_ps = dac_ps;
+  core_pause_ps = core_ps;
+  wait_ns(150.0);
+  rst_dac_n = 1;
+  wait_empty_slot_start();
+  rst_adc_n = 1;
+  wait_slots(2);
+  adc_stream_on = 1;
+  wait_slots(3);
+endtask
+
+// =============================================================================
+// Sustained workload
+// =============================================================================
+
+real activity_from_ns = 0.0;
+
+task automatic test_workload();
+  longint disturbance_i, disturbance_q;
+  bit found;
+  bench_start();
+
+  probe_mode = PROBE_CAVITY;
+  cavity_feed = 1;
+  for (int c = 0; c < CAVITIES; c++) begin
+    cavity.set_broad(c, 16.0, 4.0, 4);
+    cavity.dither[c] = 3;
+    cavity.closed[c] = 1;
+  end
+
+  set_control(1, 1);
+  write_sequencer(1, 300, 16'h0800, 1, 200, 511);
+  reg_write(REG_CLIP_LIMIT, 16'h7FFF);
+  for (int c = 0; c < CAVITIES; c++)
+    write_cavity(c, 1024, 0, 1024, 0, 8, 12, 4, 1024, 64, 8, 6000 + 200 * c, 500 - 100 * c);
+  write_horizon(4096);
+  reg_write(REG_IRQ_ENABLE, (1 << STATUS_PULSE_DONE) | (1 << STATUS_UPDATE_DONE));
+  load_tables(0, 511);
+
+  activity_from_ns = $realtime;
+  for (int pulse = 1; pulse <= 3; pulse++) begin
+    clear_flags(32'h3F00);
+    check_irq("flags cleared");
+    start_pulse();
+    wait_model_point(0, 199, 1);
+    segment_switch();
+    wait_model_point(1, 280 + 40 * pulse, 1);
+    take_snapshot((pulse * 3) % 8, disturbance_i, disturbance_q, found);
+    wait_pulse_end();
+    check_played();
+    check_irq("pulse done");
+    // Next pulse at other clock phases, while the update goes on
+    if (pulse < 3) rephase(pulse == 1 ? 3700 : 8100, pulse == 1 ? 1900 : 3300, pulse == 1 ? 2900 : 5700);
+    wait_update_done();
+    check_status(1 << STATUS_OUTPUT_MISSING, $sformatf("after update %0d", pulse));
+    check_irq("update done");
+    compare_records(0, 511, 29 + 2 * pulse, $sformatf("records after pulse %0d", pulse));
+    compare_tables(0, 511, 31 + 2 * pulse, $sformatf("tables after update %0d", pulse));
+  end
+  check(cavity.causality_misses == 0,
+        $sformatf("cavity model needed %0d drive samples before the DAC showed them", cavity.causality_misses));
+  check_lanes_locked("workload end");
+  $display("FIGURE activity_from_ns %0.0f", activity_from_ns);
+  $display("FIGURE activity_to_ns %0.0f", $realtime);
+  $display("FIGURE update_cycles %0d", update_cycles_max);
+endtask
+
+// =============================================================================
+// Each reset alone in mid-traffic, with an access in the first cycle after it
+// =============================================================================
+
+task automatic adc_reset_short();
+  empty_requests += 2;
+  wait_empty_slot_start();
+  // Last word captured 66 ns ago, so the input FIFO is empty at the reset
+  #60;
+  rst_adc_n = 0;
+  wait_frame_slot_start();
+  // Released just before the capture edge of a frame marker, which the block must drop
+  rst_adc_n = 1;
+endtask
+
+task automatic core_reset_ramp();
+  int attempts;
+  int rdata;
+  bit error, completed;
+  configure_pattern(6, 7, 2, 9, 12, 0);
+  reg_write(REG_FILL_RATE, 16'h1000);
+  start_pulse();
+  wait_model_point(0, 3, 3);
+
+  // Core reset while a read is open, then transfers in the reset
+  fork
+    ahb_transfer(0, REG_ID, 0, 2, rdata, error, completed);
+    begin
+      @(posedge hclk);
+      @(posedge hclk);
+      #7.3;
+      rst_core_n = 0;
+    end
+  join
+  check(completed && error, $sformatf("read open at the core reset ended with %s",
+                                      completed ? (error ? "ERROR" : "OKAY") : "no completion"));
+  expect_response(1, REG_FILL_LAST, 32'h77, 2, 1, "write while the core is in reset");
+  expect_response(0, REG_ID, 0, 2, 1, "read while the core is in reset");
+  @(posedge hclk);
+  #1;
+  rst_core_n = 1;
+  ahb_aligned_at = $realtime;
+  expect_response(0, REG_ID, 0, 2, 1, "access in the first cycle after rst_core_n");
+  wait_host_ready(attempts);
+  note($sformatf("host port answered OKAY after %0d attempts", attempts));
+  check_dac_zero(2000.0, "after a core reset in a drive ramp");
+  for (int c = 0; c < CAVITIES; c++)
+    check(lane_state[c] == LANE_WAIT_NONZERO,
+          $sformatf("DAC lane %0d not cleared and idle after the core reset (state %0d)", c, lane_state[c]));
+  reg_check(REG_CONTROL);
+  reg_check(REG_FILL_LAST);
+  reg_check(REG_FILL_RATE);
+  reg_check(REG_CLIP_LIMIT);
+  reg_check(REG_CAVITY + 32 * 3);
+  reg_check(REG_PLAYED_FILL);
+  reg_check(REG_PLAYED_FLATTOP);
+  check_status(1 << STATUS_OUTPUT_MISSING | 1 << STATUS_FRAME_ERROR, "after core reset");
+  reg_write(REG_FILL_LAST, 16'h55);
+  reg_check(REG_FILL_LAST);
+endtask
+
+// Core reset in an update, after which its table words are unknown
+task automatic core_reset_update();
+  int attempts;
+  configure_pattern(4, 5, 2, 8, 15, 1);
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_pulse_end();
+  wait_ns(1000.0);
+  @(posedge hclk);
+  #3;
+  rst_core_n = 0;
+  #100;
+  rst_core_n = 1;
+  wait_host_ready(attempts);
+  check_status(1 << STATUS_OUTPUT_MISSING | 1 << STATUS_FRAME_ERROR, "after a core reset in an update");
+  wait_ns(10000.0);
+  check_status(1 << STATUS_OUTPUT_MISSING | 1 << STATUS_FRAME_ERROR, "10 us after a core reset in an update");
+  for (int c = 0; c < CAVITIES; c++)
+    for (int p = 0; p < 16; p++) model.table_known[c][p] = 0;
+  load_tables(0, 15);
+endtask
+
+// Core reset of 3 ns while idle, then the configuration is at its defaults
+task automatic short_core_reset();
+  int attempts;
+  reg_write(REG_FILL_LAST, 16'h21);
+  wait_ns(200.0);
+  #2.9;
+  rst_core_n = 0;
+  #3;
+  rst_core_n = 1;
+  wait_host_ready(attempts);
+  reg_check(REG_FILL_LAST);
+  reg_check(REG_CLIP_LIMIT);
+  check_status(1 << STATUS_OUTPUT_MISSING | 1 << STATUS_FRAME_ERROR, "after a short core reset");
+endtask
+
+// hresetn inside a core reset, so that the slave answers ERROR until the core is back
+task automatic hresetn_in_core_reset();
+  int attempts;
+  @(posedge hclk);
+  #3;
+  rst_core_n = 0;
+  repeat (2) @(posedge hclk);
+  #5;
+  hresetn = 0;
+  repeat (3) @(posedge hclk);
+  #1;
+  hresetn = 1;
+  ahb_aligned_at = $realtime;
+  expect_response(0, REG_ID, 0, 2, 1, "access in the first cycle after hresetn, core still in reset");
+  expect_response(1, REG_FILL_LAST, 32'h5, 2, 1, "write with the core in reset");
+  #40;
+  rst_core_n = 1;
+  wait_host_ready(attempts);
+  reg_check(REG_FILL_LAST);
+endtask
+
+// After an odd and an even number of accesses, a core reset must neither repeat the
+// last access nor complete the next one falsely
+task automatic odd_access_core_reset();
+  int attempts;
+  for (int run = 0; run < 2; run++) begin
+    int writes;
+    writes = 3 + run;
+    for (int i = 0; i < writes; i++) reg_write(REG_FILL_LAST, 16'h11 + i);
+    wait_ns(300.0);
+    @(posedge hclk);
+    #3;
+    rst_core_n = 0;
+    #90;
+    rst_core_n = 1;
+    wait_host_ready(attempts);
+    reg_check(REG_FILL_LAST);
+    reg_write(REG_FILL_RATE, 16'h77 + run);
+    reg_check(REG_FILL_RATE);
+    wait_ns(500.0);
+    reg_check(REG_FILL_LAST);
+    reg_check(REG_FILL_RATE);
+  end
+endtask
+
+task automatic hresetn_mid_transfer();
+  int rdata;
+  bit error, completed;
+  fork
+    ahb_transfer(1, REG_IRQ_ENABLE, 32'h0000_0100, 2, rdata, error, completed);
+    begin
+      @(posedge hclk);
+      @(posedge hclk);
+      #5;
+      hresetn = 0;
+    end
+  join
+  check(!completed, "write cut by hresetn reported as completed");
+  ahb_idle();
+  repeat (3) @(posedge hclk);
+  #1;
+  hresetn = 1;
+  ahb_aligned_at = $realtime;
+  ahb_transfer(1, REG_IRQ_ENABLE, 32'h0000_2200, 2, rdata, error, completed);
+  check(completed && !error, "write in the first cycle after hresetn not served");
+  model.host_write(REG_IRQ_ENABLE, 32'h2200);
+  wait_ns(600.0);
+  ahb_transfer(0, REG_IRQ_ENABLE, 0, 2, rdata, error, completed);
+  check(completed && !error && rdata == 32'h2200,
+        $sformatf("IRQ_ENABLE after hresetn reads 0x%08h, expected 0x00002200 (dropped request replayed?)", rdata));
+  reg_write(REG_IRQ_ENABLE, 0);
+endtask
+
+task automatic test_resets();
+  delay_offset = 2;
+  bench_start();
+  configure_pattern(4, 5, 2, 8, 15, 0);
+  load_tables(0, 15);
+
+  // DAC reset in a pulse
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_model_point(0, 2, 2);
+  #13.7;
+  rst_dac_n = 0;
+  #60;
+  rst_dac_n = 1;
+  wait_pulse_end();
+  wait_lanes_locked("after rst_dac_n");
+  compare_records(0, 15, 1, "records after a DAC reset in a pulse");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after a DAC reset in a pulse");
+
+  // Short ADC reset in a pulse
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_model_point(0, 3, 1);
+  adc_reset_short();
+  wait_pulse_end();
+  wait_lanes_locked("after rst_adc_n");
+  compare_records(0, 15, 1, "records after an ADC reset in a pulse");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after an ADC reset in a pulse");
+
+  // Resets of 3 ns, shorter than a clock period, are not missed by the other side
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_model_point(0, 2, 1);
+  empty_requests += 2;
+  wait_empty_slot_start();
+  #60;
+  rst_adc_n = 0;
+  #3;
+  rst_adc_n = 1;
+  wait_model_point(0, 4, 1);
+  #17.1;
+  rst_dac_n = 0;
+  #3;
+  rst_dac_n = 1;
+  wait_pulse_end();
+  wait_lanes_locked("after short ADC and DAC resets");
+  compare_records(0, 15, 1, "records after short ADC and DAC resets");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after short ADC and DAC resets");
+
+  // hresetn in a transfer while a pulse runs
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_model_point(0, 1, 2);
+  hresetn_mid_transfer();
+  wait_pulse_end();
+  compare_records(0, 15, 1, "records after hresetn in a pulse");
+  check_lanes_locked("after hresetn");
+
+  // Core reset in a drive ramp and in an update
+  core_reset_ramp();
+  core_reset_update();
+  short_core_reset();
+  hresetn_in_core_reset();
+  odd_access_core_reset();
+
+  // A full pulse after all of it
+  configure_pattern(4, 5, 2, 8, 15, 1);
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_pulse_end();
+  wait_update_done();
+  wait_lanes_locked("recovery pulse");
+  compare_records(0, 15, 1, "records of the recovery pulse");
+  compare_tables(0, 15, 1, "tables after the recovery update");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after the recovery pulse");
+endtask
+
+// =============================================================================
+// Malformed frames, FIFO limits, phase shift and loss of ADC words
+// =============================================================================
+
+task automatic test_frames();
+  int status;
+  delay_offset = 4;
+  bench_start();
+  configure_pattern(2, 5, 2, 8, 13, 0);
+  load_tables(0, 15);
+  wait_slots(4);
+  clear_flags(32'h3F00);
+
+  // Early marker
+  custom_frame(8, 1, 0);
+  custom_frame(5, 1, 0);
+  custom_frame(8, 1, 0);
+  wait_custom_done();
+  wait_slots(6);
+  check(model.frame_error, "bench: early marker not seen by the model");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after an early frame marker");
+  clear_flags(1 << STATUS_FRAME_ERROR);
+  check_status(1 << STATUS_OUTPUT_MISSING, "FRAME_ERROR cleared");
+
+  // Late marker
+  custom_frame(8, 1, 0);
+  custom_frame(3, 0, 0);
+  wait_custom_done();
+  wait_slots(6);
+  check_status(1 << STATUS_OUTPUT_MISSING, "after a late frame marker");
+  clear_flags(1 << STATUS_FRAME_ERROR);
+
+  // Gaps inside a frame are legal, then an early marker realigns the schedule
+  custom_frame(2, 1, 0);
+  custom_gap(3);
+  slot_number--;
+  custom_frame(6, 0, 0, 2);
+  custom_gap(5);
+  custom_frame(8, 1, 0);
+  wait_custom_done();
+  wait_slots(6);
+  check(!model.frame_error, "bench: gaps taken as a frame error by the model");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after gaps inside a frame");
+  custom_frame(4, 1, 0);
+  custom_frame(8, 1, 0);
+  wait_custom_done();
+  wait_slots(6);
+  clear_flags(1 << STATUS_FRAME_ERROR);
+
+  // Forty markers in a row keep cavity 0 busy and fill the input FIFO
+  for (int i = 0; i < 40; i++) custom_frame(1, 1, 0);
+  custom_gap(80);
+  wait_custom_done();
+  wait_slots(12);
+  check_status(1 << STATUS_OUTPUT_MISSING, "after a burst of frame markers");
+  clear_flags(32'h3F00);
+
+  // A pulse shows that the engine and the schedule recovered
+  start_pulse();
+  wait_pulse_end();
+  wait_lanes_locked("after malformed frames");
+  compare_records(0, 13, 1, "records after malformed frames");
+  check_status(1 << STATUS_OUTPUT_MISSING, "pulse after malformed frames");
+
+  // Late marker in a pulse: the ninth word is dropped and the next marker realigns
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_model_point(0, 1, 1);
+  custom_frame(8, 1, 0);
+  custom_frame(2, 0, 0);
+  custom_gap(6);
+  wait_custom_done();
+  wait_pulse_end();
+  wait_lanes_locked("after a late marker in a pulse");
+  compare_records(0, 13, 1, "records of the pulse with a late marker");
+  read_status(status);
+  check(status[STATUS_FRAME_ERROR], "late marker in a pulse not flagged as FRAME_ERROR");
+
+  // Frame phase shift in a pulse
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_model_point(0, 2, 1);
+  custom_frame(5, 1, 0);
+  custom_frame(8, 1, 1);
+  wait_custom_done();
+  wait_lanes_locked("after a frame phase shift");
+  wait_ns(400.0);
+  clear_flags(1 << STATUS_OUTPUT_MISSING);
+  wait_pulse_end();
+  check_lanes_locked("end of the pulse with a phase shift");
+  compare_records(0, 13, 1, "records of the pulse with a phase shift");
+  read_status(status);
+  check(status[STATUS_FRAME_ERROR], "frame phase shift not flagged as FRAME_ERROR");
+  check(!status[STATUS_OUTPUT_MISSING], "output words missing after the frame phase shift was recovered");
+
+  // Loss of ADC words in a pulse
+  set_control(1, 1);
+  clear_flags(32'h3F00);
+  reg_write(REG_IRQ_ENABLE, 1 << STATUS_INPUT_LOST);
+  start_pulse();
+  wait_model_point(0, 3, 1);
+  check_irq("pulse before input loss");
+  adc_stream_on = 0;
+  wait_slots(10);
+  check_dac_zero(200.0, "after the fourth missing word");
+  wait_slots(4);
+  check(input_losses > 0, "bench: input loss not modelled");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after input loss");
+  read_status(status);
+  check(status[STATUS_INPUT_LOST] && status[STATUS_PULSE_DONE], "INPUT_LOST or PULSE_DONE not set");
+  check(!status[STATUS_UPDATE_BUSY] && !status[STATUS_UPDATE_DONE], "update started after input loss");
+  check_irq("INPUT_LOST");
+  reg_write(REG_IRQ_ENABLE, 0);
+  check_played();
+  compare_records(0, 13, 1, "records after input loss");
+
+  // Next pulse triggered in the silence. Its first words follow active ones, so the
+  // first-update clear of the disturbance, integrator and clip state is seen
+  trigger_now(TRIGGER_PULSE);
+  wait_slots(2);
+  adc_stream_on = 1;
+  wait_pulse_end();
+  wait_update_done();
+  compare_records(0, 13, 1, "records of a pulse started after input loss");
+  compare_tables(0, 13, 1, "tables after a pulse started after input loss");
+
+  // A pending pulse without words is cancelled, and so is one whose run_enable is cleared
+  clear_flags(32'h3F00);
+  adc_stream_on = 0;
+  wait_slots(2);
+  trigger_now(TRIGGER_PULSE);
+  wait_ns(1000.0);
+  adc_stream_on = 1;
+  wait_slots(6);
+  check(!model.pending && !model.active, "bench: pending pulse without words not cancelled in the model");
+  check_status(1 << STATUS_OUTPUT_MISSING, "pending pulse without words");
+  clear_flags(32'h3F00);
+  adc_stream_on = 0;
+  wait_slots(2);
+  trigger_now(TRIGGER_PULSE);
+  set_control(0, 1);
+  adc_stream_on = 1;
+  wait_slots(6);
+  check_status(1 << STATUS_OUTPUT_MISSING, "pending pulse cancelled by run_enable");
+  set_control(1, 1);
+  wait_lanes_locked("after cancelled pulses");
+
+  // Long ADC reset in the flattop
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_model_point(1, 10, 1);
+  empty_requests += 1;
+  wait_empty_slot_start();
+  #60;
+  rst_adc_n = 0;
+  wait_ns(900.0);
+  check_dac_zero(100.0, "in a long ADC reset");
+  wait_frame_slot_start();
+  rst_adc_n = 1;
+  wait_slots(6);
+  read_status(status);
+  check(status[STATUS_INPUT_LOST] && status[STATUS_PULSE_DONE], "long ADC reset in a pulse: INPUT_LOST not set");
+  check(!status[STATUS_FRAME_ERROR], "ADC reset flagged as FRAME_ERROR");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after a long ADC reset");
+  compare_records(0, 13, 1, "records after a long ADC reset");
+  check_played();
+  reg_write(REG_CONTROL, 32'h7);
+  wait_update_done();
+  compare_tables(0, 13, 1, "tables after an update of a pulse cut in the flattop");
+
+  // A last pulse with the update
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_pulse_end();
+  wait_update_done();
+  wait_lanes_locked("last pulse");
+  compare_tables(0, 13, 1, "tables after the last update");
+endtask
+
+// =============================================================================
+// Register map, memories, refusals and triggers at the wrong time
+// =============================================================================
+
+task automatic check_register_pattern(int address, int pattern);
+  reg_write(address, pattern);
+  reg_check(address);
+endtask
+
+task automatic test_host();
+  int status;
+  longint disturbance_i, disturbance_q;
+  bit found;
+  int unmapped[$];
+  int addresses[$];
+  int values[$];
+  int errors_seen;
+
+  delay_offset = 1;
+  bench_start();
+
+  // Reset values
+  reg_check(REG_ID);
+  reg_check(REG_CONTROL);
+  check_status(1 << STATUS_OUTPUT_MISSING, "reset value");
+  reg_check(REG_IRQ_ENABLE);
+  for (int a = REG_FILL_HOLD; a <= REG_CLIP_LIMIT; a += 4) reg_check(a);
+  reg_check(REG_PLAYED_FILL);
+  reg_check(REG_PLAYED_FLATTOP);
+  for (int a = REG_HORIZON; a < REG_HORIZON + 16'h40; a += 4) reg_check(a);
+  for (int c = 0; c < CAVITIES; c++)
+    for (int k = 0; k < 7; k++) reg_check(REG_CAVITY + 32 * c + 4 * k);
+
+  // Read and write patterns
+  for (int pass = 0; pass < 3; pass++) begin
+    int pattern;
+    pattern = pass == 0 ? 32'hFFFF_FFFF : pass == 1 ? 32'hA5A5_5A5A : 32'h5A5A_A5A5;
+    check_register_pattern(REG_IRQ_ENABLE, pattern);
+    for (int a = REG_FILL_HOLD; a <= REG_CLIP_LIMIT; a += 4) check_register_pattern(a, pattern);
+    for (int a = REG_HORIZON; a < REG_HORIZON + 16'h40; a += 4) check_register_pattern(a, pattern ^ a);
+    for (int c = 0; c < CAVITIES; c++)
+      for (int k = 0; k < 7; k++) check_register_pattern(REG_CAVITY + 32 * c + 4 * k, pattern ^ (c << 8));
+  end
+  check_register_pattern(REG_CONTROL, 32'hFFFF_FF70 | 3);
+  check_register_pattern(REG_CONTROL, 0);
+
+  // Read-only registers keep their value
+  for (int i = 0; i < 4; i++) begin
+    int address;
+    address = i == 0 ? REG_ID : i == 1 ? REG_PLAYED_FILL : i == 2 ? REG_PLAYED_FLATTOP : REG_SNAP_PROBE_I;
+    expect_response(1, address, 32'hDEAD_BEEF, 2, 0, "write to a read-only register");
+    if (address != REG_SNAP_PROBE_I) reg_check(address);
+  end
+
+  // Unmapped addresses, sizes and alignment
+  unmapped = {16'h002C, 16'h003C, 16'h005C, 16'h007C, 16'h00C0, 16'h00FC, 16'h011C, 16'h01FC, 16'h0200,
+              16'h3FFC, 16'hC000, 16'hFFFC};
+  foreach (unmapped[i]) begin
+    expect_response(0, unmapped[i], 0, 2, 1, "read of an unmapped address");
+    expect_response(1, unmapped[i], 32'h1, 2, 1, "write to an unmapped address");
+  end
+  expect_response(0, REG_FILL_LAST + 2, 0, 2, 1, "misaligned read");
+  expect_response(1, REG_FILL_LAST + 1, 32'h3, 2, 1, "misaligned write");
+  expect_response(0, REG_FILL_LAST, 0, 0, 1, "byte read");
+  expect_response(1, REG_FILL_LAST, 32'h3, 1, 1, "halfword write");
+  expect_response(1, table_address(1, 3), 32'h3, 3, 1, "doubleword write");
+  reg_check(REG_FILL_LAST);
+
+  // IDLE, BUSY and unselected transfers
+  for (int kind = 0; kind < 2; kind++) begin
+    ahb_align();
+    ahb_sel = 1;
+    ahb_addr = REG_FILL_LAST;
+    ahb_trans = kind == 0 ? HTRANS_IDLE : HTRANS_BUSY;
+    ahb_write = 1;
+    ahb_size = 3'd2;
+    @(posedge hclk);
+    #1;
+    ahb_idle();
+    ahb_wdata = 32'h1FF;
+    @(posedge hclk);
+    check(ahb_readyout && !ahb_resp, $sformatf("%s transfer not answered with a zero-wait OKAY",
+                                               kind == 0 ? "IDLE" : "BUSY"));
+    #1;
+    ahb_done();
+  end
+  ahb_align();
+  ahb_sel = 0;
+  ahb_addr = REG_FILL_LAST;
+  ahb_trans = HTRANS_NONSEQ;
+  ahb_write = 1;
+  @(posedge hclk);
+  #1;
+  ahb_idle();
+  ahb_wdata = 32'h1FF;
+  @(posedge hclk);
+  check(ahb_readyout && !ahb_resp, "unselected transfer not answered with a zero-wait OKAY");
+  #1;
+  ahb_done();
+  wait_ns(300.0);
+  reg_check(REG_FILL_LAST);
+
+  // A burst with a BUSY beat, and an address phase held by HREADY low
+  ahb_align();
+  ahb_sel = 1;
+  ahb_addr = REG_FILL_LAST;
+  ahb_trans = HTRANS_NONSEQ;
+  ahb_write = 1;
+  ahb_size = 3'd2;
+  @(posedge hclk);
+  while (!ahb_ready) @(posedge hclk);
+  #1;
+  ahb_wdata = 32'h0AB;
+  ahb_addr = REG_FILL_RATE;
+  ahb_trans = HTRANS_BUSY;
+  @(posedge hclk);
+  while (!ahb_ready) @(posedge hclk);
+  check(!ahb_resp, "write before a BUSY beat refused");
+  #1;
+  ahb_trans = HTRANS_SEQ;
+  @(posedge hclk);
+  check(ahb_readyout && !ahb_resp, "BUSY beat not answered with a zero-wait OKAY");
+  #1;
+  ahb_idle();
+  ahb_wdata = 32'h0CD;
+  @(posedge hclk);
+  while (!ahb_readyout) @(posedge hclk);
+  check(!ahb_resp, "SEQ write after a BUSY beat refused");
+  #1;
+  ahb_done();
+  model.host_write(REG_FILL_LAST, 32'h0AB);
+  model.host_write(REG_FILL_RATE, 32'h0CD);
+  reg_check(REG_FILL_LAST);
+  reg_check(REG_FILL_RATE);
+
+  ahb_align();
+  ahb_ready_hold = 1;
+  ahb_sel = 1;
+  ahb_addr = REG_FILL_LAST;
+  ahb_trans = HTRANS_NONSEQ;
+  ahb_write = 1;
+  repeat (3) @(posedge hclk);
+  #1;
+  ahb_sel = 0;
+  ahb_trans = HTRANS_IDLE;
+  ahb_ready_hold = 0;
+  ahb_wdata = 32'h1EE;
+  repeat (2) @(posedge hclk);
+  #1;
+  ahb_done();
+  wait_ns(300.0);
+  reg_check(REG_FILL_LAST);
+  reg_write(REG_FILL_LAST, 32'h0);
+
+  // Transfers pipelined behind an ERROR response, kept and then cancelled
+  for (int cancel = 0; cancel < 2; cancel++) begin
+    bit error_first;
+    ahb_align();
+    ahb_sel = 1;
+    ahb_addr = 16'h002C;
+    ahb_trans = HTRANS_NONSEQ;
+    ahb_write = 1;
+    ahb_size = 3'd2;
+    @(posedge hclk);
+    while (!ahb_ready) @(posedge hclk);
+    #1;
+    ahb_wdata = 32'h1;
+    ahb_addr = REG_FILL_LAST;
+    ahb_write = 1;
+    error_first = 0;
+    forever begin
+      @(posedge hclk);
+      if (ahb_readyout) break;
+      if (ahb_resp && !error_first) begin
+        error_first = 1;
+        if (cancel) begin
+          #1;
+          ahb_idle();
+        end
+      end
+    end
+    check(ahb_resp && error_first, "unmapped write in a pipeline not answered with a two-cycle ERROR");
+    #1;
+    if (!cancel) begin
+      ahb_idle();
+      ahb_wdata = 32'h1C3;
+      @(posedge hclk);
+      while (!ahb_readyout) @(posedge hclk);
+      check(!ahb_resp, "write pipelined behind an ERROR refused");
+      model.host_write(REG_FILL_LAST, 32'h1C3);
+      #1;
+    end
+    ahb_done();
+    reg_check(REG_FILL_LAST);
+  end
+
+  // A write and a read of the same register, back to back
+  ahb_align();
+  ahb_sel = 1;
+  ahb_addr = REG_FILL_RATE;
+  ahb_trans = HTRANS_NONSEQ;
+  ahb_write = 1;
+  ahb_size = 3'd2;
+  @(posedge hclk);
+  while (!ahb_ready) @(posedge hclk);
+  #1;
+  ahb_wdata = 32'h4321;
+  ahb_write = 0;
+  @(posedge hclk);
+  while (!ahb_readyout) @(posedge hclk);
+  check(!ahb_resp, "write before a pipelined read refused");
+  #1;
+  ahb_idle();
+  @(posedge hclk);
+  while (!ahb_readyout) @(posedge hclk);
+  check(!ahb_resp && ahb_rdata == 32'h4321,
+        $sformatf("read pipelined behind a write gave 0x%08h, expected 0x00004321", ahb_rdata));
+  #1;
+  ahb_done();
+  model.host_write(REG_FILL_RATE, 32'h4321);
+
+  // Tables and records
+  for (int c = 0; c < CAVITIES; c++)
+    for (int p = 0; p < 4; p++) begin
+      addresses.push_back(table_address(c, p));
+      values.push_back(32'h1357_0000 + c * 32'h0101 + p * 32'h0001_0010);
+      addresses.push_back(record_address(c, 511 - p));
+      values.push_back(32'h8642_0000 + c * 32'h0303 - p * 32'h0002_0020);
+    end
+  ahb_write_burst(addresses, values, errors_seen);
+  check(errors_seen == 0, "memory writes refused while idle");
+  foreach (addresses[i]) model.host_write(addresses[i], values[i]);
+  compare_memory(addresses, "table and record readback");
+  reg_write(table_address(2, 5), 32'h1111_2222);
+  reg_write(table_address(3, 5), 32'h3333_4444);
+  reg_check(table_address(2, 5));
+  reg_check(table_address(3, 5));
+  reg_write(record_address(7, 100), 32'h5555_6666);
+  reg_write(record_address(6, 100), 32'h7777_8888);
+  reg_check(record_address(7, 100));
+  reg_check(record_address(6, 100));
+
+  // Refusals and wrong triggers in a pulse
+  configure_pattern(11, 15, 4, 16, 31, 1);
+  load_tables(0, 31);
+  reg_write(REG_IRQ_ENABLE, 1 << STATUS_TRIGGER_ERROR);
+  clear_flags(32'h3F00);
+  check_irq("no flag");
+  // A second trig_pulse and a trig_segment while the pulse is pending
+  empty_requests += 1;
+  start_pulse();
+  #75;
+  trigger_now(TRIGGER_PULSE);
+  trigger_now(TRIGGER_SEGMENT);
+  check(model.trigger_error && model.pending, "bench: triggers in a pending pulse not modelled");
+  empty_requests += 2;
+  reg_check(table_address(6, 7));
+  reg_write(REG_FLATTOP_START, 16'h3);
+  wait_model_active();
+  wait_ns(100.0);
+  check_status((1 << STATUS_OUTPUT_MISSING) | 3, "trig_pulse and trig_segment in a pending pulse");
+  clear_flags(1 << STATUS_TRIGGER_ERROR);
+  wait_ns(100.0);
+  reg_check(table_address(1, 3));
+  reg_check(record_address(4, 3));
+  reg_write(table_address(1, 3), 32'h0BAD_0BAD);
+  reg_write(record_address(4, 3), 32'h0BAD_0BAD);
+  reg_write(REG_CAVITY + 32 * 2, 32'h0123_0456);
+  reg_write(REG_FILL_LAST, 16'h1AB);
+  reg_write(REG_HORIZON + 4, 32'h7FFF_7FFF);
+  reg_write(REG_CLIP_LIMIT, 16'h0010);
+  reg_write(REG_CAVITY + 32 * 5 + 16'h18, 32'h1234_5678);
+  reg_check(REG_CAVITY + 32 * 2);
+  reg_check(REG_FILL_LAST);
+  reg_check(REG_HORIZON + 4);
+  reg_check(REG_CLIP_LIMIT);
+  reg_check(REG_CONTROL);
+  reg_write(REG_IRQ_ENABLE, (1 << STATUS_TRIGGER_ERROR) | (1 << STATUS_PULSE_DONE));
+  reg_check(REG_IRQ_ENABLE);
+  read_status(status);
+  check(status[STATUS_PULSE_ACTIVE], "STATUS.pulse_active not set in a pulse");
+  check(!status[STATUS_TRIGGER_ERROR], "TRIGGER_ERROR set before a wrong trigger");
+  trigger_now(TRIGGER_PULSE);
+  wait_ns(100.0);
+  check_status((1 << STATUS_OUTPUT_MISSING) | 3, "trig_pulse in a pulse");
+  check_irq("trig_pulse in a pulse");
+  clear_flags(1 << STATUS_TRIGGER_ERROR);
+  check_irq("TRIGGER_ERROR cleared");
+  reg_write(REG_CONTROL, 32'h7);
+  wait_ns(100.0);
+  check_status((1 << STATUS_OUTPUT_MISSING) | 3, "start_update in a pulse");
+  clear_flags(1 << STATUS_TRIGGER_ERROR);
+  set_control(0, 1);
+  trigger_now(TRIGGER_PULSE);
+  wait_ns(100.0);
+  check_status((1 << STATUS_OUTPUT_MISSING) | 3, "trig_pulse in a pulse with run_enable low");
+  set_control(1, 1);
+  take_snapshot(5, disturbance_i, disturbance_q, found);
+  wait_model_point(0, 12, 1);
+  segment_switch();
+  wait_model_point(1, 18, 1);
+  read_status(status);
+  check(status[STATUS_FLATTOP], "STATUS.flattop not set in the flattop");
+  check(!status[STATUS_TRIGGER_ERROR], "segment switch in the fill flagged as a trigger error");
+  trigger_now(TRIGGER_SEGMENT);
+  wait_ns(100.0);
+  check_status((1 << STATUS_OUTPUT_MISSING) | 3, "trig_segment in the flattop");
+  clear_flags(1 << STATUS_TRIGGER_ERROR);
+  wait_pulse_end();
+  check_played();
+
+  // Refusals in the update that follows
+  reg_check(table_address(0, 2));
+  reg_write(table_address(0, 2), 32'h0BAD_0BAD);
+  reg_write(REG_FLATTOP_LAST, 16'h3);
+  reg_check(REG_FLATTOP_LAST);
+  trigger_now(TRIGGER_PULSE);
+  wait_ns(100.0);
+  reg_write(REG_CONTROL, 32'h7);
+  trigger_now(TRIGGER_SEGMENT);
+  wait_ns(100.0);
+  read_status(status);
+  check(status[STATUS_UPDATE_BUSY], "STATUS.update_busy not set in the update");
+  check(status[STATUS_TRIGGER_ERROR], "triggers in an update not flagged");
+  check(!status[STATUS_PULSE_ACTIVE], "trig_pulse in an update started a pulse");
+  wait_update_done();
+  check_status(1 << STATUS_OUTPUT_MISSING, "after the update");
+  compare_tables(0, 31, 1, "tables after the update");
+  compare_records(0, 31, 1, "records of the pulse");
+
+  // Triggers while idle
+  clear_flags(32'h3F00);
+  trigger_now(TRIGGER_SEGMENT);
+  wait_ns(100.0);
+  check_status(1 << STATUS_OUTPUT_MISSING, "trig_segment while idle");
+  clear_flags(32'h3F00);
+  set_control(0, 0);
+  trigger_now(TRIGGER_PULSE);
+  wait_slots(4);
+  check_status(1 << STATUS_OUTPUT_MISSING, "trig_pulse with run_enable low");
+  set_control(1, 0);
+
+  // Update by command, and a snapshot while idle
+  reg_write(REG_CONTROL, 32'h5);
+  wait_update_done();
+  compare_tables(0, 31, 3, "tables after a commanded update");
+  take_snapshot(2, disturbance_i, disturbance_q, found);
+  check(found && disturbance_i == 0 && disturbance_q == 0, "idle snapshot shows a disturbance");
+
+  // Each interrupt enable alone
+  trigger_now(TRIGGER_SEGMENT);
+  custom_frame(8, 1, 0);
+  custom_frame(3, 1, 0);
+  custom_frame(8, 1, 0);
+  wait_custom_done();
+  wait_slots(4);
+  read_status(status);
+  model.output_missing = status[STATUS_OUTPUT_MISSING];
+  for (int bit_number = 8; bit_number <= 13; bit_number++) begin
+    reg_write(REG_IRQ_ENABLE, 1 << bit_number);
+    check_irq($sformatf("enable of STATUS bit %0d", bit_number));
+  end
+  clear_flags(32'h3F00);
+  reg_write(REG_IRQ_ENABLE, 32'h3F00);
+  check_irq("all enables, no flag");
+  reg_write(REG_IRQ_ENABLE, 0);
+
+
+  // An access after an odd number of accesses, then a core reset
+  odd_access_core_reset();
+  reg_check(REG_ID);
+
+  // An update with no played point after the reset
+  reg_check(REG_PLAYED_FILL);
+  reg_write(REG_CONTROL, 32'h5);
+  wait_update_done();
+  compare_tables(0, 31, 1, "tables after an update with nothing played");
+endtask
+
+// =============================================================================
+// Hold counts 1 and 64, point 511, saturation and clipping
+// =============================================================================
+
+task automatic load_extreme_tables(int first_point, int last_point);
+  for (int c = 0; c < CAVITIES; c++)
+    for (int p = first_point; p <= last_point; p++)
+      load_table_value(c, p, ((c + p) % 2) ? 32767 : -32768, ((c + p) % 3 == 0) ? -32768 : 32767 - p);
+endtask
+
+task automatic test_limits();
+  bench_start();
+
+  // Hold 64 in the fill, hold 1 in the flattop, up to point 511
+  set_control(1, 1);
+  write_sequencer(64, 1, 16'h4000, 1, 509, 511);
+  reg_write(REG_CLIP_LIMIT, 16'h7FFF);
+  // Every delay 1..8 once, and the largest shifts and Q-filter gain on cavity 7
+  for (int c = 0; c < CAVITIES; c++)
+    write_cavity(c, 300 - 40 * c, -60 + 9 * c, 1200 + 20 * c, 55 - 7 * c, 6, 12, 1 + c,
+                 600 + 50 * c, 200 - 15 * c, 30 + 3 * c, 1800 + 120 * c, -400 + 60 * c);
+  write_cavity(7, 2047, -2048, -2048, 2047, 15, 15, 8, 4095, 100, 20, 4000, -4000);
+  write_horizon(16384);
+  load_tables(0, 1);
+  load_tables(509, 511);
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_pulse_end();
+  check_played();
+  wait_update_done();
+  compare_records(0, 1, 1, "records with hold 64");
+  compare_records(509, 511, 1, "records at points 509 to 511");
+  compare_tables(0, 1, 1, "tables with hold 64");
+  compare_tables(509, 511, 1, "tables at points 509 to 511");
+
+  // Segment switch in frame 10 of a 64-frame point
+  start_pulse();
+  wait_model_point(0, 1, 10);
+  segment_switch();
+  wait_pulse_end();
+  check_played();
+  wait_update_done();
+  compare_records(0, 1, 1, "records of a point cut short");
+  compare_tables(0, 1, 1, "tables after a point cut short");
+
+  // Saturating tables and gains
+  load_extreme_tables(0, 1);
+  load_extreme_tables(509, 511);
+  for (int s = 0; s < 2; s++)
+    for (int k = 0; k < 8; k++)
+      reg_write(REG_HORIZON + 32 * s + 4 * k, (k % 2) ? 32'h7FFF_8000 : 32'h8000_7FFF);
+  start_pulse();
+  wait_pulse_end();
+  wait_update_done();
+  compare_records(0, 1, 1, "records with saturating tables");
+  compare_records(509, 511, 1, "records with saturating tables at the end");
+  compare_tables(0, 1, 1, "saturated tables");
+  compare_tables(509, 511, 1, "saturated tables at the end");
+
+  // Full-scale probe, largest gains and a small clip limit
+  probe_mode = PROBE_FULL_SCALE;
+  set_control(1, 1);
+  write_sequencer(1, 3, 16'hFFFF, 2, 4, 7);
+  reg_write(REG_CLIP_LIMIT, 16'd1000);
+  for (int c = 0; c < CAVITIES; c++)
+    write_cavity(c, (c % 2) ? 2047 : -2048, (c % 3) ? -2048 : 2047, (c % 2) ? -2048 : 2047, 2047, c % 2, 0,
+                 1 + c, 4095, (c % 2) ? 2047 : -2048, (c % 2) ? -2048 : 2047,
+                 (c % 2) ? 32767 : -32768, (c % 2) ? -32768 : 32767);
+  load_extreme_tables(0, 7);
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_pulse_end();
+  wait_update_done();
+  compare_records(0, 7, 1, "records at full scale");
+  compare_tables(0, 7, 1, "tables at full scale");
+
+  // Full-scale drive
+  reg_write(REG_CLIP_LIMIT, 16'h7FFF);
+  start_pulse();
+  wait_pulse_end();
+  wait_update_done();
+  compare_records(0, 7, 1, "records at full-scale drive");
+  probe_mode = PROBE_PATTERN;
+
+  // Single-point fill and flattop
+  write_sequencer(3, 0, 16'h8000, 2, 5, 5);
+  start_pulse();
+  wait_pulse_end();
+  check_played();
+  wait_update_done();
+  compare_records(0, 0, 1, "record of a single-point fill");
+  compare_records(5, 5, 1, "record of a single-point flattop");
+  compare_tables(0, 7, 1, "tables after single-point segments");
+  wait_slots(8);
+  check_lanes_locked("limits end");
+endtask
+
+// =============================================================================
+// Clock phase offsets
+// =============================================================================
+
+task automatic test_phases();
+  int status;
+  int adc_steps[6] = '{0, 1700, 3500, 5300, 7100, 8900};
+  int dac_steps[6] = '{0, 900, 0, 2600, 1300, 4100};
+  int core_steps[6] = '{0, 2100, 4300, 0, 6200, 1500};
+  delay_offset = 3;
+  bench_start();
+  configure_pattern(2, 3, 6, 4, 7, 0);
+  load_tables(0, 7);
+  for (int i = 0; i < 6; i++) begin
+    real earlier_max;
+    rephase(adc_steps[i], dac_steps[i], core_steps[i]);
+    clear_flags(32'h3F00);
+    earlier_max = latency_max_ns;
+    latency_max_ns = 0.0;
+    start_pulse();
+    wait_model_point(0, 1, 1);
+    wait_lanes_locked($sformatf("phase step %0d", i));
+    wait_ns(300.0);
+    clear_flags(1 << STATUS_OUTPUT_MISSING);
+    wait_pulse_end();
+    read_status(status);
+    check(!status[STATUS_OUTPUT_MISSING],
+          $sformatf("phase step %0d: a DAC slot missed its word in a steady stream", i));
+    compare_records(0, 7, 1, $sformatf("records at phase step %0d", i));
+    check_lanes_locked($sformatf("phase step %0d", i));
+    note($sformatf("phase step %0d (ADC %0d ps, DAC %0d ps, core %0d ps later): latency up to %0.1f ns",
+                   i, adc_steps[i], dac_steps[i], core_steps[i], latency_max_ns));
+    if (earlier_max > latency_max_ns) latency_max_ns = earlier_max;
+  end
+endtask
+
+// =============================================================================
+// Closed loop with a delayed cavity
+// =============================================================================
+
+task automatic loop_pulse(string what, int check_cavity, longint tolerance, bit expect_large);
+  int first_slot, last_slot;
+  longint largest;
+  longint disturbance_i, disturbance_q;
+  bit found;
+  clear_flags(32'h3F00);
+  start_pulse();
+  first_slot = slot_number;
+  wait_model_point(0, 4, 2);
+  take_snapshot(check_cavity, disturbance_i, disturbance_q, found);
+  if (found && !expect_large)
+    check((disturbance_i >>> 12) <= tolerance && (disturbance_i >>> 12) >= -tolerance &&
+          (disturbance_q >>> 12) <= tolerance && (disturbance_q >>> 12) >= -tolerance,
+          $sformatf("%s: snapshot disturbance (%0d, %0d) beyond %0d", what, disturbance_i >>> 12,
+                    disturbance_q >>> 12, tolerance));
+  wait_pulse_end();
+  last_slot = slot_number;
+  for (int c = 0; c < CAVITIES; c++) begin
+    largest = largest_disturbance(c, first_slot, last_slot);
+    if (c == check_cavity) note($sformatf("%s: cavity %0d largest |d| %0d", what, c, largest));
+    if (expect_large && c == check_cavity)
+      check(largest >= tolerance, $sformatf("%s: cavity %0d largest |d| %0d, expected over %0d",
+                                            what, c, largest, tolerance));
+    else if (!expect_large || c != check_cavity)
+      check(largest <= tolerance, $sformatf("%s: cavity %0d largest |d| %0d over %0d", what, c, largest,
+                                            tolerance));
+  end
+  compare_records(0, 19, 1, what);
+endtask
+
+task automatic test_loop();
+  bench_start();
+
+  // Broad cavity, loop delay of four frames, pure feedforward with a step at point 4
+  probe_mode = PROBE_CAVITY;
+  cavity_feed = 1;
+  for (int c = 0; c < CAVITIES; c++) begin
+    cavity.set_broad(c, 16.0, 4.0, 4);
+    cavity.dither[c] = 0;
+    cavity.closed[c] = 1;
+  end
+  set_control(1, 0);
+  write_sequencer(4, 15, 16'h0000, 4, 16, 19);
+  reg_write(REG_CLIP_LIMIT, 16'h7FFF);
+  for (int c = 0; c < CAVITIES; c++) begin
+    write_cavity(c, 1024, 0, 1024, 0, 8, 12, 4, 2048, 0, 0, 0, 0);
+    for (int p = 0; p < 20; p++) load_table_value(c, p, p < 4 ? 0 : 4000 - 200 * c, p < 4 ? 0 : -1000 + 100 * c);
+  end
+  loop_pulse("feedforward step, matched delay", 4, 4, 0);
+
+  // Cavity 4 programmed two frames short
+  write_cavity(4, 1024, 0, 1024, 0, 8, 12, 2, 2048, 0, 0, 0, 0);
+  loop_pulse("feedforward step, delay two frames short", 4, 1000, 1);
+  write_cavity(4, 1024, 0, 1024, 0, 8, 12, 4, 2048, 0, 0, 0, 0);
+
+  // Narrow cavity of 217 Hz half-bandwidth at 11.79 MS/s, detuned by 40 Hz
+  for (int c = 0; c < CAVITIES; c++) begin
+    real a_re, a_im, b, one_re, one_im, k1_real, k2_re, k2_im;
+    real u0_i, u0_q, den, y_re, y_im;
+    int k1, k2_i, k2_q;
+    cavity.set_narrow(c, 217.0, 40.0, 11.79e6, 32.0, 4);
+    a_re = cavity.pole_re[c];
+    a_im = cavity.pole_im[c];
+    b = cavity.gain_re[c];
+    one_re = 1.0 - a_re;
+    one_im = -a_im;
+    k1_real = 4.0 / b;
+    k2_re = 32768.0 * one_re / b;
+    k2_im = 32768.0 * one_im / b;
+    k1 = int'(k1_real + 0.5);
+    k2_i = int'(k2_re + (k2_re >= 0 ? 0.5 : -0.5));
+    k2_q = int'(k2_im + (k2_im >= 0 ? 0.5 : -0.5));
+    write_cavity(c, k1, 0, k2_i, k2_q, 2, 15, 4, 64, 0, 0, 0, 0);
+    u0_i = 1500.0 + 100.0 * c;
+    u0_q = -500.0;
+    // Steady state y = b u0 / (1 - a)
+    den = one_re * one_re + one_im * one_im;
+    y_re = b * (u0_i * one_re + u0_q * one_im) / den;
+    y_im = b * (u0_q * one_re - u0_i * one_im) / den;
+    cavity.preset(c, y_re, y_im);
+    for (int p = 0; p < 20; p++)
+      load_table_value(c, p, int'(u0_i) + (p < 4 ? 0 : 1500), int'(u0_q) + (p < 4 ? 0 : 300));
+  end
+  // The inverse model multiplies a 1 LSB probe step by about 270, and the Q-filter gain of 1/64
+  // averages it, so 48 LSB (3% of the 1500 LSB step) is allowed for the estimate.
+  loop_pulse("narrow cavity, feedforward step", 2, 48, 0);
+
+  check(cavity.causality_misses == 0,
+        $sformatf("cavity model needed %0d drive samples before the DAC showed them", cavity.causality_misses));
+  check_lanes_locked("loop end");
+endtask
+
+// =============================================================================
+// Test modes
+// =============================================================================
+
+task automatic forget_memories();
+  for (int c = 0; c < CAVITIES; c++)
+    for (int p = 0; p < POINTS; p++) begin
+      model.table_known[c][p] = 0;
+      model.record_known[c][p] = 0;
+    end
+endtask
+
+task automatic test_scan();
+  int attempts;
+  delay_offset = 5;
+  bench_start();
+  configure_pattern(8, 5, 2, 8, 15, 0);
+  load_tables(0, 15);
+
+  // scan_en has no effect while test_mode is low
+  clear_flags(32'h3F00);
+  @(negedge scan_clk);
+  scan_en = 1;
+  start_pulse();
+  wait_pulse_end();
+  scan_en = 0;
+  wait_lanes_locked("pulse with scan_en high in function mode");
+  compare_records(0, 15, 1, "records of a pulse with scan_en high in function mode");
+  check_status(1 << STATUS_OUTPUT_MISSING, "pulse with scan_en high in function mode");
+
+  for (int domain = 0; domain < 4; domain++) begin
+    logic [287:0] last_value;
+    int changes, first_change, last_change, sample;
+    start_pulse();
+    wait_model_point(0, 2, 1);
+
+    // Two shift clocks, then capture. The lanes are ramping, so every DAC clock moves the output.
+    @(negedge scan_clk);
+    lane_checking = 0;
+    adc_stream_on = 0;
+    test_domain = domain[1:0];
+    test_mode = 1;
+    scan_en = 1;
+    repeat (2) @(negedge scan_clk);
+    scan_en = 0;
+    @(negedge clk_dac);
+    last_value = dac_data;
+    changes = 0;
+    first_change = -1;
+    last_change = -1;
+    for (sample = 1; sample <= 30; sample++) begin
+      @(negedge clk_dac);
+      if (dac_data != last_value) begin
+        changes++;
+        if (first_change < 0) first_change = sample;
+        last_change = sample;
+      end
+      last_value = dac_data;
+    end
+    if (domain == 1)
+      check(changes == 2 && last_change == first_change + 1,
+            $sformatf("capture in the clk_dac domain: output changed %0d times (DAC cycles %0d to %0d), expected two in a row",
+                      changes, first_change, last_change));
+    else
+      check(changes == 0, $sformatf("capture in domain %0d: DAC output changed %0d times", domain, changes));
+    scan_en = 1;
+    @(negedge scan_clk);
+    scan_en = 0;
+    test_mode = 0;
+    test_domain = 2'd0;
+
+    // Back to function
+    reset_all(120.0);
+    lanes_init();
+    lane_checking = 1;
+    forget_memories();
+    adc_stream_on = 1;
+    wait_host_ready(attempts);
+    configure_pattern(8, 5, 2, 8, 15, 0);
+    load_tables(0, 15);
+  end
+
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_pulse_end();
+  wait_lanes_locked("after the test modes");
+  compare_records(0, 15, 1, "records after the test modes");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after the test modes");
+endtask
+
+// =============================================================================
+// Dispatch
+// =============================================================================
+
+task automatic run_test();
+  case (test_name)
+    "workload": test_workload();
+    "resets":   test_resets();
+    "frames":   test_frames();
+    "host":     test_host();
+    "limits":   test_limits();
+    "phases":   test_phases();
+    "loop":     test_loop();
+    "scan":     test_scan();
+    default:    fail($sformatf("unknown test %s", test_name));
+  endcase
+  wait_ns(500.0);
+endtask
