@@ -12,15 +12,18 @@ its budgets, and reported only faults that they could show with a failing
 case. Findings DR-01 to DR-15 come from that review. Findings DR-16 to DR-21
 come from a second review of the same kind, of the plan with the first fixes
 in it. The plan was fixed after each review, and the Field Regulator
-Specification holds the result.
+Specification holds the result. DR-22 and DR-23 are weaknesses of the RTL
+that were found and fixed after the reviews.
 
 2 Findings
 ==========
 
 The findings are listed below with the failing case, the severity, the fix
-or the reason for none, and the bench run or check that covers each. Bench
-runs are named by their ``+test=`` argument, as in the Field Regulator
-Specification, section 10.2.
+or the reason for none, and the test or run that covers each. Bench runs are
+named by their ``+test=`` argument, as in the Field Regulator Specification,
+section 10.2. Flow runs are named R01 (first synthesis and trial placement),
+R02 (trims of the history, the lanes and the bridge) and R03 (clock gating,
+synthesis margin and the placement of record).
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +34,7 @@ Specification, section 10.2.
      - Failing case
      - Severity
      - Fix or reason
-     - Covered by
+     - Test or run
    * - DR-01
      - CIC slots not phased to the data
      - A frame is 16 DAC cycles, and a cavity's word reaches the DAC side in
@@ -42,7 +45,7 @@ Specification, section 10.2.
      - After any reset the slot counter starts 3 DAC cycles after the first
        cavity-0 word, cavity ``c`` at slot ``2c``. A missing word repeats
        the last sample and is flagged.
-     - ``phases``
+     - ``phases``, ``workload``
    * - DR-02
      - Wrong drive sample subtracted
      - The block delays the drive by 2.3 to 3 frames, but the observer
@@ -50,7 +53,7 @@ Specification, section 10.2.
        ``g`` = 0.45 at ``D`` = 3.
      - high
      - Per-cavity drive history, ``u[n-D]`` subtracted.
-     - ``closed_loop``
+     - ``loop``
    * - DR-03
      - Direct-form model too coarse
      - A cavity of 200 Hz half-bandwidth has ``c0 + c1`` = 0.22 LSB with
@@ -58,7 +61,7 @@ Specification, section 10.2.
      - high
      - Difference form with a shift on each coefficient, disturbance
        accumulator with 12 fraction bits.
-     - ``narrow_cavity``
+     - ``loop``
    * - DR-04
      - Crossings reset one side at a time
      - ``rst_adc_n`` alone lets the core read six stale words.
@@ -74,24 +77,27 @@ Specification, section 10.2.
        while a synchronizer still holds the slave.
      - high
      - The slave is released directly by ``hresetn``, which the system
-       releases synchronously.
-     - ``bridge_reset``
+       releases synchronously. A transfer in the first cycle after it waits
+       for the reset handshake and is then served.
+     - ``resets``
    * - DR-06
      - Early SRAM clock spends the skew
      - Clocking the SRAMs 0.5 ns early leaves 0.1 ns of the 0.6 ns skew for
        a tree across 2.4 mm.
      - high
      - SRAM clocks balanced, read data captured beside the pins, input hold
-       padded inside the wrappers.
-     - Sign-off timing at both corners, insertion and skew table
+       padded inside the wrappers. R03 shows -0.073 ns at four read-capture
+       endpoints of record 2 with ideal clocks.
+     - R03 (placed, slow corner), routed timing not yet covered
    * - DR-07
      - ``clk_dac`` over the scan budget
      - 16 lanes of 123 flops and a 16-cycle hold register need 33 chains in
        all.
      - high
-     - The data-phased slots make the first comb register the hold
-       register, about 92 flops a lane.
-     - Flop count per domain at the first synthesis
+     - The data-phased slots remove the hold register, and the lane keeps
+       only its two integrators, 37 flops. R01 counted 1,526 flops in
+       ``clk_dac`` (6 chains), R03 646 (3 chains).
+     - R01, R03
    * - DR-08
      - Segment switch corrupts records
      - ``trig_segment`` in frame 10 of a 64-frame point scales 10 errors by
@@ -100,7 +106,7 @@ Specification, section 10.2.
      - Mean over the frames summed, played points kept per segment, errors
        beyond the last played point taken as 0, misplaced triggers ignored
        and flagged.
-     - ``triggers``
+     - ``limits``, ``host``
    * - DR-09
      - No fill profile, drive between pulses
      - A constant setpoint drives the fill feedforward to its limit, and the
@@ -108,21 +114,22 @@ Specification, section 10.2.
      - medium
      - Fill setpoint ramps to the flattop, drive 0 outside a pulse, states
        cleared at the pulse start, integrator held while clipped.
-     - ``triggers``, ``limits``, ``workload``
+     - ``workload``, ``limits``, ``frames``
    * - DR-10
      - Macro supply stripes parallel to Metal5
      - Rotated, the SRAMs' Metal4 stripes run east-west, so Metal5 straps
        meet only some of them.
      - medium
      - No Metal5 power over the macros, TopMetal1 straps cross the stripes
-       with stacked vias.
-     - Sign-off grid, macro and IR checks
+       with stacked vias. The grid is built in R03, and its checks have not
+       run.
+     - not yet covered
    * - DR-11
      - Host snapshot tears
      - Four words read at about 100 ns each span several frames.
      - medium
      - All snapshot values captured from one update on a host command.
-     - ``host``
+     - ``workload``, ``host``
    * - DR-12
      - Coefficient writes not atomic
      - ``k1`` and ``k2`` written a frame apart give a large model error for
@@ -137,16 +144,18 @@ Specification, section 10.2.
      - low
      - Not changed. The requirements give the gains per segment, and a
        per-cavity scale needs a second multiplier. The limitation is stated
-       in the specification.
-     - Field Regulator Specification, section 4.4
+       in the Field Regulator Specification, section 4.4.
+     - not yet covered
    * - DR-14
      - Comb latency
      - Combs on the input-rate enable alone take 32 DAC cycles, and the
        latency reaches about 416 ns.
      - low
-     - First comb when the word is taken, second comb and first integrator
-       in the next cycle.
-     - ``workload`` (latency figure)
+     - The new first difference is loaded into the first integrator when the
+       word is taken, and the second integrator is the output register, so
+       a word reaches ``dac_data`` 2 DAC cycles after its slot. The workload
+       run measures 140.5 ns against the 280 ns limit.
+     - ``workload``
    * - DR-15
      - Host table update across a pulse
      - A host read-modify-write that spans a pulse loses that pulse's
@@ -157,12 +166,14 @@ Specification, section 10.2.
      - ``host``
    * - DR-16
      - Drive history too short
-     - The block alone takes about 267 ns (3.15 frames) to the CIC peak, so a
-       history of 4 frames (339 ns) leaves too little for the loop outside.
+     - The block alone takes about 3 frames to the CIC peak, so a history of
+       4 frames (339 ns) leaves too little for the loop outside.
      - high
-     - ``D`` widened to 1 to 8 frames (679 ns). The history costs 256 flops
-       per frame of depth, 2,048 in all, counted in the scan budget.
-     - ``closed_loop``, flop count at the first synthesis
+     - ``D`` of 1 to 6 frames (509 ns). With the measured latency the block
+       takes about 220 ns of it and leaves about 290 ns outside. The history
+       costs 256 flops per frame of depth. A depth of 8 put R01 three chains
+       over the scan budget, so R02 cut it to 6 (1,536 flops).
+     - ``loop``, ``limits``, R01, R03
    * - DR-17
      - ADC loss leaves the drive on
      - ADC words stop during a pulse, and the pulse never reaches its end,
@@ -171,7 +182,7 @@ Specification, section 10.2.
      - A 64-core-cycle input-loss timeout ends the pulse and sets
        ``INPUT_LOST``. Lanes take 0 from the fourth consecutive missing
        word.
-     - ``input_loss``
+     - ``frames``
    * - DR-18
      - Core reset leaves a DAC offset
      - ``rst_core_n`` alone stops the drive words, and the lanes hold their
@@ -179,7 +190,7 @@ Specification, section 10.2.
      - high
      - Lanes clear whenever the output FIFO clears or the schedule
        restarts, and output 0 until the new schedule.
-     - ``core_reset_ramp``
+     - ``resets``
    * - DR-19
      - Frame shift overflows the output FIFO
      - After a frame error the frame phase moves, the running schedule no
@@ -187,7 +198,7 @@ Specification, section 10.2.
      - high
      - A realign mark travels with the first cavity-0 word after a frame
        error and restarts the schedule with cleared lanes.
-     - ``frame_shift``, ``frames``
+     - ``frames``
    * - DR-20
      - Asynchronous FIFO clear can hang
      - A FIFO side cleared asynchronously from the other domain can leave
@@ -203,7 +214,27 @@ Specification, section 10.2.
      - high
      - The bridge runs the same handshake, ends an open access with ERROR
        and keeps both toggles at 0 until both sides are out of reset.
-     - ``bridge_reset``
+     - ``resets``
+   * - DR-22
+     - Spurious status event on a reset of the ADC or DAC domain
+     - ``rst_adc_n`` or ``rst_dac_n`` alone returns that domain's event
+       toggle to 0, and the core sees the change as a ``FRAME_ERROR`` or
+       ``OUTPUT_MISSING`` event that did not happen.
+     - low
+     - Each toggle edge is taken one cycle late and dropped while the FIFO
+       between the same two domains is closed.
+     - ``resets``, ``frames`` (``FRAME_ERROR``), ``OUTPUT_MISSING`` not yet
+       covered
+   * - DR-23
+     - A pending pulse with no ADC input locks the host out
+     - ``trig_pulse`` arrives while no ADC words come. The pulse stays
+       pending until a core reset, and every locked register and memory
+       access gets ERROR.
+     - high
+     - A pending pulse that sees no cavity-0 word for 64 core cycles is
+       cancelled and sets ``INPUT_LOST``. Clearing ``run_enable`` also
+       cancels it.
+     - not yet covered
 
 3 Architecture changes
 ======================
@@ -213,3 +244,7 @@ designed. Reviewers who had no part in the change get the requirements and
 the changed plan, work concrete cases through it, and report only faults that
 they can show. Each finding gets a row in the table above with its fix and
 the run that covers it, and the specification is updated before the RTL.
+
+After R01 the drive history was cut from 8 to 6 frames to meet the scan
+budget, which changes the fix of DR-16. The derivation is in the Field
+Regulator Specification, section 9.4.

@@ -5,13 +5,14 @@ Field Regulator Integration Notes
 1 Block
 =======
 
-The field regulator is a hardened block of about 2,400 µm by 1,500 µm of core
-(the final size follows the first synthesis), with its eight SRAMs along the
-north edge. The ADC bus enters at the west edge, the DAC bus leaves at the
-east edge, and the host, timing and test ports are on the south edge. The
-north edge has no pins. Signals and clocks are routed on Metal1 to Metal5,
-and the block's power grid ends on TopMetal1. TopMetal2 belongs to the chip
-top. The top may route over the block on TopMetal2 only.
+The field regulator is a hardened block with a die of 2,597.3 µm by 1,625.4 µm
+and a core of 2,581.9 µm by 1,610.3 µm in the placement of record (R03), with
+its eight SRAMs along the north edge. The outline follows the synthesized cell
+area and can still change with it. The ADC bus enters at the west edge, the
+DAC bus leaves at the east edge, and the host, timing and test ports are on
+the south edge. The north edge has no pins. Signals and clocks are routed on
+Metal1 to Metal5, and the block's power grid ends on TopMetal1. TopMetal2
+belongs to the chip top. The top may route over the block on TopMetal2 only.
 
 The ports and their behaviour are given in the Field Regulator Interface.
 The floorplan and the budgets behind it are in the Field Regulator
@@ -139,12 +140,16 @@ others, at any time. The release rules are listed below.
      - Release
    * - ``hresetn``
      - Must be released synchronously to ``hclk`` by the system, because it
-       resets the AHB slave directly. The block times it as recovery and
-       removal on ``hclk``, with half the period outside the block. A
-       transfer may start in the first cycle after the release.
+       resets the AHB slave directly, and must stay low for at least three
+       ``hclk`` cycles. The block times it as recovery and removal on
+       ``hclk``, with half the period outside the block. A transfer may start
+       in the first cycle after the release. It is held with wait states
+       until the block's reset handshake completes and is then served.
    * - ``rst_core_n``, ``rst_adc_n``, ``rst_dac_n``
      - May be released at any time. Each is released inside the block
-       through its domain's two-flop synchronizer.
+       through its domain's two-flop synchronizer. ``hresetn`` has no such
+       synchronizer and reaches ``clk_core`` only through the bridge's reset
+       handshake.
 
 Each crossing between two domains reopens only after a four-phase handshake
 between its sides, so both clocks of a crossing must run for a reset to
@@ -167,11 +172,46 @@ are bypassed, so the tester holds ``rst_core_n``, ``rst_adc_n`` and
 5.2 Scan chains
 ---------------
 
-The block has 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``, each of
-at most 300 flops of one clock domain. The chains are stitched in the layout,
-so the RTL leaves ``scan_in`` unread and ties ``scan_out`` low, and only the
-netlist and the GDS carry them. The OCC flops are not on any chain. Shift runs
-on ``scan_clk`` at up to 25 MHz with ``test_mode`` and ``scan_en`` high.
+The block has up to 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``,
+each of at most 300 flops of one clock domain. The chains are stitched in the
+layout, so the RTL leaves ``scan_in`` unread and ties ``scan_out`` low, and
+only the netlist and the GDS carry them. The OCC flops are not on any chain.
+Shift runs on ``scan_clk`` at up to 25 MHz with ``test_mode`` and ``scan_en``
+high. The clock gates have their test enable on ``scan_en``, so every gated
+flop shifts.
+
+The chains are numbered by domain, largest domain first. Their use in R03 is
+listed below. The tester's pattern files come from the final netlist, which
+fixes the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - Chains
+     - Domain
+     - Flops
+     - Flops a chain
+   * - 0 to 23
+     - ``clk_core``
+     - 7,121
+     - 296 to 297
+   * - 24 to 26
+     - ``clk_adc``
+     - 712
+     - 237 to 238
+   * - 27 to 29
+     - ``clk_dac``
+     - 646
+     - 215 to 216
+   * - 30
+     - ``hclk``
+     - 100
+     - 100
+   * - 31
+     - none
+     - 0
+     - ``scan_in[31]`` unread, ``scan_out[31]`` low
 
 5.3 Capture
 -----------
@@ -202,10 +242,11 @@ grid and package drop within the chip's budget less this 2.5%.
 7 Hand-off views
 ================
 
-The views are built from a clean checkout by ``make views`` into
-``build/views/``. The views and what each is for are listed below. None of
-them is committed. The Liberty views are written one corner per session, so
-each view has the clock-to-output of its corner.
+The views are to be built from a clean checkout into ``build/views/``. None
+has been built yet, because the flow stops at detailed placement (R03). The
+views and what each is for are listed below. None of them is committed. The
+Liberty views are written one corner per session, so each view has the
+clock-to-output of its corner.
 
 .. list-table::
    :header-rows: 1

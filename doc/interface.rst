@@ -74,7 +74,7 @@ because the chains are stitched in the layout.
      - ``hclk``
      - south
      - AHB reset, active low, asserted asynchronously, released
-       synchronously
+       synchronously, held low for at least three ``hclk`` cycles
    * - ``adc_valid``
      - in
      - 1
@@ -282,8 +282,9 @@ addresses are served. ``ahb_wdata`` is taken in the data phase.
 
 The data phase of a served transfer has wait states (``ahb_readyout`` low,
 ``ahb_resp`` 0) while the request crosses into ``clk_core`` and back. Their
-number is not fixed, and a transfer that reaches the core completes within
-32 ``hclk`` cycles. An OKAY ends with one cycle of ``ahb_readyout`` high and
+number is not fixed. A register access takes about 10 ``hclk`` cycles (200 ns)
+on average, and a transfer that reaches the core completes within 32 ``hclk``
+cycles. An OKAY ends with one cycle of ``ahb_readyout`` high and
 ``ahb_resp`` 0, in which ``ahb_rdata`` holds the read data. An ERROR ends with
 the two cycles of AHB-Lite, first ``ahb_readyout`` low with ``ahb_resp`` 1,
 then ``ahb_readyout`` high with ``ahb_resp`` 1. Wait states can come before
@@ -401,7 +402,7 @@ snapshot values.
    * - 0x0038
      - ``UPDATE_CYCLES``
      - RO
-     - [31:0] core cycles of the last update
+     - [15:0] core cycles of the last update, saturating at 65,535
    * - 0x0040
      - ``SNAP_PROBE_I``
      - RO
@@ -484,7 +485,7 @@ and writing 0 has no effect.
    * - [0]
      - ``pulse_active``
      - RO
-     - A pulse is pending or running
+     - A pulse is pending or running, or its last records are being written
    * - [1]
      - ``flattop``
      - RO
@@ -500,7 +501,7 @@ and writing 0 has no effect.
    * - [8]
      - ``PULSE_DONE``
      - W1C
-     - A pulse ended
+     - A pulse ended and its last records are written
    * - [9]
      - ``UPDATE_DONE``
      - W1C
@@ -512,7 +513,8 @@ and writing 0 has no effect.
    * - [11]
      - ``INPUT_LOST``
      - W1C
-     - A pulse ended by the input-loss timeout
+     - A pulse ended by the input-loss timeout, or a pending pulse was
+       cancelled for lack of input
    * - [12]
      - ``OUTPUT_MISSING``
      - W1C
@@ -547,7 +549,8 @@ Each cavity ``c`` (0 to 7) has the block of settings below at
      - [27:16] ``k2.i``, [11:0] ``k2.q``, signed
    * - 0x08
      - ``SHIFTS``
-     - [3:0] ``s1``, [11:8] ``s2``, [18:16] ``D`` minus 1
+     - [3:0] ``s1``, [11:8] ``s2``, [18:16] ``D`` minus 1 (``D`` 1 to 6,
+       values 6 and 7 act as ``D`` = 6)
    * - 0x0C
      - ``Q_GAIN``
      - [11:0] ``q_gain``, unsigned
@@ -595,20 +598,24 @@ offset 0x1C of each cavity block, 0x0200 to 0x3FFC and 0xC000 to 0xFFFC.
 ----------------------------------------------------
 
 Locked registers and the memory windows are refused with ERROR from the cycle
-in which a pulse becomes pending until its end, and until the end of the
-automatic update that follows it. A host write and a trigger or update start
-that reach the core in the same cycle are taken in either order. The write
-then either completes with OKAY before the lock, and the pulse or update uses
-the new value, or it gets ERROR and leaves the old value. A memory access is
-not split by the lock, and it does not disturb the pulse or the update.
+in which a pulse becomes pending until its end or its cancel, and until the end
+of the automatic update that follows it. A pulse ends when ``PULSE_DONE`` is
+set, a few cycles after its last frame tick, once its last records are written.
+``pulse_active`` stays 1 until then, and an automatic update sets
+``update_busy`` in the same cycle, so the lock has no gap. A host write and a
+trigger or update start that reach the core in the same cycle are taken in
+either order. The write then either completes with OKAY before the lock, and
+the pulse or update uses the new value, or it gets ERROR and leaves the old
+value. A memory access is not split by the lock, and it does not disturb the
+pulse or the update.
 
 Reads of locked registers are served at any time. ``PLAYED_FILL`` and
 ``PLAYED_FLATTOP`` are cleared at the start of a pulse and follow it, and
 they are final once ``PULSE_DONE`` is set. The value of ``UPDATE_CYCLES`` is
 free while an update runs, and final once ``UPDATE_DONE`` is set.
 
-A clear of ``run_enable`` does not end a pulse that is pending or running.
-``auto_update`` is read when the pulse ends.
+A clear of ``run_enable`` cancels a pending pulse without a flag. It does not
+end a running pulse. ``auto_update`` is read when the pulse ends.
 
 A host read-modify-write of a table that spans a pulse silently loses that
 pulse's update (DR-15). To detect it, the host reads ``PULSE_COUNT`` before
@@ -658,20 +665,29 @@ is the one in which the sequencer takes the event.
      - Ignored, ``TRIGGER_ERROR``
    * - ``trig_pulse`` and ``start_update`` together
      - idle, ``run_enable`` 1
-     - One of them is taken and the other is ignored with
-       ``TRIGGER_ERROR``. Which one is free.
+     - The pulse becomes pending. The update request is ignored with
+       ``TRIGGER_ERROR``.
+   * - ``run_enable`` cleared
+     - pending
+     - The pending pulse is cancelled, no flag, ``PULSE_COUNT`` unchanged.
+       A pulse whose starting tick came first runs to its end.
+   * - No cavity-0 word for 64 core cycles after the trigger
+     - pending
+     - The pending pulse is cancelled, ``INPUT_LOST``, ``PULSE_COUNT``
+       unchanged, no ``PULSE_DONE``
 
-The state changes at frame ticks, at the pulse end and at the input-loss
-timeout. An event whose pin edge lies within 3 ``clk_core`` cycles of such a
-change can be taken in the state before or after it. The order is free, and
-the outcome is the one of the table for the state in which it is taken. A
-``trig_segment`` at the tick that ends point ``LF`` therefore either ends the
-fill with the same result or is ignored with ``TRIGGER_ERROR``. A
-``trig_pulse`` at the tick that ends a pulse either starts the next pulse or
-is ignored with ``TRIGGER_ERROR``.
+The state changes at frame ticks, at the pulse end, at the input-loss timeout
+and at the cancel of a pending pulse. An event whose pin edge lies within 3
+``clk_core`` cycles of such a change can be taken in the state before or after
+it. The order is free, and the outcome is the one of the table for the state in
+which it is taken. A ``trig_segment`` at the tick that ends point ``LF``
+therefore either ends the fill with the same result or is ignored with
+``TRIGGER_ERROR``. A ``trig_pulse`` at the tick that ends a pulse either starts
+the next pulse or is ignored with ``TRIGGER_ERROR``.
 
-A pending pulse has no timeout. It starts at the next frame tick, and while
-no frames arrive it stays pending until a core reset.
+A pending pulse that sees no frame is cancelled, so a trigger without ADC
+input locks the host out for only about 65 core cycles. The exact cycle
+counts are given in the Field Regulator Specification, section 4.3.
 
 5.3 Snapshot
 ------------
@@ -694,9 +710,9 @@ set. ``FRAME_ERROR`` and ``OUTPUT_MISSING`` come from other domains and are
 set a few core cycles after their event. ``OUTPUT_MISSING`` is raised at most
 once per 16-cycle round of the schedule.
 
-A reset of the ADC side or the DAC side alone can set ``FRAME_ERROR`` or
-``OUTPUT_MISSING`` once, because it returns that side's event toggle to 0.
-The host clears both flags after such a reset.
+A reset of the ADC side or the DAC side sets neither flag. Events from those
+domains are dropped while the FIFO between the same two domains is closed,
+so a frame error or a missed word during a reset handshake is not flagged.
 
 6 Resets
 ========
@@ -720,6 +736,7 @@ resumes.
        request that the core side has not passed to the register file is
        dropped. One already passed completes there and its answer is lost,
        so a write open at ``hresetn`` may or may not take effect.
+       ``hresetn`` must stay low for at least three ``hclk`` cycles.
      - A transfer can start. It is held with wait states while the reset
        handshake ends, then served.
      - From the first cycle.
@@ -736,7 +753,8 @@ resumes.
        word reaches the DAC side.
    * - ``rst_adc_n``
      - ADC words are ignored. A running pulse ends by the input-loss
-       timeout, 64 core cycles after the last cavity-0 word.
+       timeout, 64 core cycles after the last cavity-0 word, and a pending
+       pulse is cancelled.
      - The capture's synchronizer holds it in reset for two more cycles.
        Words are dropped until the input FIFO is open and a frame marker
        arrives.
@@ -748,8 +766,8 @@ resumes.
      - ``dac_data`` is 0.
      - The FIFO opens within 16 ``clk_dac`` cycles. The first cavity-0 word
        at the FIFO head starts the schedule, slot 0 follows 3 DAC cycles
-       later, and each lane's output first changes within 3 DAC cycles of
-       its slot.
+       later, and each lane's output first changes 2 DAC cycles after its
+       slot.
 
 The memories keep their contents through all resets. In test mode the
 reset synchronizers are bypassed, and the reset pins act on the flops
