@@ -20,4 +20,9 @@ foreach option $options {
     lappend display -display_option [list $option false]
 }
 
-save_image -resolution 1.0 {*}$display $::env(IMAGE_FILE)
+# A width in pixels scales the whole die into a small picture
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    save_image -width $::env(IMAGE_WIDTH) {*}$display $::env(IMAGE_FILE)
+} else {
+    save_image -resolution 1.0 {*}$display $::env(IMAGE_FILE)
+}
