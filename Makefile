@@ -20,6 +20,7 @@ export PYTHON ?= python3
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/sim.mk
 
 # -----------------------------------------------------------------------------
 # Function checks
@@ -34,6 +35,8 @@ help:
 	@echo "make place     floorplan, grid, scan and placement"
 	@echo "make equiv     equivalence of the placed netlist with the RTL"
 	@echo "make early     sign-off's constraint checks on the placed design"
+	@echo "make occ-sim   capture pulses of each OCC"
+	@echo "make xcheck    four-state check of the control outputs after reset"
 	@echo "make signoff   the whole flow and the whole sign-off"
 
 lock:
@@ -49,7 +52,7 @@ mutants:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: mutants place equiv early check-floorplan
+ci: mutants occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-floorplan
 	@cat $(BUILD)/stage_times.txt 2>/dev/null || true
 
 # -----------------------------------------------------------------------------
