@@ -32,7 +32,7 @@ EQUIV_NEEDS      ?= place
 EQUIV_PASS       := $(SYNTH_DIR)/equiv.pass
 STAGE_TIMES      := $(abspath $(BUILD))/stage_times.txt
 
-.PHONY: synth equiv tools-present synth-tools-present
+.PHONY: synth equiv trial-cavities tools-present synth-tools-present
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -53,6 +53,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 		|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "synth $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
 	@cat $(SYNTH_DIR)/summary.txt
+
+# Trial synthesis of another cavity count, for the size study only
+TRIAL_CAVITIES   ?= 4
+trial-cavities:
+	mkdir -p $(BUILD)/trial_cavities_$(TRIAL_CAVITIES)
+	SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS=CAVITIES=$(TRIAL_CAVITIES) $(SYNTH_EXE) \
+		tools/synth.tcl $(BUILD)/trial_cavities_$(TRIAL_CAVITIES) $(SYNTH_SDC) $(SYNTH_RTL) \
+		> $(BUILD)/trial_cavities_$(TRIAL_CAVITIES)/synth.log 2>&1 \
+		|| { tail -30 $(BUILD)/trial_cavities_$(TRIAL_CAVITIES)/synth.log; exit 1; }
+	@cat $(BUILD)/trial_cavities_$(TRIAL_CAVITIES)/summary.txt
 
 # The layout reads one file, so the constraints that flow.sdc sources are
 # written into it

@@ -47,7 +47,14 @@ set_dont_use {
 # Named resets let clock gating see which asynchronous clears are resets
 set_reset_inputs {rst_core_n rst_dac_n rst_adc_n hresetn}
 
-read_rtl -top $top {*}$rtl_files
+# A trial of another cavity count passes its parameters here
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $top {*}$parameters {*}$rtl_files
 
 # Every register of the RTL stays under its own name and polarity, so that the
 # register-by-register checks against the RTL pair them
