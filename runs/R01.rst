@@ -41,7 +41,22 @@ observer engine, the setpoint ramp product and the error in one stage) and
 
 .. image:: place.png
 
-3 Diagnosis and fix
+3 Cavities served
+=================
+
+The requirements let the number of cavities (the parameter ``CAVITIES``) fall
+from 8 to as few as 4 after trial synthesis, to come near the estimate of
+34,000 cells. It stays at 8. The count is set by the shared datapath of the
+observer engine, which must take one cavity update in every core cycle
+whatever the number of cavities: its sixteen real multipliers and the
+per-cavity state read through wide multiplexers. A trial synthesis with
+``CAVITIES = 4`` on the script of R03 gave 60,752 cells against 73,922 with
+eight, so each cavity costs about 3,300 cells and even the smallest accepted
+value leaves the block at 1.8 times the estimate while it serves half the
+cavities. The cell count against the ceiling of 68,000 is kept as an open
+miss instead.
+
+4 Diagnosis and fix
 ===================
 
 The drive history (eight frames of 32 bits for eight cavities) and the CIC
