@@ -22,8 +22,10 @@ FLOW_NETLIST   ?= $(BUILD)/synth/$(DESIGN).v
 FLOW_SDC       ?= $(BUILD)/synth/$(DESIGN).sdc
 
 # The stock flow's make, one step at a time. Steps are chosen here, by the
-# digest of their inputs, so the flow's own time stamps play no part.
-FLOW = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+# digest of their inputs, so the flow's own time stamps play no part. It runs
+# serially even under make -j, because the flow's copy goals (do-5_route
+# after do-5_3_fillcell) are not ordered and would copy a stale database.
+FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
@@ -66,6 +68,21 @@ $(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RE
 $(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG),do-3_4_place_resized))
 $(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_CONFIG) flow/channels.tcl flow/place_checks.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 
+# Clock tree, routing and finishing. This tree builder spends skew on timing
+# unless -max_skew bounds it, so its arguments are given here in full, with
+# the fanout limit of the settings repeated. It spaces its own trunk buffers
+# for the clock layers, and a fixed spacing of 100 um gave a clk_core tree
+# of 38 levels and 3.3 ns (run R04).
+PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.40
+
+FLOW_SCRIPTS_CTS := flow/clock_roots.tcl flow/cts_repair.tcl
+
+$(eval $(call flow_step,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_SCRIPTS_CTS),CTS_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts))
+$(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) flow/global_route.tcl,do-5_1_grt))
+$(eval $(call flow_step,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG),do-5_2_route))
+$(eval $(call flow_step,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG),do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_step,6_1_fill,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
 # Files that a step writes beside its database
 $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_RESULTS)/1_synth.odb
 	@test -f $@
@@ -74,6 +91,14 @@ $(FLOW_RESULTS)/2_1_floorplan.sdc: $(FLOW_RESULTS)/2_1_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc: $(FLOW_RESULTS)/2_4_floorplan_pdn.odb
 	@test -f $@
 $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc: $(FLOW_RESULTS)/3_5_place_dp.odb
+	@test -f $@
+$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc: $(FLOW_RESULTS)/4_1_cts.odb
+	@test -f $@
+$(FLOW_RESULTS)/5_1_grt.sdc: $(FLOW_RESULTS)/5_1_grt.odb
+	@test -f $@
+$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc: $(FLOW_RESULTS)/5_3_fillcell.odb
+	@test -f $@
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.sdc: $(FLOW_RESULTS)/6_1_fill.odb
 	@test -f $@
 
 # -----------------------------------------------------------------------------
@@ -89,6 +114,7 @@ $(FLOW_WORK)/%.def: $(FLOW_RESULTS)/%.odb
 
 $(FLOW_WORK)/2_floorplan.png: IMAGE_VIEW = grid
 $(FLOW_WORK)/3_place.png: IMAGE_VIEW = cells
+$(FLOW_WORK)/6_final.png: IMAGE_VIEW = clock
 
 $(FLOW_WORK)/%.png: $(FLOW_WORK)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ IMAGE_VIEW=$(IMAGE_VIEW) \
@@ -159,6 +185,93 @@ check-floorplan-fails:
 		--netlist tests/cases/floorplan_bad.v --config $(FLOW_CONFIG) $(FLOW_LEFS); then \
 		echo "check_floorplan.py passed a bad layout"; exit 1; \
 	else echo "check_floorplan.py rejected the bad layout, as it must"; fi
+
+# -----------------------------------------------------------------------------
+# Timing by mode and corner after the tree
+# -----------------------------------------------------------------------------
+
+CORNERS_TIMED := slow fast
+STAGE_DB_cts   := $(FLOW_RESULTS)/4_cts.odb
+STAGE_DB_grt   := $(FLOW_RESULTS)/5_1_grt.odb
+STAGE_DB_final := $(FLOW_RESULTS)/6_final.odb
+RCX_RULES      := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+STAGE_RCX_final := TIMING_EXTRACTION_RULES=$(RCX_RULES) CLOCK_EXTRACTION_RULES=$(RCX_RULES)
+
+# $(1) stage, $(2) mode, $(3) corner
+define mode_timing
+$(FLOW_WORK)/timing_$(1)/$(2)_$(3).txt: $(STAGE_DB_$(1)) constraints/$(2).sdc constraints/common.sdc \
+		constraints/functional.sdc flow/mode_timing.tcl
+	@mkdir -p $$(dir $$@)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_DB=$$< TIMING_SDC=constraints/$(2).sdc \
+		TIMING_CORNER=$(3) TIMING_REPORT=$$@.new TIMING_PATHS=$$(basename $$@)_paths.txt $(STAGE_RCX_$(1)) \
+		$(PNR_EXE) -no_init -threads 4 -exit flow/mode_timing.tcl > $$(basename $$@).log 2>&1 \
+		|| { tail -20 $$(basename $$@).log; exit 1; }
+	mv $$@.new $$@
+
+$(FLOW_WORK)/clock_$(1)/$(2)_$(3).rows: $(STAGE_DB_$(1)) constraints/$(2).sdc constraints/common.sdc \
+		constraints/functional.sdc scripts/clock_table.tcl
+	@mkdir -p $$(dir $$@)
+	CLOCK_STEP=measure PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CLOCK_DB=$$< CLOCK_MODE=$(2) \
+		CLOCK_CORNER=$(3) CLOCK_ROWS=$$@.new $(STAGE_RCX_$(1)) \
+		$(PNR_EXE) -no_init -threads 4 -exit scripts/clock_table.tcl > $$(basename $$@).log 2>&1 \
+		|| { tail -20 $$(basename $$@).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach stage,cts grt final,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED), \
+	$(eval $(call mode_timing,$(stage),$(mode),$(corner))))))
+
+stage_timing = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED),$(FLOW_WORK)/timing_$(1)/$(mode)_$(corner).txt))
+stage_clocks = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED),$(FLOW_WORK)/clock_$(1)/$(mode)_$(corner).rows))
+
+# Slack of every mode and corner of one stage, printed in one list
+define print_timing
+	@for report in $(call stage_timing,$(1)); do echo "== $(1) $$(basename $$report .txt)"; cat $$report; done
+endef
+
+# -----------------------------------------------------------------------------
+# Clock insertion and skew table
+# -----------------------------------------------------------------------------
+
+# The table is made from the tree stage unless CLOCK_STAGE names grt or final
+CLOCK_STAGE ?= cts
+CLOCK_DIR   := $(FLOW_WORK)/clock_$(CLOCK_STAGE)
+
+.PHONY: clock-table clock-table-fails
+
+clock-table: $(call stage_clocks,$(CLOCK_STAGE))
+	CLOCK_STEP=table CLOCK_ROWS_DIR=$(CLOCK_DIR) CLOCK_TABLE=$(CLOCK_DIR)/table.txt \
+		$(PNR_EXE) -no_init -exit scripts/clock_table.tcl
+
+# The table must refuse the same rows under a limit below the measured skew
+clock-table-fails: $(call stage_clocks,$(CLOCK_STAGE))
+	@if CLOCK_STEP=table CLOCK_ROWS_DIR=$(CLOCK_DIR) CLOCK_TABLE=$(CLOCK_DIR)/table_bad.txt \
+		CLOCK_SKEW_LIMIT=0.005 $(PNR_EXE) -no_init -exit scripts/clock_table.tcl > $(CLOCK_DIR)/table_bad.log 2>&1; then \
+		echo "clock_table.tcl passed a skew over its limit"; exit 1; \
+	else tail -1 $(CLOCK_DIR)/table_bad.log; echo "clock_table.tcl refused the rows, as it must"; fi
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and GDS
+# -----------------------------------------------------------------------------
+
+.PHONY: cts grt route gds
+
+cts: $(FLOW_RESULTS)/4_cts.odb $(call stage_timing,cts)
+	$(call print_timing,cts)
+
+grt: $(FLOW_RESULTS)/5_1_grt.odb $(call stage_timing,grt)
+	@grep -h 'GRT-0096' -A9 $(FLOW_LOGS)/5_1_grt.log
+	$(call print_timing,grt)
+
+route: $(FLOW_RESULTS)/5_route.odb
+	@grep -h 'DRT-0199\|violations' $(FLOW_LOGS)/5_2_route.log | tail -3
+
+gds: $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/6_final.def $(FLOW_WORK)/6_final.png $(call stage_timing,final)
+	$(call print_timing,final)
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	@start=$$(date +%s); $(FLOW) do-gds; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
 
 # -----------------------------------------------------------------------------
 # Tools on this machine
