@@ -35,6 +35,11 @@ help:
 	@echo "make place     floorplan, grid, scan and placement"
 	@echo "make equiv     equivalence of the placed netlist with the RTL"
 	@echo "make early     sign-off's constraint checks on the placed design"
+	@echo "make cts       clock trees and timing repair, timed by mode"
+	@echo "make grt       global routing, timed by mode"
+	@echo "make route     detailed routing, antenna repair and fillers"
+	@echo "make gds       metal fill, final report, GDS and routed timing by mode"
+	@echo "make clock-table  insertion delay and skew by domain, mode and corner"
 	@echo "make occ-sim   capture pulses of each OCC"
 	@echo "make xcheck    four-state check of the control outputs after reset"
 	@echo "make signoff   the whole flow and the whole sign-off"
@@ -59,7 +64,7 @@ ci: mutants occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-fl
 # Sign-off
 # -----------------------------------------------------------------------------
 
-signoff: place
+signoff: gds clock-table clock-table-fails occ-sim occ-sim-fails xcheck xcheck-fails check-floorplan
 	signoff run $(CONFIG) -j $(THREADS)
 
 clean:

@@ -66,7 +66,21 @@ export POST_DETAIL_PLACE_TCL  = $(DESIGN_DIR)/place_checks.tcl
 # The library allows a fanout of 8, clock nets included
 export CTS_CLUSTER_SIZE    = 8
 export CTS_BUF_DISTANCE    = 100
+
+# Each clock root goes to the centroid of its sinks, and clock nets to Metal4
+# and Metal5, before the tree is built
+export PRE_CTS_TCL         = $(DESIGN_DIR)/clock_roots.tcl
+
+# Port delays follow the built tree, so repair waits for the constraints to
+# be read again in the hook, which gets their path under its own name
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL        = $(DESIGN_DIR)/cts_repair.tcl
+export LAYOUT_SDC_FILE     = $(SDC_FILE)
+
+# SRAM inputs hold for up to 1.05 ns, and their extracted wires come out
+# shorter than the estimate, so hold is repaired with a margin
 export HOLD_SLACK_MARGIN   = 0.1
+export SETUP_SLACK_MARGIN  = 0.0
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -75,3 +89,17 @@ export HOLD_SLACK_MARGIN   = 0.1
 # TopMetal1 carries the grid only, TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = Metal5
+
+# Layer adjustments are set at global routing only, since the placer reads
+# those of the floorplan
+export PRE_GLOBAL_ROUTE_TCL         = $(DESIGN_DIR)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+
+# Filler cells only, since the kit's decap cells break Metal1 spacing
+export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL            = 1

@@ -9,9 +9,12 @@ read_lef $::env(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_def $::env(DEF_FILE)
 
 # Floorplan: macros, pins and the upper grid, without the rails and Metal4
-# straps. Placement: cells and macros, without the grid.
+# straps. Placement: cells and macros, without the grid. Routed: the clock
+# nets over cells and macros.
 if {$::env(IMAGE_VIEW) eq "grid"} {
     set options {Layers/Metal1 Layers/Metal4}
+} elseif {$::env(IMAGE_VIEW) eq "clock"} {
+    set options {Nets/Power Nets/Ground Nets/Signal}
 } else {
     set options {Nets/Power Nets/Ground Nets/Signal Nets/Clock}
 }
