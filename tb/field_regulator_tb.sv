@@ -29,6 +29,11 @@ module field_regulator_tb;
   real core_period_ns = 8.333;
   bit  clocks_go = 0;
 
+  // Time of the last rising edge of each clock, for the port timing checks
+  realtime core_rise_at = 0.0;
+  realtime dac_rise_at  = 0.0;
+  realtime hclk_rise_at = 0.0;
+
   // One-off stretch of a low phase, to move one clock against the others
   int  adc_pause_ps  = 0;
   int  dac_pause_ps  = 0;
@@ -46,6 +51,7 @@ module field_regulator_tb;
         #(core_pause_ps / 1000.0);
         core_pause_ps = 0;
       end
+      core_rise_at = $realtime;
       clk_core = 1;
       #(high_ps / 1000.0);
       clk_core = 0;
@@ -61,6 +67,7 @@ module field_regulator_tb;
         #(dac_pause_ps / 1000.0);
         dac_pause_ps = 0;
       end
+      dac_rise_at = $realtime;
       clk_dac = 1;
       #2.651;
       clk_dac = 0;
@@ -85,6 +92,7 @@ module field_regulator_tb;
     wait (clocks_go);
     forever begin
       #10.0;
+      hclk_rise_at = $realtime;
       hclk = 1;
       #10.0;
       hclk = 0;
@@ -853,7 +861,16 @@ module field_regulator_tb;
   // ADC capture, as the block sees it, feeding the model
   // ===========================================================================
 
+  // Capture edges since the ADC reset was released. Edges 0 and 1 are in the
+  // reset synchronizer. The write side keeps its clear request until the core
+  // side's acknowledge has passed its two-flop synchronizer (edges 2 and 3), so
+  // the request falls at edge 4 at the earliest. The acknowledge falls two core
+  // cycles or more after that, and the write side sees it fall at edge 7 at the
+  // earliest. The words of edges 2 to 6 are therefore dropped at any phase.
+  localparam int ADC_FIRST_OPEN_EDGE = 7;
+
   int      adc_sync_count = 0;
+  int      adc_closed_markers = 0;
   realtime last_cavity0_time = 0.0;
   int      input_losses = 0;
   int      words_taken = 0;
@@ -871,16 +888,18 @@ module field_regulator_tb;
   end
 
   task automatic capture_adc();
-    bit in_reset, accepted, realign;
+    bit in_reset, write_closed, accepted, realign;
     int cavity_number;
     word_result_t result;
 
+    write_closed = 1;
     if (!rst_adc_n) begin
       adc_sync_count = 0;
       in_reset = 1;
     end else begin
       in_reset = adc_sync_count < 2;
-      if (adc_sync_count < 2) adc_sync_count++;
+      write_closed = adc_sync_count < ADC_FIRST_OPEN_EDGE;
+      if (adc_sync_count < ADC_FIRST_OPEN_EDGE) adc_sync_count++;
     end
 
     // Input loss while the stream is quiet, in a pulse or a pending pulse
@@ -896,6 +915,13 @@ module field_regulator_tb;
     if (!adc_valid) return;
     accepted = 0;
     if (!in_reset) accepted = model.capture_word(adc_valid, adc_frame, cavity_number, realign);
+
+    // Taken by the capture but dropped by the closed FIFO, so the realign mark stays pending
+    if (accepted && write_closed) begin
+      if (realign) model.realign_next = 1;
+      if (cavity_number == 0) adc_closed_markers++;
+      accepted = 0;
+    end
     if (!accepted) begin
       if (pins_slot_word) lane_push(pins_position, ENTRY_MISS, pins_slot, 0, 0, 0, $realtime);
       return;
@@ -1290,6 +1316,44 @@ module field_regulator_tb;
   end
 
   // ===========================================================================
+  // Output timing
+  // ===========================================================================
+
+  // Each output may change only in the block's share of its port budget after a
+  // rising edge of its clock, and before the falling edge. Asynchronous reset
+  // assertion and the test modes are exempt.
+  localparam real IRQ_INSIDE_NS = 3.88;
+  localparam real DAC_INSIDE_NS = 2.74;
+  localparam real AHB_INSIDE_NS = 9.40;
+
+  bit port_timing_on = 0;
+  int port_changes = 0;
+  int port_timing_misses = 0;
+
+  function automatic void port_change(string port, realtime rise_at, logic clock, real inside_ns, logic reset_n);
+    real since;
+    if (!port_timing_on || test_mode !== 1'b0 || reset_n !== 1'b1) return;
+    port_changes++;
+    since = $realtime - rise_at;
+    if (clock !== 1'b1 || since > inside_ns) begin
+      port_timing_misses++;
+      if (port_timing_misses <= 4)
+        fail($sformatf("%s changed %0.3f ns after the last rising edge of its clock (clock now %b), outside the first %0.2f ns",
+                       port, since, clock, inside_ns));
+      else failures++;
+    end
+  endfunction
+
+  always @(irq) port_change("irq", core_rise_at, clk_core, IRQ_INSIDE_NS, rst_core_n);
+  always @(dac_data) port_change("dac_data", dac_rise_at, clk_dac, DAC_INSIDE_NS, rst_dac_n);
+  always @(ahb_readyout or ahb_resp or ahb_rdata)
+    port_change("AHB output", hclk_rise_at, hclk, AHB_INSIDE_NS, hresetn);
+
+  realtime irq_rise_at = -1.0;
+
+  always @(posedge irq) irq_rise_at = $realtime;
+
+  // ===========================================================================
   // Scenario helpers
   // ===========================================================================
 
@@ -1328,6 +1392,7 @@ module field_regulator_tb;
     bench_ready = 1;
     #1;
     reset_all(120.0);
+    port_timing_on = 1;
     adc_stream_on = 1;
     wait_host_ready(attempts);
   endtask
@@ -1656,6 +1721,8 @@ module field_regulator_tb;
     run_test();
     $display("%s: %0d checks, %0d failed, %0d DAC samples compared, %0d lane locks, %0d words taken",
              test_name, checks, failures, lane_compared, lane_locks, words_taken);
+    $display("%s: %0d output changes timed against their clock edge, %0d late", test_name, port_changes,
+             port_timing_misses);
     if (latency_count > 0) begin
       $display("%s: ADC-to-DAC latency %0.1f to %0.1f ns over %0d locks", test_name, latency_min_ns,
                latency_max_ns, latency_count);

@@ -167,6 +167,37 @@ task automatic adc_reset_short();
   rst_adc_n = 1;
 endtask
 
+// ADC reset released so that a frame marker meets the first capture edge out of
+// reset. The write side cannot have seen the core side's acknowledge yet, so the
+// marker is dropped, and the pending pulse starts at the next marker, which
+// carries the realign mark. Idle cycles keep the marker's followers clear of the
+// edges at which the FIFO may or may not be open.
+task automatic adc_reset_marker_first();
+  int total;
+  int markers_before;
+  adc_stream_on = 0;
+  wait_slots(2);
+  rst_adc_n = 0;
+  wait_ns(100.0);
+  trigger_now(TRIGGER_PULSE);
+  custom_gap(2);
+  custom_frame(1, 1, 0);
+  custom_gap(7);
+  slot_number--;
+  custom_frame(7, 0, 0, 1);
+  total = custom_words.size();
+  markers_before = adc_closed_markers;
+  do begin
+    @(negedge clk_adc);
+    #0.5;
+  end while (!(custom_active && custom_words.size() == total - 1));
+  rst_adc_n = 1;
+  adc_stream_on = 1;
+  wait_custom_done();
+  wait_model_active();
+  check(adc_closed_markers == markers_before + 1, "bench: the marker missed the first capture edge after the ADC reset");
+endtask
+
 task automatic core_reset_ramp();
   int attempts;
   int rdata;
@@ -371,6 +402,14 @@ task automatic test_resets();
   wait_lanes_locked("after short ADC and DAC resets");
   compare_records(0, 15, 1, "records after short ADC and DAC resets");
   check_status(1 << STATUS_OUTPUT_MISSING, "after short ADC and DAC resets");
+
+  // Frame marker at the first capture edge after an ADC reset, with a pulse pending
+  clear_flags(32'h3F00);
+  adc_reset_marker_first();
+  wait_pulse_end();
+  wait_lanes_locked("after a marker at the first edge out of an ADC reset");
+  compare_records(0, 15, 1, "records of a pulse started after an ADC reset");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after a marker at the first edge out of an ADC reset");
 
   // hresetn in a transfer while a pulse runs
   clear_flags(32'h3F00);
@@ -577,6 +616,120 @@ task automatic test_frames();
   wait_update_done();
   wait_lanes_locked("last pulse");
   compare_tables(0, 13, 1, "tables after the last update");
+
+  frame_gap_probe();
+endtask
+
+// =============================================================================
+// Idle gaps between frames against the output schedule
+// =============================================================================
+
+// A DAC cycle of a lane pair shows a missing sample when its output stays flat
+// (a repeated sample) or falls steeply (the zero taken from the fourth miss on).
+// This holds for the probe's drive, whose I part is positive and changes from
+// frame to frame by less than 480.
+bit           gap_watch = 0;
+int           gap_missing_cycles[CAVITIES];
+logic [287:0] gap_last_dac;
+
+always @(posedge clk_dac) begin
+  if (gap_watch) begin
+    for (int c = 0; c < CAVITIES; c++) begin
+      longint now_i, now_q, was_i, was_q;
+      now_i = sign_extend(dac_data[36 * c + 18 +: 18], 18);
+      now_q = sign_extend(dac_data[36 * c +: 18], 18);
+      was_i = sign_extend(gap_last_dac[36 * c + 18 +: 18], 18);
+      was_q = sign_extend(gap_last_dac[36 * c +: 18], 18);
+      if ((now_i == was_i && now_q == was_q) || now_i - was_i < -120) gap_missing_cycles[c]++;
+    end
+  end
+  gap_last_dac = dac_data;
+end
+
+// Missing samples per frame over whole rounds from a given time
+task automatic count_missing(realtime from, int rounds, output real per_frame, output string cavities);
+  int total;
+  while ($realtime < from) @(posedge clk_dac);
+  foreach (gap_missing_cycles[c]) gap_missing_cycles[c] = 0;
+  gap_watch = 1;
+  repeat (16 * rounds) @(posedge clk_dac);
+  gap_watch = 0;
+  total = 0;
+  cavities = "";
+  foreach (gap_missing_cycles[c]) begin
+    total += gap_missing_cycles[c];
+    if (gap_missing_cycles[c] > 0)
+      cavities = {cavities, $sformatf(" %0d:%0.2f", c, gap_missing_cycles[c] / (16.0 * rounds))};
+  end
+  per_frame = total / (16.0 * rounds);
+endtask
+
+// One pulse of pure feedforward, one point a frame, with an idle gap after its
+// sixth frame and the rest of a whole frame of idle cycles after its 24th,
+// which puts the words back at their old phase to the schedule
+task automatic gap_pulse(int gap);
+  localparam real FRAME_NS = 8 * ADC_PERIOD_PS / 1000.0;
+  int      total, status;
+  realtime start_at, gap_end;
+  real     missing_before, missing_first, missing_early, missing_late;
+  string   cavities_before, cavities_first, cavities_early, cavities_late;
+  clear_flags(32'h3F00);
+  start_pulse();
+  for (int i = 0; i < 6; i++) custom_frame(8, 1, 0);
+  custom_gap(gap);
+  for (int i = 0; i < 18; i++) custom_frame(8, 1, 0);
+  if (gap % 8 != 0) custom_gap(8 - gap % 8);
+  total = custom_words.size();
+  do begin
+    @(negedge clk_adc);
+    #0.5;
+  end while (!(custom_active && custom_words.size() == total - 1));
+  start_at = $realtime;
+  gap_end = start_at + 6 * FRAME_NS + gap * ADC_PERIOD_PS / 1000.0;
+
+  // Rounds counted from the end of the gap at the ADC pins. The flag is cleared
+  // once the empty slot before the pulse has been reported, and read before the
+  // idle cycles that restore the phase reach the DAC.
+  fork
+    begin
+      count_missing(start_at + 3 * FRAME_NS, 3, missing_before, cavities_before);
+      count_missing(gap_end, 4, missing_first, cavities_first);
+      count_missing(gap_end + 4 * FRAME_NS, 6, missing_early, cavities_early);
+      count_missing(gap_end + 10 * FRAME_NS, 6, missing_late, cavities_late);
+    end
+    begin
+      wait_ns(2 * FRAME_NS);
+      clear_flags(1 << STATUS_OUTPUT_MISSING);
+    end
+  join
+  read_status(status);
+  if (cavities_late != "") cavities_late = {" (cavity:share", cavities_late, ")"};
+  note($sformatf("idle gap of %0d ADC cycles between frames: missing samples a frame %0.2f before it, %0.2f in rounds 1 to 4 after it, %0.2f in rounds 5 to 10, %0.2f in rounds 11 to 16%s, OUTPUT_MISSING %0d",
+                 gap, missing_before, missing_first, missing_early, missing_late, cavities_late,
+                 status[STATUS_OUTPUT_MISSING]));
+  wait_custom_done();
+  wait_pulse_end();
+endtask
+
+// Open weakness of the schedule, printed and not judged: a gap of a few ADC
+// cycles between frames moves the words against the running schedule, and only
+// a realign mark restarts it
+task automatic frame_gap_probe();
+  lane_checking = 0;
+  set_control(1, 0);
+  write_sequencer(1, 15, 16'h1000, 1, 0, 15);
+  for (int c = 0; c < CAVITIES; c++) write_cavity(c, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0);
+  load_tables(0, 15);
+  for (int gap = 0; gap < 8; gap++) gap_pulse(gap);
+
+  // Back at the old phase, the lanes follow the model again
+  lanes_init();
+  lane_checking = 1;
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_pulse_end();
+  wait_lanes_locked("after the frame gap probe");
+  compare_records(0, 15, 1, "records of the pulse after the frame gap probe");
 endtask
 
 // =============================================================================
@@ -586,6 +739,45 @@ endtask
 task automatic check_register_pattern(int address, int pattern);
   reg_write(address, pattern);
   reg_check(address);
+endtask
+
+// A trigger level that changes anywhere between two rising edges of clk_core,
+// from just after the first, through the 4.2 ns of its port budget, to just
+// before the second, is taken at the second, so irq rises the same whole number
+// of cycles after that edge
+task automatic trigger_setup_check();
+  real offsets[3];
+  int  cycles[3];
+  offsets[0] = 0.2;
+  offsets[1] = 4.2;
+  offsets[2] = core_period_ns - 0.3;
+  reg_write(REG_IRQ_ENABLE, 1 << STATUS_TRIGGER_ERROR);
+  for (int i = 0; i < 3; i++) begin
+    realtime edge_at;
+    real     latency;
+    clear_flags(1 << STATUS_TRIGGER_ERROR);
+    check_irq("TRIGGER_ERROR cleared before a trigger setup case");
+    irq_rise_at = -1.0;
+    @(posedge clk_core);
+    edge_at = $realtime + core_period_ns;
+    #(offsets[i]);
+    trig_segment = 1;
+    model.trig_segment();
+    repeat (40) @(posedge clk_core);
+    trig_segment = 0;
+    latency = (irq_rise_at - edge_at) / core_period_ns;
+    cycles[i] = $rtoi(latency + 0.5);
+    check(irq_rise_at > edge_at && latency - cycles[i] < 0.01 && cycles[i] - latency < 0.01,
+          $sformatf("trig_segment %0.1f ns after a rising edge of clk_core: irq %0.3f cycles after the next edge",
+                    offsets[i], irq_rise_at < 0.0 ? -1.0 : latency));
+  end
+  check(cycles[0] == cycles[1] && cycles[1] == cycles[2],
+        $sformatf("trig_segment taken at different edges for different setups: irq %0d, %0d and %0d cycles later",
+                  cycles[0], cycles[1], cycles[2]));
+  note($sformatf("trig_segment set 0.2, 4.2 and %0.1f ns after an edge: irq %0d, %0d and %0d cycles after the next edge",
+                 offsets[2], cycles[0], cycles[1], cycles[2]));
+  reg_write(REG_IRQ_ENABLE, 0);
+  clear_flags(32'h3F00);
 endtask
 
 task automatic test_host();
@@ -920,6 +1112,7 @@ task automatic test_host();
   wait_slots(4);
   check_status(1 << STATUS_OUTPUT_MISSING, "trig_pulse with run_enable low");
   set_control(1, 0);
+  trigger_setup_check();
 
   // Update by command, and a snapshot while idle
   reg_write(REG_CONTROL, 32'h5);
@@ -1150,6 +1343,15 @@ task automatic test_loop();
   loop_pulse("feedforward step, delay two frames short", 4, 1000, 1);
   write_cavity(4, 1024, 0, 1024, 0, 8, 12, 4, 2048, 0, 0, 0, 0);
 
+  // Loop delay of six frames, the largest D, then cavity 6 two frames short of it
+  for (int c = 0; c < CAVITIES; c++) begin
+    cavity.set_broad(c, 16.0, 4.0, 6);
+    write_cavity(c, 1024, 0, 1024, 0, 8, 12, 6, 2048, 0, 0, 0, 0);
+  end
+  loop_pulse("feedforward step, loop delay of six frames, D = 6", 6, 4, 0);
+  write_cavity(6, 1024, 0, 1024, 0, 8, 12, 4, 2048, 0, 0, 0, 0);
+  loop_pulse("feedforward step, loop delay of six frames, D = 4", 6, 1000, 1);
+
   // Narrow cavity of 217 Hz half-bandwidth at 11.79 MS/s, detuned by 40 Hz
   for (int c = 0; c < CAVITIES; c++) begin
     real a_re, a_im, b, one_re, one_im, k1_real, k2_re, k2_im;
@@ -1226,6 +1428,7 @@ task automatic test_scan();
     // Two shift clocks, then capture. The lanes are ramping, so every DAC clock moves the output.
     @(negedge scan_clk);
     lane_checking = 0;
+    port_timing_on = 0;
     adc_stream_on = 0;
     test_domain = domain[1:0];
     test_mode = 1;
@@ -1260,6 +1463,7 @@ task automatic test_scan();
 
     // Back to function
     reset_all(120.0);
+    port_timing_on = 1;
     lanes_init();
     lane_checking = 1;
     forget_memories();
