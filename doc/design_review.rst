@@ -12,8 +12,8 @@ its budgets, and reported only faults that they could show with a failing
 case. Findings DR-01 to DR-15 come from that review. Findings DR-16 to DR-21
 come from a second review of the same kind, of the plan with the first fixes
 in it. The plan was fixed after each review, and the Field Regulator
-Specification holds the result. DR-22 and DR-23 are weaknesses of the RTL
-that were found and fixed after the reviews.
+Specification holds the result. DR-22 to DR-24 are weaknesses of the RTL
+that were found after the reviews.
 
 2 Findings
 ==========
@@ -234,7 +234,20 @@ synthesis margin and the placement of record).
      - A pending pulse that sees no cavity-0 word for 64 core cycles is
        cancelled and sets ``INPUT_LOST``. Clearing ``run_enable`` also
        cancels it.
-     - not yet covered
+     - frames
+
+   * - DR-24
+     - Idle gaps between frames shift the output schedule
+     - The bus goes idle for 2 to 4 ADC cycles between two frames, which is
+       legal. Later frames reach the DAC side after their slots, so cavity
+       samples are missed in every later frame (about half of every cavity's
+       samples after a gap of 2) until a realign mark restarts the schedule.
+       Gaps of 5 to 7 cycles cost one round only.
+     - medium
+     - Open. A frame whose marker is not exactly eight ADC cycles after the
+       previous one is to be taken as a realign, so that the schedule
+       restarts. Until then the ADC bus must run without gaps between frames.
+     - frames (prints the misses, does not fail)
 
 3 Architecture changes
 ======================

@@ -126,6 +126,11 @@ which the block's hold timing assumes. Inputs are assumed driven by
 flops, and the ADC bus and the triggers are registered at their first flop,
 so those paths spend their inside time on wires and buffers.
 
+The digitizer must send frames back to back, each marker exactly eight ADC
+cycles after the previous one. An idle gap of two to four cycles between
+frames shifts the output schedule, and samples are then missed in every
+frame until a frame error realigns it (review finding DR-24).
+
 4 Resets
 ========
 

@@ -1171,7 +1171,9 @@ with the loop delay set in frames.
 
 Each run is selected by ``+test=NAME``. The runs, what each checks and the
 review findings that it covers are listed below. Each run compares the DAC
-lanes with the model throughout, except during the test modes.
+lanes with the model throughout, except during the test modes, and holds
+every output to change only inside its port budget after a rising edge of
+its clock.
 
 .. list-table::
    :header-rows: 1
@@ -1192,22 +1194,27 @@ lanes with the model throughout, except during the test modes.
        with a write in the first cycle after it, read back. ``rst_core_n``
        with a read open, in a drive ramp, in an update and after odd and
        even numbers of accesses, ``hresetn`` inside a core reset. Responses,
-       DAC output 0, reset values, status flags and a recovery pulse.
+       DAC output 0, reset values, status flags and a recovery pulse. An ADC
+       reset released so that a frame marker meets the first capture edge.
      - DR-04, DR-05, DR-18, DR-20, DR-21, DR-22
    * - ``frames``
      - Early and late markers, gaps, forty markers in a row, a late marker
        and a frame phase shift in a pulse, loss of ADC words in a pulse, a
        pulse triggered in the silence, a long ADC reset in the flattop.
        ``FRAME_ERROR``, ``INPUT_LOST``, ``PULSE_DONE``, no update after an
-       input loss, DAC output 0 from the fourth missing word.
-     - DR-09, DR-17, DR-19, DR-22
+       input loss, DAC output 0 from the fourth missing word, the cancel of
+       a pending pulse with no input or with ``run_enable`` cleared. Idle gaps
+       of 0 to 7 ADC cycles between frames, whose output misses are printed
+       and not judged.
+     - DR-09, DR-17, DR-19, DR-22, DR-23, DR-24
    * - ``host``
      - Reset values, read and write patterns, read-only registers, unmapped
        addresses, sizes and alignment, IDLE, BUSY and unselected transfers,
        bursts, transfers behind an ERROR, tables and records. Refusals and
        wrong triggers in a pending pulse, a pulse and an update,
        ``start_update`` in a pulse, ``trig_pulse`` with ``run_enable`` 0,
-       snapshots in a pulse and while idle, each interrupt enable.
+       snapshots in a pulse and while idle, each interrupt enable. A trigger
+       driven at three points of the core period.
      - DR-08, DR-11, DR-12, DR-15
    * - ``limits``
      - Holds of 64 and 1 up to point 511, every value of the delay field,
@@ -1221,7 +1228,8 @@ lanes with the model throughout, except during the test modes.
        offset.
      - DR-01
    * - ``loop``
-     - Broad cavity four frames late with a feedforward step, a cavity
+     - Broad cavity four frames late and six frames late (D = 6) with a
+       feedforward step, a cavity
        programmed two frames short (seen to fail), a cavity of 217 Hz
        half-bandwidth detuned by 40 Hz. The disturbance estimate against its
        tolerance.
@@ -1233,9 +1241,8 @@ lanes with the model throughout, except during the test modes.
        A pulse after the test modes.
      - none
 
-No run covers the cancel of a pending pulse (DR-23), ``OUTPUT_MISSING``
-after a DAC reset (DR-22), or the outcome of ``start_update`` and
-``trig_pulse`` in the same cycle.
+No run covers ``OUTPUT_MISSING`` after a DAC reset (DR-22) or the outcome of
+``start_update`` and ``trig_pulse`` in the same cycle.
 
 10.3 Other checks
 -----------------
