@@ -13,6 +13,7 @@ set chain_limit 300
 set tree_fanout 8
 set port_buffer sg13g2_buf_2
 set tree_buffer sg13g2_buf_4
+set enable_gate sg13g2_and2_2
 
 # -----------------------------------------------------------------------------
 # Scan flops by domain
@@ -357,8 +358,24 @@ while {[llength $loads] > $tree_fanout} {
     incr level
 }
 
+# The tree's root is scan_en AND test_mode, so that scan_en changes nothing
+# in function mode, as the interface promises
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set mode_loads [$test_mode_net getITerms]
+if {[llength $mode_loads] == 1 && [is_buffer [[lindex $mode_loads 0] getInst]]} {
+    set test_mode_net [[output_of [[lindex $mode_loads 0] getInst]] getNet]
+}
+lassign [span $loads 0] x1 x2
+lassign [span $loads 1] y1 y2
+set root_location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+set root_gate [make_buffer $enable_gate scan_enable_gate $root_location]
+set root_net [odb::dbNet_create $block scan_enable_root]
+[$root_gate findITerm A] connect $enable_net
+[$root_gate findITerm B] connect $test_mode_net
+[$root_gate findITerm X] connect $root_net
+
 foreach item $loads {
-    [lindex $item 2] connect $enable_net
+    [lindex $item 2] connect $root_net
 }
 
 utl::info FLW 931 "Scan: $chain chains stitched ($chains_per_domain), scan enable tree of $level levels to $enable_loads loads, $gates of them clock gates"

@@ -510,25 +510,37 @@ def check_chains(design, masters):
         ok("%d chains of %d to %d flops, one clock each: %s" % (
             len(chains), min(lengths), max(lengths), ", ".join("%s %d" % item for item in sorted(per_domain.items()))))
 
-    # Every clock gate with a test enable opens in shift, so its flops shift
-    def enable_source(net):
+    # Every clock gate with a test enable opens in shift, so its flops shift.
+    # The scan enable tree starts at scan_en AND test_mode.
+    def enable_source(net, depth=0):
         for _ in range(16):
             source = driver.get(net)
             if source is None:
                 return None
             if source[0] == "PIN":
                 return source[1]
+            if re.match(r"sg13g2_and2_", components[source[0]]["master"]) and depth == 0:
+                inputs = sorted(str(enable_source(pin_net.get((source[0], pin)), 1)) for pin in ("A", "B"))
+                return "scan_en&test_mode" if inputs == ["scan_en", "test_mode"] else source[0]
             if not is_buffer(source[0]):
                 return source[0]
             net = pin_net.get((source[0], "A"))
         return None
 
     gates = [name for name, c in components.items() if "SCE" in master_pins(name) and "GCLK" in master_pins(name)]
-    loose = [name for name in gates if enable_source(pin_net.get((name, "SCE"))) != "scan_en"]
+    loose = [name for name in gates if enable_source(pin_net.get((name, "SCE"))) != "scan_en&test_mode"]
     if loose:
-        fail("clock gates: %d of %d test enables not driven by scan_en, such as %s" % (len(loose), len(gates), loose[0]))
+        fail("clock gates: %d of %d test enables not driven by scan_en and test_mode, such as %s" % (len(loose), len(gates), loose[0]))
     else:
-        ok("clock gates: all %d test enables driven by scan_en" % len(gates))
+        ok("clock gates: all %d test enables driven by scan_en and test_mode" % len(gates))
+
+    # Scan flops shift only in test mode
+    flops_se = [name for name in scan_flops if "SCE" in master_pins(name)]
+    loose = [name for name in flops_se if enable_source(pin_net.get((name, "SCE"))) != "scan_en&test_mode"]
+    if loose:
+        fail("scan enables: %d of %d scan flops not driven by scan_en and test_mode, such as %s" % (len(loose), len(flops_se), loose[0]))
+    else:
+        ok("scan enables: all %d scan flops driven by scan_en and test_mode" % len(flops_se))
 
 
 # -----------------------------------------------------------------------------
