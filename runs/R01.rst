@@ -39,7 +39,7 @@ was -0.90 ns on ``clk_core`` (``stage2_cavity`` to ``stage3_error_q`` in the
 observer engine, the setpoint ramp product and the error in one stage) and
 +0.39 ns on ``clk_dac``. Global placement ended at an overflow of 0.099.
 
-.. image:: place.png
+.. image:: R01/place.png
 
 3 Cavities served
 =================

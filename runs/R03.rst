@@ -57,7 +57,7 @@ the chains. The floorplan check passed 16 of 16 items, equivalence of the
 placed netlist with the RTL was proved with ``scan_en`` held at 0, and the
 early sign-off run gave SIGNOFF PARTIAL with no failure.
 
-.. image:: place.png
+.. image:: R03/place.png
 
 3 What failed or stays open
 ===========================

@@ -8,11 +8,13 @@ Run table
 ==============
 
 Every run that decided something has a record beside this table. Timing is
-the slow corner with 5% OCV and the specification's uncertainty, from the
-placed design with ideal clocks unless the stage says otherwise. Overflow is
-the global placement's final density overflow, since no run has reached
-global routing yet. Hold is not judged before the clock tree, and DRC is not
-run before routing.
+the slow corner with 5% OCV and the specification's uncertainty, worst over
+the func and capture modes; up to R03 it is the placed design with ideal
+clocks, from R04b the routed design with extracted parasitics. Hold is the
+worst over modes and both corners, and is not judged before the clock tree.
+Overflow is the global placement's final density overflow up to R03, and the
+global router's count of edges over their adjusted capacity from R04b. DRC
+is the detailed router's marker count.
 
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 Run    Date        Stage reached              WNS core, ns  WNS dac, ns   TNS, ns     Overflow  DRC   Cell area, um2   Decided
@@ -21,4 +23,10 @@ R01    2026-12-21  detailed placement         -0.90         +0.39         -1.12 
                    (chains over budget)                                                                                 trimmed for the scan budget
 R02    2026-12-21  detailed placement         +0.139        +0.347        0.000       0.099     --    995,514          synthesis margin needed
 R03    2026-12-21  detailed placement         -0.073        +0.530        -0.199      0.0995    --    1,037,482        placement of record
+R04a   2026-12-21  clock tree                 --            --            --          --        --    1,037,482        stock tree misses 2.7 ns
+R04b   2026-12-21  GDS                        +0.358        +0.879        0.000       5 edges   0     1,037,482        trees on Metal4 and Metal5;
+                   (hold +0.061)                                                                                        routed of record
+R05    2026-12-21  sign-off of R04b, GDS      +0.226        +0.812        0.000       2 edges   0     1,037,482        scan enable gated by
+                   again with the fix                                                                                   test_mode
+                   (hold +0.026)
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================

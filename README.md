@@ -18,9 +18,12 @@ notes for the chip top are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. It has been placed (run R03); the clock
-trees, routing, GDS and the whole sign-off have not run yet. Every known miss
-stands in [signoff/pending](signoff/pending).
+The block is **not signed off**. It has been routed to GDS (run R04b), and
+the first whole sign-off run on that layout (R05) passed every check it
+finished but three (structure, crossings and the gate simulation of the
+final netlist); all three were fixed and repeated on a new layout with the
+fix, but no whole sign-off run has yet passed. Every known miss stands in
+[signoff/pending](signoff/pending).
 
 The table below sets the specification's targets against what has been
 measured. Figures of the bench come from the workload run of the testbench;
@@ -28,22 +31,28 @@ layout figures name their run in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV | 8.333 ns | WNS -0.073 ns at placement, ideal clocks | R03 |
-| `clk_dac` setup, slow corner, 5% OCV | 5.303 ns | WNS +0.530 ns at placement, ideal clocks | R03 |
-| Setup and hold in func, shift and capture at both corners | met | not run (needs the clock tree) | |
-| Insertion delay, pin to flop through the OCC | 2.7 ns or less | not run | |
-| Skew in every domain | 0.6 ns or less | not run | |
+| `clk_core` setup, slow corner, 5% OCV | 8.333 ns | WNS +0.226 ns routed, extracted | R05 |
+| `clk_dac` setup, slow corner, 5% OCV | 5.303 ns | WNS +0.812 ns routed, extracted | R05 |
+| Setup and hold in func, shift and capture at both corners | met | met; sign-off's slack check 57 of 57 on R04b; worst hold +0.026 ns (shift, fast) on R05 | R04b, R05 |
+| Insertion delay, pin to flop through the OCC | 2.7 ns or less | 1.49 ns at most (`clk_core`) | R04b, [table](runs/R04/clock_table.txt) |
+| Skew in every domain | 0.6 ns or less | 0.40 ns at most (`clk_core`, set by the SRAM clock pins) | R04b |
 | Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | RTL |
 | ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | bench workload |
 | Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | bench workload |
 | Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 297 flops | R03 |
 | Outline | 1.6:1, 54% starting utilization | 1.598:1, 54.0% | R03 |
 | Routing layers | Metal1 to Metal5, TopMetal1 for the grid | set in the flow and checked on the placed design | R03 |
-| Static IR drop per rail | 2.5% or less | not run | |
+| Static IR drop per rail | 2.5% or less | 0.10% on VDD and VSS, fed at the block's TopMetal1 pins | R05 (sign-off of R04b) |
+| DRC and LVS | clean | LVS passed; router markers 0; the DRC deck had not finished | R05 |
 | Cells | about 34,000, ceiling 68,000 | 73,922 synthesized (over the ceiling) | R03 |
+| Testbench coverage | 90% of lines and branches | 94.2% of lines, 90.1% of branches | sign-off coverage check |
+| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95.0% (two survivors) | sign-off mutant check |
+| OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified | `make occ-sim` |
+| Control outputs after reset | never unknown | none unknown in 5 reset phases | `make xcheck` |
 
-R03 ran on the RTL and flow of commit `1ffb4f2`; the bench figures come from
-the testbench as committed with this README.
+R03 ran on the RTL and flow of commit `1ffb4f2`, R04b on those of `b1e1962`,
+and the R05 layout on those of `b02e476`; the bench figures come from the
+testbench as committed with this README.
 
 ## Building and testing
 
@@ -54,8 +63,9 @@ The test command, which CI runs on every landing, is:
 It runs the sign-off command's lock, design, bench and mutant checks, the
 flow through detailed placement, equivalence of the placed netlist with the
 RTL, the sign-off command's early checks on the placed design, and the
-project's floorplan and scan check. `make help` lists the other targets, and
-`make signoff` will run the whole sign-off once the flow reaches GDS.
+project's floorplan and scan check, the OCC simulation and the four-state
+check. `make help` lists the other targets, and `make signoff` runs the flow
+to GDS, the project's own checks and the whole sign-off.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`,
