@@ -75,6 +75,20 @@ that had failed were repeated on it:
 Check        Result  Note
 ===========  ======  ========================================================
 structure    pass    7 of 7
-gatesim      see     the table in the run list gives the result
-crossings    see     the table in the run list gives the result
+crossings    pass    14 of 14, with the ``scan_en`` entry again
+slack        pass    57 of 57
+gatesim      fail    final netlist, run ``scan``, capture in ``clk_dac``
 ===========  ======  ========================================================
+
+The function-mode part of run ``scan`` now passes on the netlist. Its
+capture check still fails there::
+
+    scan: capture in the clk_dac domain: output changed 1 times (DAC cycles 3
+    to 3), expected two in a row
+
+In the netlist the two shift clocks before the capture move real chain data
+into the CIC lanes, and with that state the second capture pulse left
+``dac_data`` unchanged. The check counts on the RTL, in which a shift moves
+no state, so it is the bench's expectation and not the design that needs
+changing. It is kept as a listed miss until the check allows for the
+shifted state.

@@ -21,8 +21,10 @@ notes for the chip top are in [doc/integration.rst](doc/integration.rst).
 The block is **not signed off**. It has been routed to GDS (run R04b), and
 the first whole sign-off run on that layout (R05) passed every check it
 finished but three (structure, crossings and the gate simulation of the
-final netlist); all three were fixed and repeated on a new layout with the
-fix, but no whole sign-off run has yet passed. Every known miss stands in
+final netlist). Structure and crossings pass on the new layout with the fix;
+its gate simulation still fails the capture check of the bench's scan run,
+which expects the RTL's behaviour after a shift. No whole sign-off run has
+passed yet. Every known miss stands in
 [signoff/pending](signoff/pending).
 
 The table below sets the specification's targets against what has been
