@@ -12,8 +12,10 @@ R05: first sign-off run and scan enable fix
 
 The sign-off command ran whole on the routed database and GDS of R04b, in
 the three modes at the slow, typical and fast corners. It ran beside other
-work, so its times are long. Its checks as they ended are listed below; the
-DRC deck and the mutant draw had not finished when this record was written.
+work, so its times are long. Its checks as they ended are listed below. When
+this record was written the DRC check was still running: its front-end,
+back-end and well rules had ended with no marker, as had three of the six
+parts of the extra rules, and the other three parts had not finished.
 
 ===========  ======  ========================================================
 Check        Result  Note
@@ -43,6 +45,7 @@ constrained  pass
 routing      pass    no router marker, no open or short
 ir           pass    0.10% on VDD and VSS, fed over every TopMetal1 pin shape
 coverage     pass
+mutants      pass
 gatesim      fail    final netlist, run ``scan``
 rtl          pass    1,348 of 28,363 points rest on 20,000 random cycles
 ===========  ======  ========================================================

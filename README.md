@@ -45,7 +45,7 @@ layout figures name their run in [runs/](runs/README.rst).
 | Outline | 1.6:1, 54% starting utilization | 1.598:1, 54.0% | R03 |
 | Routing layers | Metal1 to Metal5, TopMetal1 for the grid | set in the flow and checked on the placed design | R03 |
 | Static IR drop per rail | 2.5% or less | 0.10% on VDD and VSS, fed at the block's TopMetal1 pins | R05 (sign-off of R04b) |
-| DRC and LVS | clean | LVS passed; router markers 0; the DRC deck had not finished | R05 |
+| DRC and LVS | clean | LVS passed; the kit's main DRC rules (front end, back end, wells) and three of six parts of the extra rules found no marker; the other three parts had not finished | R05 (sign-off of R04b) |
 | Cells | about 34,000, ceiling 68,000 | 73,922 synthesized (over the ceiling) | R03 |
 | Testbench coverage | 90% of lines and branches | 94.2% of lines, 90.1% of branches | sign-off coverage check |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95.0% (two survivors) | sign-off mutant check |
