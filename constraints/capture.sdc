@@ -23,8 +23,8 @@ set_clock_uncertainty -hold  0.050 [get_clocks {clk_core clk_dac scan_clk}]
 # Mode
 # -----------------------------------------------------------------------------
 
-# Capture mode: the OCC muxes pass the gated functional clocks, the test clock
-# muxes pass scan_clk and the reset synchronizers are bypassed
+# Capture mode: the OCC muxes pass the gated functional clocks and the test
+# clock muxes pass scan_clk
 set_case_analysis 1 [get_ports test_mode]
 
 # Capture mode: scan_en is low while the OCC issues its pulses
@@ -62,17 +62,17 @@ set_output_delay {*}$scan_edge -min  0.0 $scan_outputs
 # Resets and test access
 # -----------------------------------------------------------------------------
 
-# The reset pins hold still during a pattern and reach every register of their
-# domain through the bypassed reset synchronizers. Each path is bounded to one
-# functional period of the domain and has no hold check.
+# The reset pins hold still during a pattern and reach only the clear pins of
+# their domain's reset synchronizer. Each path is bounded to one functional
+# period of the domain and has no hold check.
 set_max_delay  8.333 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
-# Bypassed clk_dac reset, bounded to one clk_dac period
+# clk_dac reset, bounded to one clk_dac period
 set_max_delay  5.303 -ignore_clock_latency -from [get_ports rst_dac_n]
 set_false_path -hold -from [get_ports rst_dac_n]
 
-# Bypassed clk_adc reset, bounded to one clk_adc period
+# clk_adc reset, bounded to one clk_adc period
 set_max_delay 10.606 -ignore_clock_latency -from [get_ports rst_adc_n]
 set_false_path -hold -from [get_ports rst_adc_n]
 

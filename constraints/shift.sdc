@@ -51,9 +51,10 @@ set_output_delay {*}$scan_edge -min  0.0 $scan_outputs
 # Resets and test access
 # -----------------------------------------------------------------------------
 
-# The reset pins are held inactive while the chains shift. They reach every
-# register directly or through the bypassed reset synchronizers, and are
-# bounded to half the scan period without a hold check.
+# The reset pins are held inactive while the chains shift. hresetn reaches the
+# host registers directly, the others only the clear pins of their domain's
+# reset synchronizer. All are bounded to half the scan period without a hold
+# check.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_dac_n rst_adc_n hresetn}]
 set_false_path -hold -from [get_ports {rst_core_n rst_dac_n rst_adc_n hresetn}]
 

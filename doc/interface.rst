@@ -770,5 +770,4 @@ resumes.
        slot.
 
 The memories keep their contents through all resets. In test mode the
-reset synchronizers are bypassed, and the reset pins act on the flops
-directly.
+reset synchronizers work as in function, on the shift and capture clocks.

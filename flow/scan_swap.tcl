@@ -146,17 +146,75 @@ proc scan_twin {master} {
 }
 
 # -----------------------------------------------------------------------------
+# Reset synchronizers
+# -----------------------------------------------------------------------------
+
+# A flop whose output reaches the clear pins of other flops, through buffers
+# and inverters only, is a reset synchronizer's last stage, and the flop that
+# feeds it is the first. Both stay out of the chains, because a shift through
+# them would reset their domain.
+proc single_input {inst} {
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+        incr inputs [expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"}]
+    }
+    return [expr {$inputs == 1}]
+}
+
+proc clear_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        if {[single_input $inst]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    return [clear_driver [$input getNet]]
+                }
+            }
+        }
+    }
+    return ""
+}
+
+set clear_nets [dict create]
+foreach flop $flops {
+    set clear [[lindex $flop 0] findITerm RESET_B]
+    if {$clear ne "NULL" && [$clear getNet] ne "NULL"} {
+        dict set clear_nets [[$clear getNet] getName] [$clear getNet]
+    }
+}
+set reset_flops {}
+foreach net [dict values $clear_nets] {
+    set last [clear_driver $net]
+    if {$last eq "" || [$last getName] in $reset_flops} {
+        continue
+    }
+    set first [clear_driver [[$last findITerm D] getNet]]
+    if {$first eq ""} {
+        error "scan_swap: reset synchronizer [$last getName] has no first stage"
+    }
+    lappend reset_flops [$last getName] [$first getName]
+}
+utl::info FLW 914 "Scan: [llength $reset_flops] reset synchronizer flops stay out of the chains: $reset_flops"
+
+# -----------------------------------------------------------------------------
 # Swap
 # -----------------------------------------------------------------------------
 
-# Flops that the scan clock can't reach (the OCCs' own) stay as they are. Each
+# Flops that the scan clock can't reach (the OCCs' own) and the reset
+# synchronizers stay as they are. Each
 # scan flop keeps its name and nets and records its functional clock.
 set swapped 0
 set kept    {}
 set domains [dict create]
 foreach flop $flops {
     lassign $flop inst ports
-    if {$scan_clock ni $ports} {
+    if {$scan_clock ni $ports || [$inst getName] in $reset_flops} {
         lappend kept [$inst getName]
         continue
     }

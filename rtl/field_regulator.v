@@ -272,21 +272,18 @@ module field_regulator #(
     reset_sync u_core_reset (
         .clk       (core_clk),
         .rst_n     (rst_core_n),
-        .test_mode (test_mode),
         .rst_n_out (core_rst_n)
     );
 
     reset_sync u_dac_reset (
         .clk       (dac_clk),
         .rst_n     (rst_dac_n),
-        .test_mode (test_mode),
         .rst_n_out (dac_rst_n)
     );
 
     reset_sync u_adc_reset (
         .clk       (adc_clk),
         .rst_n     (rst_adc_n),
-        .test_mode (test_mode),
         .rst_n_out (adc_rst_n)
     );
 

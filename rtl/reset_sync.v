@@ -1,18 +1,20 @@
 // -----------------------------------------------------------------------------
 // reset_sync.v
-// Asynchronous assert, synchronous release, test bypass
+// Asynchronous assert, synchronous release
 // -----------------------------------------------------------------------------
 
 module reset_sync (
     input  wire clk,
     input  wire rst_n,
-    input  wire test_mode,
     output wire rst_n_out
 );
 
     reg stage1;
     reg stage2;
 
+    // The two flops stay out of the scan chains, so that a shift never resets
+    // the domain. In test mode the pin still asserts the reset at once, and
+    // the release follows on the second clock edge, as in function.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1 <= 1'b0;
@@ -23,13 +25,6 @@ module reset_sync (
         end
     end
 
-    // Scan controls the reset straight from the pin. The bypass is a library
-    // mux, so that synthesis does not build it from gates that can glitch.
-    clock_mux u_bypass (
-        .clk0    (stage2),
-        .clk1    (rst_n),
-        .select  (test_mode),
-        .clk_out (rst_n_out)
-    );
+    assign rst_n_out = stage2;
 
 endmodule

@@ -117,14 +117,13 @@ reason = "held for a whole test pattern, selects the OCC that issues the capture
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_dac_n", "rst_adc_n"]
-modes  = ["func"]
-reason = "asserted asynchronously, released through the domain's two-flop reset synchronizer"
+reason = "asserted asynchronously, released through the domain's two-flop reset synchronizer, which is not scanned"
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_core_n", "rst_dac_n", "rst_adc_n", "hresetn"]
+from   = ["hresetn"]
 modes  = ["shift", "capture"]
-reason = "test mode bypasses the reset synchronizers, and the tester holds every reset inactive through shift and capture"
+reason = "clears the host registers, which run on scan_clk in test mode, and the tester holds it inactive through shift and capture"
 
 # -----------------------------------------------------------------------------
 # Structure
