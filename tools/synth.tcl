@@ -66,9 +66,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Register enables become clock gates with a test enable, which synthesis ties
 # low and the layout joins to scan_en. Eight registers at most behind a gate
-# keep its output within the library's fanout limit without a tree. No gate
-# is inferred for an enable whose registers are cleared through the reset
-# bypass of a reset synchronizer, which holds for every register with a reset.
+# keep its output within the library's fanout limit without a tree. An
+# asynchronous clear that logic other than a buffer sits in front of keeps
+# its registers' enables as multiplexers, which is why the reset
+# synchronizers have no test bypass.
 set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
 
 # -----------------------------------------------------------------------------

@@ -1,0 +1,146 @@
+# -----------------------------------------------------------------------------
+# handoff.mk
+# Hand-off views of the routed block
+# -----------------------------------------------------------------------------
+
+# -----------------------------------------------------------------------------
+# Inputs and folders
+# -----------------------------------------------------------------------------
+
+# The views follow the flow's final database, or a recorded run's when
+# HANDOFF_RESULTS names its results folder on the command line
+HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+HANDOFF_DB      := $(HANDOFF_RESULTS)/6_final.odb
+HANDOFF_GDS     := $(HANDOFF_RESULTS)/6_final.gds
+
+HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_SCRIPT  := flow/handoff.tcl
+HANDOFF_MODES   := func shift capture
+HANDOFF_CORNERS := slow fast
+HANDOFF_VIEW    := $(HANDOFF_DIR)/$(DESIGN)
+
+# The project's constraints, and run-time copies without the input drivers
+HANDOFF_CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+HANDOFF_TIMING_ROOT := $(HANDOFF_WORK)/timing
+HANDOFF_TIMING_SDC  := $(addprefix $(HANDOFF_TIMING_ROOT)/,$(HANDOFF_CONSTRAINTS))
+
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef)
+HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(mode)_$(corner).lib))
+HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEW)_$(mode).sdc)
+HANDOFF_CHECK := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check_$(mode).txt)
+HANDOFF_VIEWS := $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
+
+HANDOFF_SPEF_FILES := HANDOFF_SPEF_SLOW=$(abspath $(HANDOFF_VIEW)_slow.spef) \
+                      HANDOFF_SPEF_FAST=$(abspath $(HANDOFF_VIEW)_fast.spef)
+
+# One router session: $(1) log, $(2) the step's variables. Every session
+# takes 4 threads, so make -j2 keeps within 8.
+handoff_command = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 RCX_RULES=$(RCX_RULES) \
+	HANDOFF_DB=$(abspath $(HANDOFF_DB)) $(2) $(PNR_EXE) -no_init -threads 4 -exit $(HANDOFF_SCRIPT) > $(1) 2>&1
+
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK) $(dir $@)
+	@start=$$(date +%s); \
+	$(call handoff_command,$(1),$(2)) || { tail -20 $(1); exit 1; }; \
+	echo "handoff $(notdir $(basename $(1))) $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
+endef
+
+.PHONY: handoff handoff-fails
+
+# -----------------------------------------------------------------------------
+# Layout views
+# -----------------------------------------------------------------------------
+
+$(HANDOFF_VIEW).gds: $(HANDOFF_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v &: $(HANDOFF_DB) $(HANDOFF_SCRIPT)
+	$(call handoff_session,$(HANDOFF_WORK)/abstract.log,HANDOFF_STEP=abstract \
+		HANDOFF_LEF=$(abspath $(HANDOFF_VIEW).lef) HANDOFF_NETLIST=$(abspath $(HANDOFF_VIEW).v))
+	@! grep -n 'TopMetal2' $(HANDOFF_VIEW).lef || { echo "the abstract uses TopMetal2, which belongs to the top"; exit 1; }
+
+$(HANDOFF_VIEW)_%.spef: $(HANDOFF_DB) $(HANDOFF_SCRIPT)
+	$(call handoff_session,$(HANDOFF_WORK)/spef_$*.log,HANDOFF_STEP=parasitics HANDOFF_CORNER=$* \
+		HANDOFF_SPEF=$(abspath $@))
+
+# -----------------------------------------------------------------------------
+# Constraints by mode
+# -----------------------------------------------------------------------------
+
+$(HANDOFF_TIMING_SDC) &: $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT)
+	$(call handoff_session,$(HANDOFF_WORK)/strip.log,HANDOFF_STEP=strip \
+		HANDOFF_SDC_FILES="$(HANDOFF_CONSTRAINTS)" HANDOFF_SDC_COPY=$(abspath $(HANDOFF_TIMING_ROOT))/constraints)
+	@! grep -l '^[[:space:]]*set_driving_cell' $(HANDOFF_TIMING_SDC)
+
+$(HANDOFF_VIEW)_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT)
+	$(call handoff_session,$(HANDOFF_WORK)/sdc_$*.log,HANDOFF_STEP=constraints HANDOFF_MODE=$* \
+		$(HANDOFF_SPEF_FILES) HANDOFF_SDC_ROOT=$(CURDIR) HANDOFF_SDC=$(abspath $@))
+
+# -----------------------------------------------------------------------------
+# Liberty views by mode and corner
+# -----------------------------------------------------------------------------
+
+# $(1) mode, $(2) corner
+define handoff_model
+$(HANDOFF_VIEW)_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_VIEW)_$(2).spef $(HANDOFF_TIMING_SDC) $(HANDOFF_SCRIPT)
+	$$(call handoff_session,$(HANDOFF_WORK)/lib_$(1)_$(2).log,HANDOFF_STEP=model HANDOFF_MODE=$(1) \
+		HANDOFF_CORNER=$(2) $(HANDOFF_SPEF_FILES) HANDOFF_SDC_ROOT=$(abspath $(HANDOFF_TIMING_ROOT)) \
+		HANDOFF_LIB=$$(abspath $$@))
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	$(eval $(call handoff_model,$(mode),$(corner)))))
+
+# Both views of a mode are read back, and must have the netlist's ports and
+# a faster fast corner
+$(HANDOFF_WORK)/check_%.txt: $(HANDOFF_VIEW)_%_slow.lib $(HANDOFF_VIEW)_%_fast.lib $(HANDOFF_VIEW).v $(HANDOFF_SCRIPT)
+	$(call handoff_session,$(HANDOFF_WORK)/check_$*.log,HANDOFF_STEP=check HANDOFF_MODE=$* \
+		HANDOFF_SLOW_VIEW=$(abspath $(word 1,$^)) HANDOFF_FAST_VIEW=$(abspath $(word 2,$^)) \
+		HANDOFF_NETLIST=$(abspath $(HANDOFF_VIEW).v) HANDOFF_WRAPPER=$(abspath $(HANDOFF_WORK)/check_$*.v) \
+		HANDOFF_REPORT=$(abspath $@.new))
+	@mv $@.new $@
+
+# -----------------------------------------------------------------------------
+# Targets
+# -----------------------------------------------------------------------------
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECK)
+	@for mode in $(HANDOFF_MODES); do echo "== $$mode views"; cat $(HANDOFF_WORK)/check_$$mode.txt; done
+	@ls -l $(HANDOFF_VIEWS)
+
+# The check must refuse a fast view written with both corners loaded, and the
+# constraints step a mode whose exceptions have lost their reasons. Each must
+# stop on that fault and not on another.
+HANDOFF_FAILS := $(HANDOFF_WORK)/fails
+
+$(HANDOFF_FAILS)/$(DESIGN)_func_fast.lib: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF_TIMING_SDC) $(HANDOFF_SCRIPT)
+	$(call handoff_session,$(HANDOFF_FAILS)/lib_func_fast.log,HANDOFF_STEP=model HANDOFF_MODE=func \
+		HANDOFF_CORNER=fast HANDOFF_LOADED="slow fast" $(HANDOFF_SPEF_FILES) \
+		HANDOFF_SDC_ROOT=$(abspath $(HANDOFF_TIMING_ROOT)) HANDOFF_LIB=$(abspath $@))
+
+$(HANDOFF_FAILS)/constraints/func.sdc: $(HANDOFF_CONSTRAINTS)
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_CONSTRAINTS) $(dir $@)
+	sed -i '/^[[:space:]]*#/d' $@
+
+handoff-fails: $(HANDOFF_VIEW)_func_slow.lib $(HANDOFF_FAILS)/$(DESIGN)_func_fast.lib $(HANDOFF_VIEW).v \
+		$(HANDOFF_FAILS)/constraints/func.sdc $(HANDOFF_SPEFS) $(HANDOFF_SCRIPT)
+	@if $(call handoff_command,$(HANDOFF_FAILS)/check_func.log,HANDOFF_STEP=check HANDOFF_MODE=func \
+		HANDOFF_SLOW_VIEW=$(abspath $(word 1,$^)) HANDOFF_FAST_VIEW=$(abspath $(word 2,$^)) \
+		HANDOFF_NETLIST=$(abspath $(HANDOFF_VIEW).v) HANDOFF_WRAPPER=$(abspath $(HANDOFF_FAILS)/check_func.v) \
+		HANDOFF_REPORT=$(abspath $(HANDOFF_FAILS)/check_func.txt)); then \
+		echo "the view check passed a fast view written with both corners loaded"; exit 1; fi
+	@grep -q 'is not below slow' $(HANDOFF_FAILS)/check_func.log \
+		|| { tail -20 $(HANDOFF_FAILS)/check_func.log; echo "the view check stopped for another reason"; exit 1; }
+	@grep -A4 '^handoff:' $(HANDOFF_FAILS)/check_func.log
+	@echo "the view check refused the fast view written with both corners loaded, as it must"
+	@if $(call handoff_command,$(HANDOFF_FAILS)/sdc_func.log,HANDOFF_STEP=constraints HANDOFF_MODE=func \
+		$(HANDOFF_SPEF_FILES) HANDOFF_SDC_ROOT=$(abspath $(HANDOFF_FAILS)) \
+		HANDOFF_SDC=$(abspath $(HANDOFF_FAILS)/func.sdc)); then \
+		echo "the constraints step passed exceptions without reasons"; exit 1; fi
+	@grep -q 'without a written reason' $(HANDOFF_FAILS)/sdc_func.log \
+		|| { tail -20 $(HANDOFF_FAILS)/sdc_func.log; echo "the constraints step stopped for another reason"; exit 1; }
+	@grep -A3 '^handoff:' $(HANDOFF_FAILS)/sdc_func.log
+	@echo "the constraints step refused exceptions without reasons, as it must"
