@@ -170,9 +170,12 @@ and released in any order once the clocks run.
 
 ``test_mode`` and ``test_domain`` are static during a pattern. In function
 ``test_mode`` must be 0, and ``scan_en``, ``test_domain`` and ``scan_in`` are
-then ignored. They should be tied low. In test mode the reset synchronizers
-are bypassed, so the tester holds ``rst_core_n``, ``rst_adc_n`` and
-``rst_dac_n`` high, or drives them, directly.
+then ignored. They should be tied low. The reset synchronizers are not
+scanned and work in test mode as in function. A low reset pin clears its
+domain at once, and the release takes effect on the second clock edge of the
+domain, which in test mode is a shift or capture clock. The tester holds
+``rst_core_n``, ``rst_adc_n``, ``rst_dac_n`` and ``hresetn`` high through
+shift and capture.
 
 5.2 Scan chains
 ---------------
@@ -180,8 +183,8 @@ are bypassed, so the tester holds ``rst_core_n``, ``rst_adc_n`` and
 The block has up to 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``,
 each of at most 300 flops of one clock domain. The chains are stitched in the
 layout, so the RTL leaves ``scan_in`` unread and ties ``scan_out`` low, and
-only the netlist and the GDS carry them. The OCC flops are not on any chain.
-Shift runs on ``scan_clk`` at up to 25 MHz with ``test_mode`` and ``scan_en``
+only the netlist and the GDS carry them. The OCC flops and the reset
+synchronizers are not on any chain. Shift runs on ``scan_clk`` at up to 25 MHz with ``test_mode`` and ``scan_en``
 high. The clock gates have their test enable on ``scan_en``, so every gated
 flop shifts.
 
@@ -247,40 +250,113 @@ grid and package drop within the chip's budget less this 2.5%.
 7 Hand-off views
 ================
 
-The views are to be built from a clean checkout into ``build/views/``. None
-has been built yet, because the flow stops at detailed placement (R03). The
-views and what each is for are listed below. None of them is committed. The
-Liberty views are written one corner per session, so each view has the
-clock-to-output of its corner.
+``make handoff`` builds the views from the routed database of the flow into
+``build/handoff/``. The results folder of a recorded run can be named in its
+place by ``HANDOFF_RESULTS`` on the command line. A view is rebuilt only when
+the database, the constraints or the view script change. None of the views is
+committed.
+
+The views are listed below with the corners and modes that they cover.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 14 36 50
 
    * - View
      - File
-     - Use
+     - Corners, modes and contents
    * - GDS
      - ``field_regulator.gds``
-     - Layout for the top's merge, DRC and LVS
+     - Copy of the flow's GDS
    * - LEF abstract
      - ``field_regulator.lef``
-     - Outline, pins and obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - ``field_regulator_MODE_CORNER.lib`` for func, shift and capture at
-       the slow, typical and fast corners
-     - The top's timing in each mode
-   * - SDC
-     - ``field_regulator_MODE.sdc`` for func, shift and capture
-     - The block's constraints, with a written reason for every exception
+     - Signal pins on Metal2 and Metal3, with antenna figures on every pin
+       that is connected inside, and ``VDD`` and ``VSS`` on TopMetal1
    * - Netlist
      - ``field_regulator.v``
-     - Final netlist with scan chains, for simulation and LVS
+     - Final netlist with scan chains and antenna diodes, without filler
+       cells
    * - SPEF
-     - ``field_regulator_CORNER.spef``
-     - Extracted parasitics for flat timing of the top
+     - ``field_regulator_slow.spef``, ``field_regulator_fast.spef``
+     - Slow and fast
+   * - Liberty
+     - ``field_regulator_MODE_CORNER.lib``
+     - func, shift and capture at slow and fast, each in a library of the
+       same name with the cell ``field_regulator``
+   * - SDC
+     - ``field_regulator_MODE.sdc``
+     - func, shift and capture, for both corners
 
-The LEF abstract carries no antenna figures for the block's pins, so the top
-protects each net that drives a block input itself. The results of the OCC
+The slow corner takes the kit's cells at 1.08 V and 125 °C and the SRAM at
+1.08 V and 125 °C. The fast corner takes the cells at 1.32 V and −40 °C and
+the SRAM at 1.32 V and −55 °C. Parasitics are extracted with the kit's
+nominal rules, and their capacitance is scaled by 1.12 at the slow corner and
+by 0.88 at the fast corner through the capacitance unit of each SPEF, as in
+the block's sign-off.
+
+Each Liberty view is written in a session of its own, with only its corner
+and that corner's parasitics loaded, from a copy of the mode's constraints
+without the input drivers, because the top drives the pins with its own
+cells. A fast view written with both corners loaded carries the slow
+minimum periods (8.171 ns for ``clk_core`` against 3.206 ns in R05). The
+model writer leaves out exceptions given with ``-to``, which are the
+``scan_out`` bounds and the crossing bounds in func and capture, and warns
+that the view may then be tighter than the constraints. ``scan_out[31]`` has
+no arc, since it is tied low.
+
+Each SDC view holds the mode's constraints as the timer reads them with both
+corners loaded. The port budgets keep the reference pin that the block's
+constraints choose, and the driving cells are written without a library, so
+that each corner takes its own cell. The reason given in the block's
+constraint files is written above every exception, and the build stops at an
+exception without one.
+
+Both Liberty views of a mode are read back in a new session and instantiated
+in a test netlist. The build stops unless each view has exactly the ports of
+the netlist view, and the fast view is faster than the slow view in
+clock-to-output at ``dac_data`` and in the minimum period of every clock.
+``make handoff-fails`` shows that the check refuses a fast view written with
+both corners loaded, and that the SDC step refuses a mode whose comments have
+been removed. The check gave the figures below on the R06 database, with
+532 ports in every view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - ``dac_data`` clock-to-output (ns)
+     - ``clk_core`` minimum period (ns)
+   * - func
+     - slow
+     - 1.682
+     - 8.095
+   * - func
+     - fast
+     - 0.666
+     - 3.156
+   * - shift
+     - slow
+     - 2.310
+     - 3.184
+   * - shift
+     - fast
+     - 0.923
+     - 1.425
+   * - capture
+     - slow
+     - 1.682
+     - 8.095
+   * - capture
+     - fast
+     - 0.666
+     - 3.156
+
+The block's GDS holds density fill on every layer up to TopMetal2, because
+the kit's density rules are checked on the block alone. The TopMetal2 fill is
+left out of the abstract, so that the abstract obstructs nothing on
+TopMetal2, and the top removes it before it routes over the block and fills
+TopMetal2 at chip level. The results of the OCC simulation, the scan shift
 simulation and the table of insertion delay and skew per domain and mode are
-recorded with the runs and are handed off with the views.
+committed with the runs and are handed off with the views.
