@@ -99,9 +99,18 @@ module field_regulator_tb;
     end
   end
 
+  // Scan clock stop, at its low level
+  bit scan_clock_on      = 1;
+  bit scan_clock_stopped = 0;
+
   initial begin : scan_clock
     wait (clocks_go);
     forever begin
+      if (!scan_clock_on) begin
+        scan_clock_stopped = 1;
+        wait (scan_clock_on);
+        scan_clock_stopped = 0;
+      end
       #20.0;
       scan_clk = 1;
       #20.0;
@@ -1384,6 +1393,17 @@ module field_regulator_tb;
     @(negedge clk_adc);
     #1;
     rst_adc_n = 1;
+  endtask
+
+  // A restarted scan clock rises after a full low phase
+  task automatic stop_scan_clock();
+    scan_clock_on = 0;
+    wait (scan_clock_stopped);
+  endtask
+
+  task automatic start_scan_clock();
+    scan_clock_on = 1;
+    wait (!scan_clock_stopped);
   endtask
 
   task automatic bench_start();

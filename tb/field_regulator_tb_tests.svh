@@ -1425,16 +1425,27 @@ task automatic test_scan();
     start_pulse();
     wait_model_point(0, 2, 1);
 
-    // Two shift clocks, then capture. The lanes are ramping, so every DAC clock moves the output.
-    @(negedge scan_clk);
+    // Shift with scan_clk held low
+    // No flop moves, so the capture starts from the functional state with or without scan chains.
+    // Eight core cycles cover the two-flop scan_en synchronizer of each OCC. The clk_adc and hclk
+    // flops run on scan_clk in test mode, so they stand still until the capture.
+    stop_scan_clock();
     lane_checking = 0;
     port_timing_on = 0;
     adc_stream_on = 0;
     test_domain = domain[1:0];
-    test_mode = 1;
     scan_en = 1;
-    repeat (2) @(negedge scan_clk);
+    test_mode = 1;
+    @(negedge clk_dac);
+    last_value = dac_data;
+    repeat (8) @(negedge clk_core);
+    check(dac_data == last_value, $sformatf("shift in domain %0d: DAC output moved with scan_clk held low", domain));
+
+    // Capture
+    // The lanes are ramping, so every DAC clock moves the output. scan_clk runs again and clocks
+    // only the clk_adc and hclk flops.
     scan_en = 0;
+    start_scan_clock();
     @(negedge clk_dac);
     last_value = dac_data;
     changes = 0;
@@ -1455,11 +1466,15 @@ task automatic test_scan();
                       changes, first_change, last_change));
     else
       check(changes == 0, $sformatf("capture in domain %0d: DAC output changed %0d times", domain, changes));
+
+    // End of capture, with the scan clock held low again
+    stop_scan_clock();
     scan_en = 1;
-    @(negedge scan_clk);
+    repeat (4) @(negedge clk_core);
     scan_en = 0;
     test_mode = 0;
     test_domain = 2'd0;
+    start_scan_clock();
 
     // Back to function
     reset_all(120.0);
