@@ -20,17 +20,20 @@ export PYTHON ?= python3
 
 include tools/synth.mk
 include tools/pnr.mk
+include tools/handoff.mk
 include tools/sim.mk
+include tools/scan.mk
 
 # -----------------------------------------------------------------------------
 # Function checks
 # -----------------------------------------------------------------------------
 
-.PHONY: help bench mutants lock ci signoff clean
+.PHONY: help bench mutants coverage function lock ci signoff clean
 
 help:
 	@echo "make ci        checks that run on every landing"
 	@echo "make bench     testbench on the RTL"
+	@echo "make function  testbench, coverage and mutants on the RTL"
 	@echo "make synth     synthesis"
 	@echo "make place     floorplan, grid, scan and placement"
 	@echo "make equiv     equivalence of the placed netlist with the RTL"
@@ -42,6 +45,8 @@ help:
 	@echo "make clock-table  insertion delay and skew by domain, mode and corner"
 	@echo "make occ-sim   capture pulses of each OCC"
 	@echo "make xcheck    four-state check of the control outputs after reset"
+	@echo "make scan-sim  shift through every scan chain of the routed netlist"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC views for the top"
 	@echo "make signoff   the whole flow and the whole sign-off"
 
 lock:
@@ -53,19 +58,31 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
 
+coverage:
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/coverage
+
+# Every function check that needs only the sources, in one run
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
 # -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: mutants occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-floorplan
+ci: function occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-floorplan
 	@cat $(BUILD)/stage_times.txt 2>/dev/null || true
 
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-signoff: gds clock-table clock-table-fails occ-sim occ-sim-fails xcheck xcheck-fails check-floorplan
-	signoff run $(CONFIG) -j $(THREADS)
+# The clock table is measured on the routed design. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
+signoff: gds handoff occ-sim occ-sim-fails xcheck xcheck-fails scan-sim scan-sim-fails check-floorplan
+	$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/*
