@@ -261,6 +261,10 @@ foreach domain $domains {
         set net [odb::dbNet_create $block scan_in_net_$chain]
         [$buffer findITerm X] connect $net
 
+        # Timing repair removed one of these buffers in R06, which left a scan
+        # input pin on a flop's pin, so the port buffers are not touched again
+        $buffer setDoNotTouch 1
+
         # Scan data from flop to flop
         foreach inst $order {
             [$inst findITerm SCD] connect $net
@@ -282,6 +286,7 @@ foreach domain $domains {
         set buffer [make_buffer $port_buffer scan_out_buffer_$chain [centre [lindex $order end]]]
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $output_net
+        $buffer setDoNotTouch 1
 
         puts $report [format "%-5d %-10s %5d  %-40s %s" $chain $domain [llength $order] \
             [[lindex $order 0] getName] [[lindex $order end] getName]]
