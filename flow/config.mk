@@ -103,3 +103,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Filler cells only, since the kit's decap cells break Metal1 spacing
 export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL            = 1
+
+# Metal fill ends on TopMetal1, because TopMetal2 over the block belongs to
+# the chip top. The make files write this copy of the platform's fill rules,
+# and override keeps the platform's settings from replacing it.
+override export FILL_CONFIG = $(abspath $(DESIGN_DIR)/../build/flow/fill_layers.json)

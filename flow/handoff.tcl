@@ -268,15 +268,11 @@ if {$step eq "parasitics"} {
 if {$step eq "abstract"} {
     read_db $::env(HANDOFF_DB)
 
-    # TopMetal2 belongs to the chip top, and the block's only shapes there
-    # are density fill, which the top removes before it routes over the
-    # block. They are left out of the abstract so that it does not obstruct
-    # TopMetal2.
-    set top_fill 0
+    # TopMetal2 belongs to the chip top, so the abstract must leave it free.
+    # The flow's fill ends on TopMetal1 and no net is routed above Metal5.
     foreach fill [[ord::get_db_block] getFills] {
         if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
-            odb::dbFill_destroy $fill
-            incr top_fill
+            fail "the block has fill on TopMetal2"
         }
     }
     foreach net [[ord::get_db_block] getNets] {
@@ -288,7 +284,6 @@ if {$step eq "abstract"} {
             }
         }
     }
-    puts "abstract: $top_fill TopMetal2 fill shapes left out"
     write_abstract_lef $::env(HANDOFF_LEF)
 
     # Filler and tap cells hold no logic, so they are left out
