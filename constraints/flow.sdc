@@ -35,6 +35,17 @@ set_input_delay  {*}$scan_edge -min  0.0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$scan_edge -max 20.0 [get_ports scan_out*]
 set_output_delay {*}$scan_edge -min  0.0 [get_ports scan_out*]
 
+# The ADC and host pins are timed against scan_clk as well, as the shift mode
+# times them. Their first flops take scan_clk through the test clock muxes,
+# later than the mean scan_clk arrival that the budgets start from, and in R07
+# three ADC inputs missed hold in shift by up to 6 ps without this repair.
+set scan_inputs [get_ports {adc_valid adc_frame adc_data* ahb_sel ahb_addr* ahb_trans* ahb_write ahb_size* ahb_ready ahb_wdata*}]
+set scan_outputs [get_ports {ahb_rdata* ahb_readyout ahb_resp}]
+set_input_delay  {*}$scan_edge -max 20.0 $scan_inputs -add_delay
+set_input_delay  {*}$scan_edge -min  0.0 $scan_inputs -add_delay
+set_output_delay {*}$scan_edge -max 20.0 $scan_outputs -add_delay
+set_output_delay {*}$scan_edge -min  0.0 $scan_outputs -add_delay
+
 # test_mode and test_domain are static for a whole test. They set the clock
 # muxes and OCCs and are bounded to half the scan period without a hold check.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {test_mode test_domain*}]
