@@ -12,7 +12,7 @@ its budgets, and reported only faults that they could show with a failing
 case. Findings DR-01 to DR-15 come from that review. Findings DR-16 to DR-21
 come from a second review of the same kind, of the plan with the first fixes
 in it. The plan was fixed after each review, and the Field Regulator
-Specification holds the result. DR-22 to DR-24 are weaknesses of the RTL
+Specification holds the result. DR-22 to DR-25 are weaknesses of the RTL
 that were found after the reviews.
 
 2 Findings
@@ -244,10 +244,29 @@ synthesis margin and the placement of record).
        samples after a gap of 2) until a realign mark restarts the schedule.
        Gaps of 5 to 7 cycles cost one round only.
      - medium
-     - Open. A frame whose marker is not exactly eight ADC cycles after the
-       previous one is to be taken as a realign, so that the schedule
-       restarts. Until then the ADC bus must run without gaps between frames.
+     - Open. A marker that does not come a whole number of frames after
+       the previous one is to carry the realign mark. Trials showed that
+       this alone leaves gaps of 2 to 6 cycles inside a frame failing,
+       because the delayed word of a late cavity waits at the FIFO head and
+       holds the realign word back, and that dropping head words more than
+       5 slots ahead still fails a gap of 7 inside a frame. The capture is
+       to drop the rest of a frame whose words come off the frame's phase.
+       Until then the ADC bus must run without gaps.
      - frames (prints the misses, does not fail)
+
+   * - DR-25
+     - The reset synchronizers' test bypass blocks clock gating
+     - Every register with a reset is cleared through the bypass
+       multiplexer of its reset synchronizer. Synthesis keeps the enable
+       multiplexer of every such register, so only 85 bits get clock gates
+       and the block synthesizes to 73,922 cells against the ceiling of
+       68,000 (R03 to R05).
+     - medium
+     - Fixed. The synchronizers have no bypass and their flops are not
+       scanned. In test mode a reset pin clears its domain at once and is
+       released after two shift or capture clocks. 642 gates, 64,836 cells
+       (R07).
+     - R06, R07, scan shift simulation, ``scan``
 
 3 Architecture changes
 ======================
@@ -261,3 +280,7 @@ the run that covers it, and the specification is updated before the RTL.
 After R01 the drive history was cut from 8 to 6 frames to meet the scan
 budget, which changes the fix of DR-16. The derivation is in the Field
 Regulator Specification, section 9.4.
+
+After R05 the reset synchronizers lost their test bypass (DR-25). The change
+was made from the runs named in its row and has not had a review of the kind
+described above.
