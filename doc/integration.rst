@@ -5,8 +5,8 @@ Field Regulator Integration Notes
 1 Block
 =======
 
-The field regulator is a hardened block with a die of 2,597.3 µm by 1,625.4 µm
-and a core of 2,581.9 µm by 1,610.3 µm in the placement of record (R03), with
+The field regulator is a hardened block with a die of 2,559.8 µm by 1,598.9 µm
+and a core of 2,544.5 µm by 1,583.8 µm in the layout of record (R07), with
 its eight SRAMs along the north edge. The outline follows the synthesized cell
 area and can still change with it. The ADC bus enters at the west edge, the
 DAC bus leaves at the east edge, and the host, timing and test ports are on
@@ -173,9 +173,11 @@ and released in any order once the clocks run.
 then ignored. They should be tied low. The reset synchronizers are not
 scanned and work in test mode as in function. A low reset pin clears its
 domain at once, and the release takes effect on the second clock edge of the
-domain, which in test mode is a shift or capture clock. The tester holds
-``rst_core_n``, ``rst_adc_n``, ``rst_dac_n`` and ``hresetn`` high through
-shift and capture.
+domain, which in test mode is a shift or capture clock. The synchronizers
+power up unknown, so every test program starts with the reset pins low, then
+raises them with ``test_mode`` and ``scan_en`` high and gives two scan clocks
+before the first shift bit. The tester then holds ``rst_core_n``,
+``rst_adc_n``, ``rst_dac_n`` and ``hresetn`` high through shift and capture.
 
 5.2 Scan chains
 ---------------
@@ -184,11 +186,11 @@ The block has up to 32 scan chains from ``scan_in[i]`` to ``scan_out[i]``,
 each of at most 300 flops of one clock domain. The chains are stitched in the
 layout, so the RTL leaves ``scan_in`` unread and ties ``scan_out`` low, and
 only the netlist and the GDS carry them. The OCC flops and the reset
-synchronizers are not on any chain. Shift runs on ``scan_clk`` at up to 25 MHz with ``test_mode`` and ``scan_en``
-high. The clock gates have their test enable on ``scan_en``, so every gated
-flop shifts.
+synchronizers are not on any chain. Shift runs on ``scan_clk`` at up to
+25 MHz with ``test_mode`` and ``scan_en`` high. The clock gates have their
+test enable on ``scan_en``, so every gated flop shifts.
 
-The chains are numbered by domain, largest domain first. Their use in R03 is
+The chains are numbered by domain, largest domain first. Their use in R07 is
 listed below. The tester's pattern files come from the final netlist, which
 fixes the order.
 
@@ -202,16 +204,16 @@ fixes the order.
      - Flops a chain
    * - 0 to 23
      - ``clk_core``
-     - 7,121
+     - 7,119
      - 296 to 297
    * - 24 to 26
      - ``clk_adc``
-     - 712
-     - 237 to 238
+     - 710
+     - 236 to 237
    * - 27 to 29
      - ``clk_dac``
-     - 646
-     - 215 to 216
+     - 644
+     - 214 to 215
    * - 30
      - ``hclk``
      - 100
@@ -353,10 +355,9 @@ been removed. The check gave the figures below on the R06 database, with
      - 0.666
      - 3.156
 
-The block's GDS holds density fill on every layer up to TopMetal2, because
-the kit's density rules are checked on the block alone. The TopMetal2 fill is
-left out of the abstract, so that the abstract obstructs nothing on
-TopMetal2, and the top removes it before it routes over the block and fills
-TopMetal2 at chip level. The results of the OCC simulation, the scan shift
+The block's metal fill ends on TopMetal1, so the block draws nothing on
+TopMetal2 and the abstract leaves that layer free. The build stops if the
+database holds fill or a wire on TopMetal2. The top fills TopMetal2 over the
+block at chip level. The results of the OCC simulation, the scan shift
 simulation and the table of insertion delay and skew per domain and mode are
 committed with the runs and are handed off with the views.

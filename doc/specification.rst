@@ -10,7 +10,7 @@ disturbance-observer regulator of a pulsed-linac LLRF controller ASIC. It is
 one flat hardened block in IHP SG13G2 with eight
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` single-port SRAMs, with its main clock
 ``clk_core`` at 120 MHz. It was planned at about 34,000 standard cells and
-synthesizes to 73,922 (R03, section 9.6). The number of cavities is the
+synthesizes to 64,836 (R07, section 9.6). The number of cavities is the
 parameter ``CAVITIES``. It is 8, and the design is verified at 8 only.
 
 The signal path runs west to east. Each ADC cycle carries the probe and
@@ -202,8 +202,10 @@ mode only during the pulse window. The window comes from flops on the raw
 functional clock. ``scan_en`` is synchronized by two flops that only a low
 ``test_mode`` resets, and its falling edge opens the gate for two cycles. The
 OCC's flops are not scanned. The test muxes of ``clk_adc`` and ``hclk`` select
-``scan_clk`` whenever ``test_mode`` is high. In test mode each
-``reset_sync`` passes its raw reset pin, so the tester controls the resets.
+``scan_clk`` whenever ``test_mode`` is high. The ``reset_sync`` flops are not
+scanned either and work in test mode as in function. A low reset pin clears
+its domain at once, and the release takes effect on the second shift or
+capture clock.
 
 3 Units and number formats
 ==========================
@@ -732,12 +734,12 @@ pins are tied inactive. A read takes two cycles (address cycle, macro cycle
 with the read data registered beside the macro). The SRAM clock-to-output is
 6.4 to 6.7 ns at the slow corner up to its 64 fF load, which leaves about
 1.0 ns of slack at the slow corner with 5% OCV when the capture flops stand
-beside the pins. The placement of record does not reach it yet. In R03 four
-read-capture endpoints of record 2 show -0.073 ns with ideal clocks
-(section 10.4). The SRAM clock pins are balanced with the rest of
-``clk_core`` with no deliberate offset (DR-06). The SRAM input hold of up to
-1.05 ns at the slow corner is padded inside the wrapper ahead of the fan-out
-to the pins.
+beside the pins. In R07 the worst ``clk_core`` endpoint of the placed design
+has +0.367 ns with ideal clocks, and the routed and extracted design has
++0.330 ns on ``clk_core`` (section 10.4).
+The SRAM clock pins are balanced with the rest of ``clk_core`` with no
+deliberate offset (DR-06). The SRAM input hold of up to 1.05 ns at the slow
+corner is padded inside the wrapper ahead of the fan-out to the pins.
 
 The ``memory_arbiter`` grants the memories to the sequencer during a pulse or
 a pending pulse, to the update engine during an update and to the host
@@ -753,8 +755,8 @@ or an update runs is refused with ERROR (DR-15).
 The core is a rectangle 1.6 times as wide (east-west) as it is tall, sized
 for 54% utilization at the floorplan, taken as the synthesized cell area plus
 the macro area over the core area, before scan and repair. The size is
-derived in section 9.1. In R03 the core is 2,581.9 µm by 1,610.3 µm and the
-die 2,597.3 µm by 1,625.4 µm (1.598:1).
+derived in section 9.1. In R07 the core is 2,544.5 µm by 1,583.8 µm and the
+die 2,559.8 µm by 1,598.9 µm (1.601:1).
 
 The eight macros stand rotated as vertical strips (191.34 µm wide and
 784.48 µm tall) along the north edge, in four facing pairs. In each pair the
@@ -762,7 +764,7 @@ table has its pins facing east and the record its pins facing west, around a
 channel of 100 µm that opens south onto the logic. Pairs stand 30 µm apart.
 On the site grid these become 99.8 µm and 30.24 µm. The row is centred
 east-west and flush with the top of the core, and it spans 2,020.6 µm, which
-leaves about 280 µm on each side. The gaps between pairs hold no cells,
+leaves about 260 µm on each side. The gaps between pairs hold no cells,
 because no cell there could reach a pin without crossing a macro. The macros
 carry a halo of 15 µm.
 
@@ -884,8 +886,13 @@ is the functional trees with the mux in front.
 
 The figures below name the flow run that made them. R01 is the first
 synthesis with a trial placement, R02 trimmed the drive history, the CIC lanes
-and the bridge, and R03 added clock gating and the synthesis margin and made
-the placement of record.
+and the bridge, and R03 added clock gating and the synthesis margin. R04 added
+the clock trees and routed the design to GDS, and R05 gated the scan enable
+tree with ``test_mode``. R06 removed the test bypass of the reset
+synchronizers, so that synthesis can gate the registers with a reset
+(section 9.6). R07 keeps the scan port buffers out of timing repair, ends
+the metal fill on TopMetal1, times the ADC and host pins against
+``scan_clk`` in the layout, and is the layout of record.
 
 9.1 Outline
 -----------
@@ -894,7 +901,9 @@ The plan sized the core from an estimate of 0.73 mm² of cells for about
 34,000 cells, which gave a core of 1,500 µm by 2,400 µm. The floorplan script
 now computes the outline from the synthesized areas by the same rule, so the
 core follows the netlist. The first synthesis (R01) gave 80,525 cells. The
-derivation below uses the areas of the synthesis of record (R03).
+derivation below uses the areas of R07. The floorplan script sums the cell
+areas of the netlist as the layout database holds it, which gives 345 µm²
+more than the synthesis report of section 9.6.
 
 .. list-table::
    :header-rows: 1
@@ -902,25 +911,23 @@ derivation below uses the areas of the synthesis of record (R03).
 
    * - Item
      - Value
-   * - Cell area, synthesized, before scan and repair (R03)
-     - 1.037 mm²
+   * - Cell area, synthesized, before scan and repair (R07)
+     - 975,438 µm²
    * - Macro area, 8 × 784.48 µm × 191.34 µm
-     - 1.201 mm²
-   * - Core area at 54%, (1.037 + 1.201) / 0.54
-     - 4.145 mm²
+     - 1,200,819 µm²
+   * - Core area at 54%, (975,438 + 1,200,819) / 0.54
+     - 4,030,106 µm²
    * - Die at 1.6:1 around the core, margins of 16 sites and 2 rows
-     - 2,597.3 µm by 1,625.4 µm
+     - 2,559.8 µm by 1,598.9 µm (1.601:1)
    * - Core taken, rounded up to the site and row grid
-     - 2,581.9 µm by 1,610.3 µm (4.158 mm², 54%)
+     - 2,544.5 µm by 1,583.8 µm (4,029,998 µm², 54.00%)
    * - Macro row, 4 × (2 × 191.34 + 99.8) + 3 × 30.24
-     - 2,020.6 µm of the 2,581.9 µm width
+     - 2,020.6 µm of the 2,544.5 µm width
    * - Logic band below the macros and their halo
-     - about 810 µm high
-   * - Utilization after scan and placement repair (R03)
-     - 58.4%
+     - about 784 µm high
 
-The cell area came out 42% above the planning estimate, and the core grew
-from 3.600 mm² to 4.158 mm² with it (section 9.6).
+The cell area came out 33% above the planning estimate, and the core grew
+from 3.600 mm² to 4.029 mm² with it (section 9.6).
 
 9.2 Latency
 -----------
@@ -1034,39 +1041,45 @@ budget, so the history was cut to 6 frames in R02 (section 9.5).
 -------------------------
 
 The specification allows at most 32 scan chains of at most 300 flops, one
-domain per chain. The OCC flops (10 in all) are not scanned. The counts of
-scanned flops per domain, from the plan's estimate to the synthesis of
-record, are listed below.
+domain per chain. The OCC flops (10 in all) are not scanned, and from R06
+neither are the reset synchronizer flops (6 in all). The counts of scanned
+flops per domain, from the plan's estimate to the layout of record, are
+listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 28
+   :widths: 14 12 11 11 11 13 28
 
    * - Domain
      - Plan estimate
      - R01
      - R03
-     - Chains in R03
-     - Flops a chain in R03
+     - R07
+     - Chains in R07
+     - Flops a chain in R07
    * - ``clk_core``
      - 6,974
      - 7,430
      - 7,121
+     - 7,119
      - 24
      - 296 to 297
    * - ``clk_dac``
      - 1,520
      - 1,526
      - 646
+     - 644
      - 3
-     - 215 to 216
+     - 214 to 215
    * - ``clk_adc``
      - 710
      - 712
      - 712
+     - 710
      - 3
-     - 237 to 238
+     - 236 to 237
    * - ``hclk``
+     - 100
      - 100
      - 100
      - 100
@@ -1076,11 +1089,13 @@ record, are listed below.
      - 9,304
      - 9,768
      - 8,579
+     - 8,573
      - 31
      -
    * - Chains needed
      - 34
      - 35
+     - 31
      - 31
      -
      -
@@ -1108,10 +1123,12 @@ listed below.
      - ``clk_core``
      - not counted alone
 
-The other RTL changes between the runs added flops, so ``clk_core`` fell by
-309 flops net. R03 uses 31 of the 32 chains. ``scan_in[31]`` is unread and
-``scan_out[31]`` stays low. ``clk_core`` has 79 flops of room before it
-needs a 25th chain, which would still fit.
+The other RTL changes between R01 and R03 added flops, so ``clk_core`` fell
+by 309 flops net. R07 uses 31 of the 32 chains, numbered as in the Field
+Regulator Integration Notes, section 5.2. ``scan_in[31]`` is unread and
+``scan_out[31]`` stays low. The 24 chains of ``clk_core`` hold 7,200 flops,
+so ``clk_core`` has 81 flops of room in R07 before it needs a 25th chain,
+which would still fit.
 
 9.6 Cell count and clock gating
 -------------------------------
@@ -1131,23 +1148,27 @@ The synthesized counts are listed below.
      - First synthesis, before the trims
    * - R03
      - 73,922
-     - After the trims, with the synthesis margin. 71,260 logic cells
-       without buffers and ties, 1,037,482 µm² of cell area.
+     - After the trims, with the synthesis margin, 12 clock gates.
+       1,037,482 µm² of cell area.
+   * - R07
+     - 64,836
+     - Reset synchronizers without test bypass, 642 clock gates for 4,896
+       register bits. 975,093 µm² of cell area.
 
-The count of R03 is 2.2 times the estimate and 9% over the ceiling. This is
-an open miss. The observer engine alone takes about 25,000 cells, for its
-sixteen real multipliers, the per-cavity state and its multiplexers.
-Synthesis holds back a setup margin of 26% of each functional period, in
-synthesis only, and that margin costs 5.9% in cells and 4.2% in area. The
-sign-off command's size check allows 1.5 times the ceiling, so it does not
-report the miss.
+The count of R07 is 1.9 times the estimate and 4.7% under the ceiling. The
+observer engine alone takes about 25,000 cells, for its sixteen real
+multipliers, the per-cavity state and its multiplexers. Synthesis holds back
+a setup margin of 26% of each functional period, in synthesis only.
 
-Clock gating is open as well. Synthesis infers ``sg13g2_slgcp_1`` gates, and
-the layout flow joins their test enable to ``scan_en``. It infers them only on
-registers that are not cleared through the test bypass of a reset
-synchronizer, which in R03 gives 12 gates for 85 host-side bits. The
-configuration registers, accumulators and capture registers, each written
-under a single enable so that one gate can serve it, are not yet gated.
+Synthesis infers ``sg13g2_slgcp_1`` gates with at most eight registers
+behind each, and the layout flow joins their test enable to ``scan_en``. It
+keeps the enable multiplexer of every register whose asynchronous clear
+passes through logic, which up to R05 was every register with a reset,
+because each reset synchronizer had a test bypass multiplexer in front of
+the clears. From R06 the synchronizers have no bypass and stay out of the
+scan chains (run R06). Of the remaining enables, 1,681 bits keep their
+multiplexer because the enable arrives late in the cycle, and 45 bits are in
+sets too small for a gate.
 
 10 Verification
 ===============
@@ -1235,10 +1256,12 @@ its clock.
        tolerance.
      - DR-02, DR-03, DR-16
    * - ``scan``
-     - A pulse with ``scan_en`` high in function mode, then two shift clocks
-       and a capture in each ``test_domain``. The DAC output changes in
-       exactly two consecutive DAC cycles for ``clk_dac`` and not otherwise.
-       A pulse after the test modes.
+     - A pulse with ``scan_en`` high in function mode, then a capture in
+       each ``test_domain`` after ``scan_en`` was high with ``scan_clk``
+       held low, so that no flop shifts. The DAC output holds still while
+       ``scan_en`` is high, and changes in exactly two consecutive DAC
+       cycles for ``clk_dac`` and not otherwise. A pulse after the test
+       modes.
      - none
 
 No run covers ``OUTPUT_MISSING`` after a DAC reset (DR-22) or the outcome of
@@ -1256,7 +1279,10 @@ scripts cover the rest:
 
 - a simulation of each OCC showing, for every capture, two full-width pulses
   one functional period apart, and none in shift
-- a scan shift simulation through every chain
+- a shift simulation of the routed netlist with its SDF delays at the fast
+  and slow corners, which compares each scan output with the bits shifted in
+  one chain length earlier, and which is seen to fail on a netlist with two
+  scan inputs swapped and on a raised hold limit
 - a four-state simulation in which no control output is unknown after reset
 - the table of insertion delay and skew per domain and mode (section 8)
 - a check of the placed design against this floorplan and the scan budget
@@ -1268,8 +1294,10 @@ IR drop) are part of sign-off.
 10.4 Results to date
 --------------------
 
-The flow has run through detailed placement. The results of R03 are listed
-below.
+The flow has run from synthesis to GDS, and R07 is the layout of record. Its
+results, with those of the OCC and four-state simulations on the RTL, are
+listed below. Setup is timed at the slow corner with 5% OCV, and the routed
+figures come from the flow's own timing of each mode on the extracted design.
 
 .. list-table::
    :header-rows: 1
@@ -1278,16 +1306,9 @@ below.
    * - Check
      - Result
      - Target
-   * - Placed setup slack, ``clk_core``, slow corner, 5% OCV, ideal clocks
-     - -0.073 ns, at four read-capture endpoints of record 2 (+0.340 ns
-       from a register)
-     - -0.42 ns at placement
-   * - Placed setup slack, ``clk_dac``
-     - +0.530 ns
-     - -0.27 ns at placement
-   * - Placed setup slack, crossings
-     - +0.801 ns
-     -
+   * - Cells (section 9.6)
+     - 64,836
+     - 68,000 at most
    * - Equivalence of the placed netlist with the RTL, ``scan_en`` held at 0
      - proved
      -
@@ -1295,12 +1316,47 @@ below.
      - PARTIAL, no failure
      - no failure
    * - Floorplan and scan check
-     - 16 of 16
+     - 17 of 17
      - all
-   * - Cells (section 9.6)
-     - 73,922
-     - 68,000 at most
+   * - Placed setup slack, ``clk_core``, ideal clocks
+     - +0.367 ns
+     - -0.42 ns at placement
+   * - Placed setup slack, ``clk_dac``, ideal clocks
+     - +0.799 ns
+     - -0.27 ns at placement
+   * - Placed setup slack, crossings
+     - -0.030 ns, at the host read data from the bridge's held address,
+       +1.014 ns once routed
+     -
+   * - Routing
+     - 6 global route edges over their adjusted capacity, 0 detailed
+       route markers, 0 antenna violations
+     - no marker and no antenna violation
+   * - Routed setup slack, ``clk_core``
+     - +0.330 ns
+     - 0 ns or more
+   * - Routed setup slack, ``clk_dac``, func and capture
+     - +0.875 ns
+     - 0 ns or more
+   * - Routed hold slack, worst over the modes and corners
+     - +0.080 ns, shift mode at the fast corner
+     - 0 ns or more
+   * - Clock table on the routed design (section 8)
+     - Insertion delay 1.865 ns at most (``clk_core``, func and capture,
+       slow), skew 0.435 ns at most (``clk_core``, slow)
+     - 2.7 ns and 0.6 ns or less
+   * - Scan shift simulation of the routed netlist with SDF delays
+     - 31 of 31 chains at the fast and at the slow corner, no timing-check
+       violation
+     - every chain
+   * - OCC simulation (RTL)
+     - 14 captures as specified
+     - two full-width pulses a capture, none in shift
+   * - Four-state simulation (RTL)
+     - no control output unknown in 5 reset phases
+     - none unknown
 
-The clock trees, routing and the full sign-off have not been run. The OCC
-simulation, the scan shift simulation, the four-state simulation and the
-insertion and skew table have no result yet.
+In the same clock table ``clk_dac`` shows 0.878 ns of insertion delay and
+0.014 ns of skew, and ``clk_adc`` 1.004 ns and 0.067 ns (func, slow). The
+hand-off views of the Field Regulator Integration Notes, section 7, are built
+from R07. The sign-off command's results are recorded with the runs.
