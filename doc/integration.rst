@@ -319,7 +319,7 @@ the netlist view, and the fast view is faster than the slow view in
 clock-to-output at ``dac_data`` and in the minimum period of every clock.
 ``make handoff-fails`` shows that the check refuses a fast view written with
 both corners loaded, and that the SDC step refuses a mode whose comments have
-been removed. The check gave the figures below on the R06 database, with
+been removed. The check gave the figures below on the R07 database, with
 532 ports in every view.
 
 .. list-table::
@@ -332,28 +332,28 @@ been removed. The check gave the figures below on the R06 database, with
      - ``clk_core`` minimum period (ns)
    * - func
      - slow
-     - 1.682
-     - 8.095
+     - 1.744
+     - 8.159
    * - func
      - fast
-     - 0.666
-     - 3.156
+     - 0.684
+     - 3.191
    * - shift
      - slow
-     - 2.310
-     - 3.184
+     - 2.423
+     - 3.283
    * - shift
      - fast
-     - 0.923
-     - 1.425
+     - 0.980
+     - 1.479
    * - capture
      - slow
-     - 1.682
-     - 8.095
+     - 1.744
+     - 8.159
    * - capture
      - fast
-     - 0.666
-     - 3.156
+     - 0.684
+     - 3.191
 
 The block's metal fill ends on TopMetal1, so the block draws nothing on
 TopMetal2 and the abstract leaves that layer free. The build stops if the

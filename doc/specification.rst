@@ -1342,8 +1342,8 @@ figures come from the flow's own timing of each mode on the extracted design.
      - +0.080 ns, shift mode at the fast corner
      - 0 ns or more
    * - Clock table on the routed design (section 8)
-     - Insertion delay 1.865 ns at most (``clk_core``, func and capture,
-       slow), skew 0.435 ns at most (``clk_core``, slow)
+     - Insertion delay 1.820 ns at most (``clk_core``, func and capture,
+       slow), skew 0.455 ns at most (``clk_core``, slow)
      - 2.7 ns and 0.6 ns or less
    * - Scan shift simulation of the routed netlist with SDF delays
      - 31 of 31 chains at the fast and at the slow corner, no timing-check
@@ -1356,7 +1356,15 @@ figures come from the flow's own timing of each mode on the extracted design.
      - no control output unknown in 5 reset phases
      - none unknown
 
-In the same clock table ``clk_dac`` shows 0.878 ns of insertion delay and
-0.014 ns of skew, and ``clk_adc`` 1.004 ns and 0.067 ns (func, slow). The
+In the same clock table ``clk_dac`` shows 0.885 ns of insertion delay and
+0.032 ns of skew, and ``clk_adc`` 1.017 ns and 0.043 ns (func, slow). The
 hand-off views of the Field Regulator Integration Notes, section 7, are built
 from R07. The sign-off command's results are recorded with the runs.
+
+10.5 RTL freeze
+---------------
+
+The RTL is frozen at commit ``9480a89``, the last commit that changed a file
+of ``rtl/``. Runs R06 and R07 were made from it. From there on an RTL change
+needs a reason from a sign-off report, a review finding or a failing test,
+and it is recorded in a run record.

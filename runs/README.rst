@@ -29,4 +29,15 @@ R04b   2026-12-21  GDS                        +0.358        +0.879        0.000 
 R05    2026-12-21  sign-off of R04b, GDS      +0.226        +0.812        0.000       2 edges   0     1,037,482        scan enable gated by
                    again with the fix                                                                                   test_mode
                    (hold +0.026)
+R06    2026-12-21  GDS and sign-off           +0.494        +0.826        0.000       8 edges   0     975,093          clock gating without the
+                   (hold +0.064)                                                                                        reset bypass; port buffers
+                                                                                                                        kept out of repair
+R07    2026-12-21  GDS and whole sign-off     +0.330        +0.875        0.000       6 edges   0     975,093          layout of record; fill
+                   (hold +0.080)                                                                                        ends on TopMetal1; scan
+                                                                                                                        budgets of the ADC and
+                                                                                                                        host pins in the layout
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
+
+The sign-off command's figures of the last whole run are kept in
+``signoff.csv``, written by ``signoff run --record``, which the command's
+record check compares with every later run.
