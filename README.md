@@ -10,7 +10,7 @@ update engine learns the feedforward tables from the recorded errors. The block
 runs at 120 MHz on `clk_core`, holds eight 512x64 SRAMs and is driven over
 AHB-Lite.
 
-![Placement of run R03](runs/R03/place.png)
+![Routed layout of run R07, clock nets drawn](runs/R07/route.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
@@ -18,14 +18,18 @@ notes for the chip top are in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. It has been routed to GDS (run R04b), and
-the first whole sign-off run on that layout (R05) passed every check it
-finished but three (structure, crossings and the gate simulation of the
-final netlist). Structure and crossings pass on the new layout with the fix;
-its gate simulation still fails the capture check of the bench's scan run,
-which expects the RTL's behaviour after a shift. No whole sign-off run has
-passed yet. Every known miss stands in
-[signoff/pending](signoff/pending).
+The block is **signed off**. Run R07, routed to GDS from this repository,
+passed the whole sign-off command in the three modes at the slow, typical and
+fast corners (`SIGNOFF PASS`, 29 checks), and the project's own checks
+passed on the same layout. Its figures are recorded in
+[runs/signoff.csv](runs/signoff.csv) and its record is
+[runs/R07.rst](runs/R07.rst). One review finding (DR-24, idle gaps in the ADC
+stream) is open and listed in [signoff/pending](signoff/pending), with the
+other known weaknesses below.
+
+The RTL is frozen at commit `9480a89`. From there on an RTL change
+needs a reason from a report, a review finding or a failing test, recorded
+in [runs/](runs/README.rst).
 
 The table below sets the specification's targets against what has been
 measured. Figures of the bench come from the workload run of the testbench;
@@ -33,28 +37,47 @@ layout figures name their run in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV | 8.333 ns | WNS +0.226 ns routed, extracted | R05 |
-| `clk_dac` setup, slow corner, 5% OCV | 5.303 ns | WNS +0.812 ns routed, extracted | R05 |
-| Setup and hold in func, shift and capture at both corners | met | met; sign-off's slack check 57 of 57 on R04b; worst hold +0.026 ns (shift, fast) on R05 | R04b, R05 |
-| Insertion delay, pin to flop through the OCC | 2.7 ns or less | 1.49 ns at most (`clk_core`) | R04b, [table](runs/R04/clock_table.txt) |
-| Skew in every domain | 0.6 ns or less | 0.40 ns at most (`clk_core`, set by the SRAM clock pins) | R04b |
+| Setup at the slow corner, 5% OCV, all modes | met | +0.222 ns worst (`clk_core`, func and capture) | R07 sign-off |
+| Hold at slow and fast, all modes | met | +0.091 ns worst (func and capture, fast) | R07 sign-off |
+| Insertion delay, pin to flop through the OCC | 2.7 ns or less | 1.82 ns at most (`clk_core`); `clk_dac` 0.89 ns, `clk_adc` 1.02 ns | R07, [table](runs/R07/clock_table.txt) |
+| Skew in every domain | 0.6 ns or less | 0.46 ns at most (`clk_core`) | R07, [table](runs/R07/clock_table.txt) |
 | Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | RTL |
 | ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | bench workload |
 | Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | bench workload |
-| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 297 flops | R03 |
-| Outline | 1.6:1, 54% starting utilization | 1.598:1, 54.0% | R03 |
-| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | set in the flow and checked on the placed design | R03 |
-| Static IR drop per rail | 2.5% or less | 0.10% on VDD and VSS, fed at the block's TopMetal1 pins | R05 (sign-off of R04b) |
-| DRC and LVS | clean | LVS passed; the kit's main DRC rules (front end, back end, wells) and three of six parts of the extra rules found no marker; the other three parts had not finished | R05 (sign-off of R04b) |
-| Cells | about 34,000, ceiling 68,000 | 73,922 synthesized (over the ceiling) | R03 |
+| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 297 flops | R07 |
+| Outline | 1.6:1, 54% starting utilization | 1.601:1, 54.0% | R07 |
+| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R07 sign-off |
+| Static IR drop per rail | 2.5% or less | 0.076% on VDD, 0.087% on VSS, fed at the block's TopMetal1 pins | R07 sign-off |
+| DRC and LVS | clean | no marker (main and extra rules), LVS clean | R07 sign-off |
+| Cells | about 34,000, ceiling 68,000 | 64,836 synthesized | R07 |
 | Testbench coverage | 90% of lines and branches | 94.2% of lines, 90.1% of branches | sign-off coverage check |
-| Mutants caught | 85% of 30, 70% of 20 in control | 96.7% and 95.0% (two survivors) | sign-off mutant check |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutant check |
 | OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified | `make occ-sim` |
 | Control outputs after reset | never unknown | none unknown in 5 reset phases | `make xcheck` |
+| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make scan-sim` on R07 |
 
-R03 ran on the RTL and flow of commit `1ffb4f2`, R04b on those of `b1e1962`,
-and the R05 layout on those of `b02e476`; the bench figures come from the
-testbench as committed with this README.
+R07 ran on the RTL of the freeze commit and the flow of commit `5352e34`.
+
+Known open items:
+
+- Idle gaps of 2 to 4 ADC cycles between frames cause recurring output misses
+  until a realign (review finding DR-24, listed in
+  [signoff/pending](signoff/pending)). Two fixes were tried in R07 and not
+  landed, so the ADC bus must run without gaps. The remaining fix is in the
+  capture, which is to drop the rest of a frame whose words come off the
+  frame's phase.
+- The static IR drop is measured from the block's TopMetal1 pins, fed at all
+  of them. The drop through the chip top's grid and the package is the top's
+  share of the chip's budget and is not measured here.
+- The scan shift simulation runs the chains with the functional clocks held
+  still, and no pattern generator has been run, so the fault coverage of the
+  chains is not known.
+- A bench probe found that from some random start states other than the
+  sign-off command's own, every run can fail at the first DAC clock edge
+  ("dac_data not zero during rst_dac_n"), before the reset has acted. The
+  sign-off gate simulation passes from its three random starts and all ones.
+- The kit's density rules are not part of the sign-off command's block check
+  and were not run.
 
 ## Building and testing
 
@@ -62,19 +85,24 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-flow through detailed placement, equivalence of the placed netlist with the
-RTL, the sign-off command's early checks on the placed design, and the
-project's floorplan and scan check, the OCC simulation and the four-state
-check. `make help` lists the other targets, and `make signoff` runs the flow
-to GDS, the project's own checks and the whole sign-off.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks, the flow through detailed placement, equivalence of the placed
+netlist with the RTL, the sign-off command's early checks on the placed
+design, the project's floorplan and scan check, the OCC simulation and the
+four-state check, each with its failing variant where it has one. `make
+help` lists the other targets. `make signoff` runs the flow to GDS, builds
+the hand-off views (`make handoff`), runs the project's own checks (OCC,
+four-state and scan shift simulations, the clock table, the floorplan check)
+and then the whole sign-off; `make signoff SIGNOFF_ARGS=--record` also
+renews [runs/signoff.csv](runs/signoff.csv).
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`,
-Verilator, OpenROAD and Python 3. The synthesis, layout, simulation and
-equivalence tools, their versions and the step each one runs are listed in
-[tools/README.rst](tools/README.rst). `build/` holds every result and may be a
-link to a cache folder; `make` rebuilds all of it from the committed files.
+Verilator, OpenROAD, KLayout and Python 3. The synthesis, layout, simulation
+and equivalence tools, their versions and the step each one runs are listed
+in [tools/README.rst](tools/README.rst). `build/` holds every result and may
+be a link to a cache folder; `make` rebuilds all of it from the committed
+files.
 
 ## Layout of the repository
 
@@ -83,10 +111,10 @@ link to a cache folder; `make` rebuilds all of it from the committed files.
 | `rtl/` | Verilog RTL, one module per file |
 | `tb/` | top-level testbench, reference model, cavity model, cell models for simulation |
 | `constraints/` | SDC by mode (func, shift, capture), the synthesis copy and the flow copy |
-| `flow/` | floorplan, pins, power grid, scan and placement settings and hooks |
-| `scripts/` | the project's own checks |
+| `flow/` | floorplan, pins, power grid, scan, placement, clock and hand-off settings and hooks |
+| `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `tools/` | tool invocations, versions and log excerpts |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table and run records |
-| `tests/cases/` | test inputs of the project's own checks |
+| `runs/` | run table, run records and the sign-off record |
+| `tests/` | inputs and results of the project's own checks (`cases/`, `occ/`, `xcheck/`, `scan/`) |
