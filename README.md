@@ -21,7 +21,10 @@ notes for the chip top are in [doc/integration.rst](doc/integration.rst).
 The block is **signed off**. Run R07, routed to GDS from this repository,
 passed the whole sign-off command in the three modes at the slow, typical and
 fast corners (`SIGNOFF PASS`, 29 checks), and the project's own checks
-passed on the same layout. Its figures are recorded in
+passed on the same layout. The steps of `make signoff` ahead of the command
+(flow to GDS, hand-off views and the project's own checks) were also run on a
+clean clone, which gave the same routed DEF. The command itself ran once, on
+the build of the working copy. Its figures are recorded in
 [runs/signoff.csv](runs/signoff.csv) and its record is
 [runs/R07.rst](runs/R07.rst). One review finding (DR-24, idle gaps in the ADC
 stream) is open and listed in [signoff/pending](signoff/pending), with the
@@ -112,7 +115,7 @@ files.
 | `tb/` | top-level testbench, reference model, cavity model, cell models for simulation |
 | `constraints/` | SDC by mode (func, shift, capture), the synthesis copy and the flow copy |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock and hand-off settings and hooks |
-| `scripts/` | the project's own checks and helpers |
+| `scripts/` | the project's own checks and the fill-rule and chain-tracing scripts |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `tools/` | tool invocations, versions and log excerpts |
 | `doc/` | specification, interface, integration notes, design review |
