@@ -86,9 +86,10 @@ synthesis margin and the placement of record).
        a tree across 2.4 mm.
      - high
      - SRAM clocks balanced, read data captured beside the pins, input hold
-       padded inside the wrappers. R03 shows -0.073 ns at four read-capture
-       endpoints of record 2 with ideal clocks.
-     - R03 (placed, slow corner), routed timing not yet covered
+       padded inside the wrappers. R03 showed -0.073 ns at four read-capture
+       endpoints of record 2 with ideal clocks. The routed R07 passes the
+       sign-off slack check in every mode and corner.
+     - R03 (placed), R07 sign-off (routed, every mode and corner)
    * - DR-07
      - ``clk_dac`` over the scan budget
      - 16 lanes of 123 flops and a 16-cycle hold register need 33 chains in
@@ -121,9 +122,9 @@ synthesis margin and the placement of record).
        meet only some of them.
      - medium
      - No Metal5 power over the macros, TopMetal1 straps cross the stripes
-       with stacked vias. The grid is built in R03, and its checks have not
-       run.
-     - not yet covered
+       with stacked vias. The sign-off grid and IR checks pass on R07, with
+       a static drop of 0.087% at most.
+     - R07 sign-off (grid, ir)
    * - DR-11
      - Host snapshot tears
      - Four words read at about 100 ns each span several frames.
