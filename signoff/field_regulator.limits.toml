@@ -102,3 +102,11 @@ max = 36000
 [[goal]]
 figure = "bench_latency_ns"
 max = 280
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: 1.6:1 at 54% starting utilization, 2,559.8 um by 1,598.9 um
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max = 4100000
