@@ -752,11 +752,15 @@ or an update runs is refused with ERROR (DR-15).
 7.1 Outline and macros
 ----------------------
 
-The core is a rectangle 1.6 times as wide (east-west) as it is tall, sized
-for 54% utilization at the floorplan, taken as the synthesized cell area plus
-the macro area over the core area, before scan and repair. The size is
-derived in section 9.1. In R07 the core is 2,544.5 µm by 1,583.8 µm and the
-die 2,559.8 µm by 1,598.9 µm (1.601:1).
+The die is 2,559.8 µm by 1,598.9 µm (1.601:1, 4,093,031 µm²), frozen with
+the RTL, because the chip top plans around it. It must not exceed
+4,100,000 µm². The core lies 16 sites and 2 rows inside it and is
+2,544.5 µm by 1,583.8 µm. The outline was sized at the freeze for 54%
+utilization at the floorplan, taken as the synthesized cell area plus the
+macro area over the core area, before scan and repair (section 9.1). The
+floorplan keeps this outline whatever the netlist's area, and the floorplan
+script and check report the utilization against it. The check fails above
+58%, four points over the freeze, where the layout would need a new floorplan.
 
 The eight macros stand rotated as vertical strips (191.34 µm wide and
 784.48 µm tall) along the north edge, in four facing pairs. In each pair the

@@ -4,8 +4,8 @@
 # -----------------------------------------------------------------------------
 
 # The flow sources this file twice, inside a procedure. Before the outline
-# is made it sizes the core from the cell area of synthesis, before scan and
-# repair, and places the SRAMs. At macro placement it adds the blockages of
+# is made it sets the frozen die, reports the utilization of the cells of
+# synthesis in it, before scan and repair, and places the SRAMs. At macro placement it adds the blockages of
 # the channels, which must come after the rows: rows made later leave out the
 # area of a blockage.
 global dbu
@@ -13,8 +13,8 @@ global dbu
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set target_utilization  0.54
-set aspect              1.6
+set die_width           2559.84
+set die_height          1598.94
 set channel_width       100.0
 set pair_gap            30.0
 set macro_halo          15.0
@@ -128,21 +128,14 @@ foreach inst $macros {
 # Outline
 # -----------------------------------------------------------------------------
 
-# The die is 1.6 times as wide as it is tall, the core lies a margin inside it
-# and holds the cells and macros at the target utilization.
+# The die was frozen with the RTL, at 54% starting utilization and 1.6:1, and
+# the chip top plans around it, so it no longer follows the netlist's area.
+# The core lies a margin inside it.
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 
-set a [expr {$aspect}]
-set b [expr {-(2.0 * $aspect * $margin_y + 2.0 * $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-set core_height [snap [expr {$die_height - 2.0 * $margin_y}] $row_height]
-set core_width  [snap [expr {$core_target / $core_height}] $site_width]
-set die_width   [expr {$core_width + 2.0 * $margin_x}]
-set die_height  [expr {$core_height + 2.0 * $margin_y}]
+set core_height [expr {floor(($die_height - 2.0 * $margin_y) / $row_height + 1e-6) * $row_height}]
+set core_width  [expr {floor(($die_width - 2.0 * $margin_x) / $site_width + 1e-6) * $site_width}]
 
 set core_llx $margin_x
 set core_lly $margin_y

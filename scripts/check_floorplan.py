@@ -9,10 +9,10 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 0.54
-UTILIZATION_TOLERANCE = 0.005
-ASPECT = 1.6
-ASPECT_TOLERANCE = 0.01
+DIE_WIDTH = 2559.84
+DIE_HEIGHT = 1598.94
+OUTLINE_TOLERANCE = 0.005
+MAX_UTILIZATION = 0.58
 CHANNEL_WIDTH = 100.0
 PAIR_GAP = 30.0
 SPACING_TOLERANCE = 0.1
@@ -182,11 +182,10 @@ def read_settings(path):
 def check_outline(design, cell_area, macro_area):
     x1, y1, x2, y2 = design["die"]
     width, height = x2 - x1, y2 - y1
-    aspect = width / height
-    if abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE and width > height:
-        ok("outline %.1f x %.1f um, %.3f:1, wide east-west" % (width, height, aspect))
+    if abs(width - DIE_WIDTH) <= OUTLINE_TOLERANCE and abs(height - DIE_HEIGHT) <= OUTLINE_TOLERANCE:
+        ok("outline %.2f x %.2f um, %.0f um2, %.3f:1, the frozen die" % (width, height, width * height, width / height))
     else:
-        fail("outline %.1f x %.1f um is %.3f:1, not %.1f:1 wide east-west" % (width, height, aspect, ASPECT))
+        fail("outline %.2f x %.2f um, not the frozen die of %.2f x %.2f um" % (width, height, DIE_WIDTH, DIE_HEIGHT))
 
     rows = design["rows"]
     if not rows:
@@ -196,11 +195,12 @@ def check_outline(design, cell_area, macro_area):
             max(r[2] for r in rows), max(r[1] for r in rows) + row_height(design))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area) / core_area
-    if abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE:
-        ok("utilization at the floorplan %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)"
-           % (100 * utilization, cell_area, macro_area, core_area))
+    figures = "(cells %.0f um2, macros %.0f um2, core %.0f um2)" % (cell_area, macro_area, core_area)
+    if utilization <= MAX_UTILIZATION:
+        ok("utilization at the floorplan %.2f%% of the frozen core %s" % (100 * utilization, figures))
     else:
-        fail("utilization at the floorplan %.2f%%, not %.0f%%" % (100 * utilization, 100 * UTILIZATION))
+        fail("utilization at the floorplan %.2f%% of the frozen core, over %.0f%% %s"
+             % (100 * utilization, 100 * MAX_UTILIZATION, figures))
     return core
 
 
