@@ -28,7 +28,7 @@ include tools/scan.mk
 # Function checks
 # -----------------------------------------------------------------------------
 
-.PHONY: help bench mutants coverage function lock ci signoff clean
+.PHONY: help bench mutants coverage function lock ci signoff clean power-sources power-sources-check
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -47,6 +47,7 @@ help:
 	@echo "make xcheck    four-state check of the control outputs after reset"
 	@echo "make scan-sim  shift through every scan chain of the routed netlist"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC views for the top"
+	@echo "make power-sources  feed points of the IR check under the top's straps"
 	@echo "make signoff   the whole flow and the whole sign-off"
 
 lock:
@@ -76,11 +77,24 @@ ci: function occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-f
 # Sign-off
 # -----------------------------------------------------------------------------
 
+# The IR check feeds each TopMetal1 strap where the chip top's TopMetal2
+# straps cross it. The feed points are committed, so the sign-off
+# configuration reads them, and the build stops when the grid has moved.
+POWER_SOURCES := signoff/power_sources.toml
+
+power-sources: gds
+	$(PYTHON) scripts/power_sources.py --def $(FLOW_WORK)/6_final.def --out $(POWER_SOURCES)
+
+power-sources-check: gds
+	$(PYTHON) scripts/power_sources.py --def $(FLOW_WORK)/6_final.def --out $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml $(POWER_SOURCES) || \
+		{ echo "$(POWER_SOURCES) differs from the routed grid: run make power-sources"; exit 1; }
+
 # The clock table is measured on the routed design. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-signoff: gds handoff occ-sim occ-sim-fails xcheck xcheck-fails scan-sim scan-sim-fails check-floorplan
+signoff: gds power-sources-check handoff occ-sim occ-sim-fails xcheck xcheck-fails scan-sim scan-sim-fails check-floorplan
 	$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 

@@ -3,7 +3,9 @@
 # Sign-off configuration of the field regulator
 # -----------------------------------------------------------------------------
 
-include = "signoff/field_regulator.limits.toml"
+# The feed points of the IR check are generated from the routed grid (make
+# power-sources) and stand under the chip top's TopMetal2 straps.
+include = ["signoff/field_regulator.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # -----------------------------------------------------------------------------
