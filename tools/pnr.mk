@@ -151,7 +151,7 @@ $(TIMING_DIR)/%.txt: $(FLOW_RESULTS)/3_5_place_dp.odb constraints/%.sdc constrai
 # Targets
 # -----------------------------------------------------------------------------
 
-.PHONY: floorplan place early check-floorplan check-floorplan-fails pnr-tools-present
+.PHONY: floorplan place early check-floorplan check-floorplan-built check-floorplan-fails pnr-tools-present
 
 floorplan: $(FLOW_WORK)/2_floorplan.def $(FLOW_WORK)/2_floorplan.png
 
@@ -181,11 +181,20 @@ $(EARLY_PASS): $(BUILD)/signoff/early.sha
 
 FLOW_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 
-check-floorplan: place check-floorplan-fails
+define floorplan_check
 	@start=$$(date +%s); \
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_WORK)/3_place.def \
 		--netlist $(FLOW_RESULTS)/1_2_yosys.v --config $(FLOW_CONFIG) $(FLOW_LEFS); \
 	echo "check-floorplan $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
+endef
+
+check-floorplan: place check-floorplan-fails
+	$(floorplan_check)
+
+# The same check on the placed files as they stand, which remakes nothing.
+# A planted fault runs it in a copy whose build lacks the earlier stages.
+check-floorplan-built:
+	$(floorplan_check)
 
 # The check must reject a layout whose SRAM pins face away from the channels
 check-floorplan-fails:

@@ -44,10 +44,11 @@ SCAN_DELAY_INPUTS = $(SCAN_DB) $(SCAN_MODE_SDC) constraints/common.sdc flow/scan
 
 # The routed database is read here and never made, so it is not a
 # prerequisite. The SDF is written again when the content of the database,
-# the constraints or the script changes.
+# the constraints or the script changes. The digest holds file names without
+# their folders, so that a copy of the project and its build keeps the SDF.
 $(SCAN_DELAYS)/%.sdf: pnr-tools-present FORCE
 	@mkdir -p $(SCAN_DELAYS)
-	@sha256sum $(SCAN_DELAY_INPUTS) > $@.inputs.new
+	@sha256sum $(SCAN_DELAY_INPUTS) | awk '{ n = split($$2, p, "/"); print $$1, p[n] }' > $@.inputs.new
 	@if [ -f $@ ] && cmp -s $@.inputs.new $@.inputs; then \
 		rm $@.inputs.new; echo "$@ is up to date"; \
 	else \

@@ -44,7 +44,7 @@ define sim_expect_pass
 	@if [ "$$(cat $(1)/status)" = 0 ] && tail -1 $(1)/bench.txt | grep -q -E '^[1-9][0-9]* passed, 0 failed$$'; then \
 		echo "$(2) passed in $$(cat $(1)/seconds): $$(tail -1 $(1)/bench.txt)"; \
 	else \
-		cat $(1)/sim.err; tail -20 $(1)/sim.log; \
+		cat $(1)/sim.err; tail -20 $(1)/sim.log; grep '^FAIL' $(1)/bench.txt | head -5 || true; \
 		echo "$(2) failed (exit $$(cat $(1)/status)), see $(1)/sim.log"; exit 1; \
 	fi
 endef
