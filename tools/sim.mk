@@ -9,7 +9,8 @@
 
 SIM_EXE       ?= $(shell command -v poppy)
 SIM_DIR       := $(BUILD)/sim
-SIM_OPTIONS   := --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps
+SIM_THREADS   ?= 4
+SIM_OPTIONS   := --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
 
 SIM_CELLS     := $(sort $(wildcard tb/cells/*.v))
 SRAM_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
