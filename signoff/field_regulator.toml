@@ -143,3 +143,54 @@ reason = "the block has 31 scan chains, so the 32nd scan input of the test port 
 what   = "constant_output"
 names  = ["scan_out[31]"]
 reason = "the block has 31 scan chains, so the 32nd scan output of the test port is tied low"
+
+# -----------------------------------------------------------------------------
+# Planted faults, one for each failing variant of the project's checks
+# -----------------------------------------------------------------------------
+
+# Each command runs in a copy whose build holds only the small files and those
+# named in needs, so none of them may remake the layout. The simulator gets one
+# thread, because the faults are planted side by side.
+[[fault]]
+name    = "occ_three_pulses"
+patch   = "tests/occ/occ_three_pulses.patch"
+command = "make occ-sim SIM_THREADS=1"
+says    = "OCC gave 3 pulses"
+
+[[fault]]
+name    = "read_data_without_reset"
+patch   = "tests/xcheck/rdata_no_reset.patch"
+command = "make xcheck SIM_THREADS=1"
+says    = "FAIL ahb_rdata unknown"
+
+[[fault]]
+name    = "swapped_scan_inputs"
+build   = "bash tests/faults/swap_scan_inputs.sh"
+command = "make scan-sim SCAN_CORNERS=fast SIM_THREADS=1"
+says    = "FAIL chain 3: scan_in[17] is seen after"
+needs   = [
+    "build/flow/results/ihp-sg13g2/field_regulator/base/6_final.v",
+    "build/flow/results/ihp-sg13g2/field_regulator/base/6_final.odb",
+    "build/scan/delays/fast.sdf",
+]
+
+[[fault]]
+name    = "raised_hold_limit"
+build   = "bash tests/faults/raise_hold_limit.sh"
+command = "make scan-sim SCAN_CORNERS=fast SIM_THREADS=1"
+says    = "FAIL chain 9: no scan input is seen at any delay"
+needs   = [
+    "build/flow/results/ihp-sg13g2/field_regulator/base/6_final.v",
+    "build/flow/results/ihp-sg13g2/field_regulator/base/6_final.odb",
+    "build/scan/delays/fast.sdf",
+]
+
+[[fault]]
+name    = "sram_turned_away"
+build   = "python3 tests/faults/turn_sram_away.py"
+command = "make check-floorplan-built"
+says    = "pins face west and west"
+needs   = [
+    "build/flow/3_place.def",
+    "build/flow/results/ihp-sg13g2/field_regulator/base/1_2_yosys.v",
+]

@@ -97,7 +97,12 @@ help` lists the other targets. `make signoff` runs the flow to GDS, builds
 the hand-off views (`make handoff`), runs the project's own checks (OCC,
 four-state and scan shift simulations, the clock table, the floorplan check)
 and then the whole sign-off; `make signoff SIGNOFF_ARGS=--record` also
-renews [runs/signoff.csv](runs/signoff.csv).
+renews [runs/signoff.csv](runs/signoff.csv). The sign-off's faults check
+plants each failing variant of the OCC, four-state, scan shift and floorplan
+checks in a copy of the project and its build, and passes only when that
+check fails there with its stated message. The faults are listed in the
+sign-off configuration, and the scripts that damage the copy's build are in
+`tests/faults`.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`,
@@ -120,4 +125,4 @@ files.
 | `tools/` | tool invocations, versions and log excerpts |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the sign-off record |
-| `tests/` | inputs and results of the project's own checks (`cases/`, `occ/`, `xcheck/`, `scan/`) |
+| `tests/` | inputs and results of the project's own checks (`cases/`, `occ/`, `xcheck/`, `scan/`), and the sign-off's planted faults (`faults/`) |
