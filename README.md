@@ -106,8 +106,10 @@ sign-off configuration, and the scripts that damage the copy's build are in
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`,
-Verilator, OpenROAD, KLayout and Python 3. The synthesis, layout, simulation
-and equivalence tools, their versions and the step each one runs are listed
+Verilator, Yosys, OpenROAD, KLayout, GNU time and Python 3. The CI script
+installs the Debian packages that CI uses (Verilator and GNU time among them)
+when they are missing, and stops when a tool from outside Debian is not
+installed. The synthesis, layout, simulation and equivalence tools, their versions and the step each one runs are listed
 in [tools/README.rst](tools/README.rst). `build/` holds every result and may
 be a link to a cache folder; `make` rebuilds all of it from the committed
 files.
