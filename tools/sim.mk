@@ -9,7 +9,8 @@
 
 SIM_EXE       ?= $(shell command -v poppy)
 SIM_DIR       := $(BUILD)/sim
-SIM_OPTIONS   := --seed 1 --threads 4 --build-threads 4 --timescale 1ns/1ps
+SIM_THREADS   ?= 4
+SIM_OPTIONS   := --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --timescale 1ns/1ps
 
 SIM_CELLS     := $(sort $(wildcard tb/cells/*.v))
 SRAM_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -44,7 +45,7 @@ define sim_expect_pass
 	@if [ "$$(cat $(1)/status)" = 0 ] && tail -1 $(1)/bench.txt | grep -q -E '^[1-9][0-9]* passed, 0 failed$$'; then \
 		echo "$(2) passed in $$(cat $(1)/seconds): $$(tail -1 $(1)/bench.txt)"; \
 	else \
-		cat $(1)/sim.err; tail -20 $(1)/sim.log; \
+		cat $(1)/sim.err; tail -20 $(1)/sim.log; grep '^FAIL' $(1)/bench.txt | head -5 || true; \
 		echo "$(2) failed (exit $$(cat $(1)/status)), see $(1)/sim.log"; exit 1; \
 	fi
 endef
