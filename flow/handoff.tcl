@@ -29,6 +29,221 @@ proc corner_libraries {corner} {
 }
 
 # -----------------------------------------------------------------------------
+# Sessions of one mode
+# -----------------------------------------------------------------------------
+
+# The routed database, the named corners with their parasitics, and the
+# mode's constraints, with each derate recorded as they set it.
+proc load_mode {mode loaded} {
+    read_db $::env(HANDOFF_DB)
+    define_corners {*}$loaded
+    foreach name $loaded {
+        foreach library [corner_libraries $name] {
+            read_liberty -corner $name $library
+        }
+        read_spef -corner $name $::env(HANDOFF_SPEF_[string toupper $name])
+    }
+
+    set ::clock_tree_built 1
+    set ::derates {}
+    rename ::set_timing_derate ::handoff_set_timing_derate
+    proc ::set_timing_derate {args} {
+        lappend ::derates $args
+        uplevel 1 [list ::handoff_set_timing_derate {*}$args]
+    }
+    cd $::env(HANDOFF_SDC_ROOT)
+    try {
+        read_sdc constraints/$mode.sdc
+    } finally {
+        rename ::set_timing_derate {}
+        rename ::handoff_set_timing_derate ::set_timing_derate
+    }
+}
+
+# Early and late factor of the clock-to-output arcs. A whole path scales by
+# one factor only if cells and nets, clock and data share it.
+proc output_derates {} {
+    set factors [dict create early,cell 1.0 early,net 1.0 late,cell 1.0 late,net 1.0]
+    foreach arguments $::derates {
+        set sides {}
+        set types {}
+        set values {}
+        foreach word $arguments {
+            switch -- $word {
+                -early      { lappend sides early }
+                -late       { lappend sides late }
+                -cell_delay { lappend types cell }
+                -net_delay  { lappend types net }
+                -cell_check { set types check }
+                default {
+                    if {![string is double -strict $word]} {
+                        fail "set_timing_derate $arguments: only -early, -late, -cell_delay, -net_delay and -cell_check can be carried into the view"
+                    }
+                    lappend values $word
+                }
+            }
+        }
+        if {[llength $values] != 1} {
+            fail "set_timing_derate $arguments: one value expected"
+        }
+        if {$types eq "check"} {
+            continue
+        }
+        foreach side [expr {$sides eq "" ? {early late} : $sides}] {
+            foreach type [expr {$types eq "" ? {cell net} : $types}] {
+                dict set factors $side,$type [lindex $values 0]
+            }
+        }
+    }
+    foreach side {early late} {
+        if {[dict get $factors $side,cell] != [dict get $factors $side,net]} {
+            fail "the $side derates of cells and nets differ, so the clock-to-output arcs can't take one factor"
+        }
+    }
+    return [list [dict get $factors early,cell] [dict get $factors late,cell]]
+}
+
+# Ports of the netlist view as {direction high low name}
+proc netlist_declarations {path} {
+    set channel [open $path]
+    set declarations {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*);} \
+                $line -> direction high low name]} {
+            lappend declarations [list $direction $high $low $name]
+        } elseif {[llength $declarations] > 0} {
+            break
+        }
+    }
+    close $channel
+    if {[llength $declarations] == 0} {
+        fail "no port declarations in $path"
+    }
+    return $declarations
+}
+
+# A netlist that holds the block alone, for reading a Liberty view back
+proc write_wrapper {declarations path} {
+    global design
+    set names [lmap declaration $declarations {lindex $declaration 3}]
+    set text "module handoff_check ([join $names {, }]);\n"
+    foreach declaration $declarations {
+        lassign $declaration direction high low name
+        append text [expr {$high eq "" ? "  $direction $name;\n" : "  $direction \[$high:$low\] $name;\n"}]
+    }
+    append text "  $design block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);\n"
+    append text "endmodule\n"
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# A rectangle less another, as up to four rectangles
+proc cut_box {box keepout} {
+    lassign $box x0 y0 x1 y1
+    lassign $keepout left bottom right top
+    if {$left >= $x1 || $right <= $x0 || $bottom >= $y1 || $top <= $y0} {
+        return [list $box]
+    }
+    set pieces {}
+    if {$bottom > $y0} {
+        lappend pieces [list $x0 $y0 $x1 $bottom]
+    }
+    if {$top < $y1} {
+        lappend pieces [list $x0 $top $x1 $y1]
+    }
+    set low [expr {max($y0, $bottom)}]
+    set high [expr {min($y1, $top)}]
+    if {$left > $x0} {
+        lappend pieces [list $x0 $low $left $high]
+    }
+    if {$right < $x1} {
+        lappend pieces [list $right $low $x1 $high]
+    }
+    return $pieces
+}
+
+# Setup and hold of each input, and clock-to-output of each output, against
+# each clock in turn. The clock starts at its port, the outside delay is 0,
+# and uncertainty is left out, as in a Liberty arc. Rows: clock NAME PERIOD
+# PORT, bound PORT for each of the ports given, and PORT setup|hold|max|min
+# CLOCK rise|fall NS.
+proc port_timing {path bound} {
+    set_clock_uncertainty 0 [all_clocks]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    set inputs [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+    set outputs [all_outputs]
+
+    set channel [open $path w]
+    foreach clock [all_clocks] {
+        puts $channel "clock [get_name $clock] [get_property $clock period] [get_full_name [lindex [get_property $clock sources] 0]]"
+    }
+    foreach port $bound {
+        puts $channel "bound $port"
+    }
+
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set period [get_property $clock period]
+        set_input_delay 0 -clock $clock $inputs
+        set_output_delay 0 -clock $clock $outputs
+        foreach port $inputs {
+            foreach edge {rise fall} {
+                foreach {delay check} {max setup min hold} {
+                    set worst ""
+                    foreach end [find_timing_paths -${edge}_from $port -path_delay $delay \
+                            -group_path_count 100000 -endpoint_path_count 1] {
+                        set capture [get_property $end endpoint_clock]
+                        if {$capture eq "" || [get_name $capture] ne $name} {
+                            continue
+                        }
+                        set start [get_property [lindex [get_property $end points] 0] arrival]
+                        set data [expr {[get_property $end arrival] - $start}]
+                        set required [expr {[get_property $end required] - $start}]
+                        set value [expr {$check eq "setup" ? $period - $required + $data : $required - $data}]
+                        if {$worst eq "" || $value > $worst} {
+                            set worst $value
+                        }
+                    }
+                    if {$worst ne ""} {
+                        puts $channel [format "%s %s %s %s %.5f" [get_full_name $port] $check $name $edge $worst]
+                    }
+                }
+            }
+        }
+        foreach port $outputs {
+            foreach edge {rise fall} {
+                foreach delay {max min} {
+                    set worst ""
+                    foreach end [find_timing_paths -${edge}_to $port -path_delay $delay \
+                            -group_path_count 100000 -endpoint_path_count 1] {
+                        set launch [get_property $end startpoint_clock]
+                        if {$launch eq "" || [get_name $launch] ne $name} {
+                            continue
+                        }
+                        set value [get_property $end arrival]
+                        if {$worst eq "" || ($delay eq "max" ? $value > $worst : $value < $worst)} {
+                            set worst $value
+                        }
+                    }
+                    if {$worst ne ""} {
+                        puts $channel [format "%s %s %s %s %.5f" [get_full_name $port] $delay $name $edge $worst]
+                    }
+                }
+            }
+        }
+        unset_input_delay -clock $clock $inputs
+        unset_output_delay -clock $clock $outputs
+    }
+    close $channel
+}
+
+# -----------------------------------------------------------------------------
 # Constraint files
 # -----------------------------------------------------------------------------
 
@@ -215,7 +430,7 @@ proc source_exceptions {path} {
 }
 
 set step $::env(HANDOFF_STEP)
-if {$step ni {parasitics abstract strip constraints model check}} {
+if {$step ni {parasitics abstract strip constraints model check ports compare exceptions}} {
     fail "unknown step $step"
 }
 
@@ -284,7 +499,87 @@ if {$step eq "abstract"} {
             }
         }
     }
-    write_abstract_lef $::env(HANDOFF_LEF)
+    set written $::env(HANDOFF_LEF).written
+    write_abstract_lef $written
+    set channel [open $written]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    if {![string match {# generated-by:*} [lindex $lines 0]]} {
+        fail "unexpected first line in $written: [lindex $lines 0]"
+    }
+    set header [list "# [file tail $::env(HANDOFF_LEF)]" \
+        "# LEF abstract of $design, generated by make handoff (flow/handoff.tcl)" \
+        "# from the routed database. make handoff-views copies it into views/."]
+
+    # The writer keeps the wire that leaves each pin among the obstructions,
+    # so every pin of R07 lay under an obstruction of its own layer, which the
+    # top's router must keep its distance from. Each pin shape, grown by its
+    # layer's spacing, is cut out of that layer's obstructions, as in the
+    # kit's SRAM abstracts.
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set tech [[ord::get_db] getTech]
+    set keepouts [dict create]
+    set obstructions [dict create]
+    set kept {}
+    set section ""
+    set layer ""
+    foreach line [lrange $lines 1 end] {
+        set text [string trim $line]
+        if {[regexp {^PIN \S+$} $text]} {
+            set section pin
+        } elseif {$text eq "OBS"} {
+            set section obs
+            lappend kept $line
+            set place [llength $kept]
+            continue
+        } elseif {$section eq "obs" && $text eq "END"} {
+            set section ""
+        }
+        if {$section eq "obs"} {
+            if {[regexp {^LAYER (\S+) ;$} $text -> layer]} {
+                continue
+            }
+            if {![regexp {^RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $text -> x0 y0 x1 y1] || $layer eq ""} {
+                fail "unexpected line among the obstructions of $written: $text"
+            }
+            dict lappend obstructions $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+            continue
+        }
+        if {$section eq "pin"} {
+            regexp {^LAYER (\S+) ;$} $text -> layer
+            if {[regexp {^RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $text -> x0 y0 x1 y1]} {
+                set spacing [expr {double([[$tech findLayer $layer] getSpacing]) / $dbu}]
+                dict lappend keepouts $layer [list [expr {round(($x0 - $spacing) * $dbu)}] \
+                    [expr {round(($y0 - $spacing) * $dbu)}] [expr {round(($x1 + $spacing) * $dbu)}] \
+                    [expr {round(($y1 + $spacing) * $dbu)}]]
+            }
+        }
+        lappend kept $line
+    }
+    if {[dict size $obstructions] == 0} {
+        fail "no obstructions in $written"
+    }
+
+    set cut {}
+    dict for {name boxes} $obstructions {
+        if {[dict exists $keepouts $name]} {
+            foreach keepout [dict get $keepouts $name] {
+                set boxes [concat {*}[lmap box $boxes {cut_box $box $keepout}]]
+            }
+        }
+        lappend cut "    LAYER $name ;"
+        foreach box $boxes {
+            set microns [lmap value $box {regsub {\.?0+$} [format %.3f [expr {double($value) / $dbu}]] ""}]
+            lappend cut "     RECT  [join $microns] ;"
+        }
+    }
+    set kept [linsert $kept $place {*}$cut]
+
+    set output [open $::env(HANDOFF_LEF).new w]
+    puts -nonewline $output [join [concat $header $kept] "\n"]
+    close $output
+    file delete $written
+    file rename -force $::env(HANDOFF_LEF).new $::env(HANDOFF_LEF)
 
     # Filler and tap cells hold no logic, so they are left out
     set physical {}
@@ -405,25 +700,90 @@ if {$step eq "constraints"} {
 # Only the view's own corner is loaded. With the slow corner loaded too, the
 # fast view gets the slow minimum periods, so HANDOFF_LOADED names more than
 # one corner only for the check's bad input.
+#
+# The model writer derates the setup and hold arcs but leaves the
+# clock-to-output arcs and clock latencies at their nominal delay. On a
+# rebuild of R07 (func, slow) dac_data[0] then left the view at 1.616 ns
+# against 1.696 ns in the routed design, and its early arc was as much too
+# slow, which hides hold misses at the top. The clock-to-output arcs are
+# therefore scaled by the mode's derates.
 if {$step eq "model"} {
     set mode $::env(HANDOFF_MODE)
     set corner $::env(HANDOFF_CORNER)
     set loaded [expr {[info exists ::env(HANDOFF_LOADED)] ? $::env(HANDOFF_LOADED) : $corner}]
-    read_db $::env(HANDOFF_DB)
-    define_corners {*}$loaded
-    foreach name $loaded {
-        foreach library [corner_libraries $name] {
-            read_liberty -corner $name $library
-        }
-        read_spef -corner $name $::env(HANDOFF_SPEF_[string toupper $name])
+    load_mode $mode $loaded
+
+    # HANDOFF_NOMINAL leaves the arcs as the writer gives them, only for the
+    # comparison's bad input
+    lassign [expr {[info exists ::env(HANDOFF_NOMINAL)] ? {1.0 1.0} : [output_derates]}] early late
+
+    set library ${design}_${mode}_$corner
+    set written $::env(HANDOFF_LIB).written
+    write_timing_model -corner $corner -library_name $library -cell_name $design $written
+
+    set channel [open $written]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    if {![string match {/\* generated-by:*} [lindex $lines 0]]} {
+        fail "unexpected first line in $written: [lindex $lines 0]"
     }
+    set header [list "/* [file tail $::env(HANDOFF_LIB)]" \
+        "   Liberty view of $design in the $mode mode at the $corner corner, generated" \
+        "   by make handoff (flow/handoff.tcl) from the routed database. make" \
+        "   handoff-views copies it into views/. Clock-to-output arcs carry the" \
+        "   derates of the mode's constraints (early $early, late $late), and the" \
+        "   clock tree latencies are nominal. */"]
+    set output [open $::env(HANDOFF_LIB).new w]
+    puts $output [join $header "\n"]
+    set group {}
+    set scaled 0
+    foreach line [lrange $lines 1 end] {
+        if {$line eq "  comment : \"\";"} {
+            set line "  comment : \"$design, $mode mode, $corner corner\";"
+        }
+        if {$group eq "" && $line ne "      timing() \{"} {
+            puts $output $line
+            continue
+        }
+        lappend group $line
+        if {$line ne "      \}"} {
+            continue
+        }
 
-    set ::clock_tree_built 1
-    cd $::env(HANDOFF_SDC_ROOT)
-    read_sdc constraints/$mode.sdc
-
-    write_timing_model -corner $corner -library_name ${design}_${mode}_$corner \
-        -cell_name $design $::env(HANDOFF_LIB).new
+        # One timing group: constraint arcs pass, clock edge arcs are scaled
+        set type ""
+        regexp {timing_type : (\w+);} [join $group "\n"] -> type
+        switch -- $type {
+            rising_edge - falling_edge {
+                set factor [expr {[string match "*sdf_cond*" [join $group "\n"]] ? $early : $late}]
+                set table ""
+                foreach member $group {
+                    if {[regexp {^        (\w+)\(\w*\) \{$} $member -> table]} {
+                    } elseif {$member eq "        \}"} {
+                        set table ""
+                    } elseif {$table in {cell_rise cell_fall}} {
+                        set member [regsub -all {\-?[0-9][0-9.]*(?:e[-+]?[0-9]+)?} $member {[format %.5f [expr {\0 * $factor}]]}]
+                        set member [subst -nobackslashes -novariables $member]
+                        incr scaled
+                    }
+                    puts $output $member
+                }
+            }
+            setup_rising - hold_rising - setup_falling - hold_falling - recovery_rising - removal_rising -
+            min_pulse_width - minimum_period - min_clock_tree_path - max_clock_tree_path {
+                puts $output [join $group "\n"]
+            }
+            default {
+                fail "$written holds a timing group of type '$type', which the scaling does not cover"
+            }
+        }
+        set group {}
+    }
+    close $output
+    if {$scaled == 0} {
+        fail "no clock-to-output arc in $written"
+    }
+    file delete $written
     file rename -force $::env(HANDOFF_LIB).new $::env(HANDOFF_LIB)
 }
 
@@ -442,20 +802,7 @@ if {$step eq "check"} {
     read_liberty -corner fast $::env(HANDOFF_FAST_VIEW)
 
     # Ports of the netlist view
-    set channel [open $::env(HANDOFF_NETLIST)]
-    set declarations {}
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*);} \
-                $line -> direction high low name]} {
-            lappend declarations [list $direction $high $low $name]
-        } elseif {[llength $declarations] > 0} {
-            break
-        }
-    }
-    close $channel
-    if {[llength $declarations] == 0} {
-        fail "no port declarations in $::env(HANDOFF_NETLIST)"
-    }
+    set declarations [netlist_declarations $::env(HANDOFF_NETLIST)]
     set netlist_ports {}
     foreach declaration $declarations {
         lassign $declaration direction high low name
@@ -494,17 +841,7 @@ if {$step eq "check"} {
     }
 
     # Block under a test netlist
-    set names [lmap declaration $declarations {lindex $declaration 3}]
-    set text "module handoff_check ([join $names {, }]);\n"
-    foreach declaration $declarations {
-        lassign $declaration direction high low name
-        append text [expr {$high eq "" ? "  $direction $name;\n" : "  $direction \[$high:$low\] $name;\n"}]
-    }
-    append text "  $design block ([join [lmap name $names {string cat . $name ( $name )}] {, }]);\n"
-    append text "endmodule\n"
-    set channel [open $::env(HANDOFF_WRAPPER) w]
-    puts -nonewline $channel $text
-    close $channel
+    write_wrapper $declarations $::env(HANDOFF_WRAPPER)
     read_verilog $::env(HANDOFF_WRAPPER)
     link_design handoff_check
 
@@ -574,5 +911,254 @@ if {$step eq "check"} {
     close $report
     if {$failures ne ""} {
         fail "$mode views:\n  [join $failures "\n  "]"
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Port timing of the routed design
+# -----------------------------------------------------------------------------
+
+# Ports that a path delay exception of the mode names. Their paths are
+# bounded without regard to the clock, which no Liberty arc can carry.
+proc bound_ports {mode} {
+    set ports {}
+    foreach source [source_exceptions constraints/$mode.sdc] {
+        set form [lindex $source 0]
+        if {[dict get $form command] ni {set_max_delay set_min_delay}} {
+            continue
+        }
+        foreach tokens [dict values [dict get $form options]] {
+            foreach token $tokens {
+                lassign $token kind value
+                if {$kind ne "objects"} {
+                    continue
+                }
+                foreach name $value {
+                    if {[regexp {^Port:(.+)$} $name -> port]} {
+                        lappend ports $port
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $ports]
+}
+
+# The session of the Liberty view of the same mode and corner, without the
+# constraints' port delays, since the rows set their own
+if {$step eq "ports"} {
+    foreach command {set_input_delay set_output_delay} {
+        rename ::$command ::handoff_$command
+        proc ::$command {args} {}
+    }
+    try {
+        load_mode $::env(HANDOFF_MODE) $::env(HANDOFF_CORNER)
+    } finally {
+        foreach command {set_input_delay set_output_delay} {
+            rename ::$command {}
+            rename ::handoff_$command ::$command
+        }
+    }
+    port_timing $::env(HANDOFF_PORTS).new [bound_ports $::env(HANDOFF_MODE)]
+    file rename -force $::env(HANDOFF_PORTS).new $::env(HANDOFF_PORTS)
+}
+
+# -----------------------------------------------------------------------------
+# Liberty view against the routed design
+# -----------------------------------------------------------------------------
+
+# Rows of a port timing file as {clocks bound arcs}
+proc port_rows {path} {
+    set clocks {}
+    set bound {}
+    set arcs [dict create]
+    set channel [open $path]
+    while {[gets $channel line] >= 0} {
+        switch -- [lindex $line 0] {
+            clock   { lappend clocks [lrange $line 1 3] }
+            bound   { lappend bound [lindex $line 1] }
+            default {
+                if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
+                    fail "unreadable row in $path: $line"
+                }
+                dict set arcs [lrange $line 0 3] [lindex $line 4]
+            }
+        }
+    }
+    close $channel
+    if {$clocks eq "" || [dict size $arcs] == 0} {
+        fail "$path holds no clock or no arc"
+    }
+    return [list $clocks $bound $arcs]
+}
+
+# Commands of one name in a constraint file and the files it sources
+proc sdc_commands {path wanted} {
+    set found {}
+    foreach item [sdc_items $path] {
+        lassign $item kind text reason name
+        if {$kind ne "command"} {
+            continue
+        }
+        if {[regexp {^\s*source\s+(\S+\.sdc)\s*$} $text -> file]} {
+            lappend found {*}[sdc_commands $file $wanted]
+        } elseif {$name eq $wanted} {
+            lappend found $text
+        }
+    }
+    return $found
+}
+
+# The view is read back alone under a netlist that holds the block, with the
+# routed design's clocks and the mode's output loads, and timed row by row.
+# Ports bound by a path delay exception are listed apart, since the view
+# times them as plain clock checks. An arc of the design that the view lacks
+# fails, and so does any difference over the tolerance.
+if {$step eq "compare"} {
+    set mode $::env(HANDOFF_MODE)
+    set corner $::env(HANDOFF_CORNER)
+    set tolerance $::env(HANDOFF_TOLERANCE)
+    lassign [port_rows $::env(HANDOFF_PORTS)] clocks bound design_arcs
+
+    define_corners $corner
+    read_liberty -corner $corner $::env(HANDOFF_VIEW_LIB)
+    write_wrapper [netlist_declarations $::env(HANDOFF_NETLIST)] $::env(HANDOFF_WRAPPER)
+    read_verilog $::env(HANDOFF_WRAPPER)
+    link_design handoff_check
+    foreach clock $clocks {
+        lassign $clock name period source
+        create_clock -name $name -period $period [get_ports $source]
+    }
+    set_propagated_clock [all_clocks]
+    set loads [sdc_commands [file join $::env(HANDOFF_SDC_ROOT) constraints/$mode.sdc] set_load]
+    if {$loads eq ""} {
+        fail "no set_load in the $mode constraints"
+    }
+    foreach command $loads {
+        uplevel #0 $command
+    }
+    port_timing $::env(HANDOFF_VIEW_PORTS) {}
+    lassign [port_rows $::env(HANDOFF_VIEW_PORTS)] - - view_arcs
+
+    set worst [dict create]
+    set missing {}
+    set extra {}
+    dict for {key value} $design_arcs {
+        set port [lindex $key 0]
+        if {$port in $bound} {
+            continue
+        }
+        if {![dict exists $view_arcs $key]} {
+            lappend missing $key
+            continue
+        }
+        set difference [expr {[dict get $view_arcs $key] - $value}]
+        set kind [lindex $key 1]
+        if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+            dict set worst $kind [list $difference $key]
+        }
+        dict incr counts $kind
+    }
+    dict for {key value} $view_arcs {
+        if {[lindex $key 0] ni $bound && ![dict exists $design_arcs $key]} {
+            lappend extra $key
+        }
+    }
+
+    set report [open $::env(HANDOFF_REPORT) w]
+    puts $report "Liberty view [file tail $::env(HANDOFF_VIEW_LIB)] against the routed design, $mode mode, $corner corner"
+    puts $report "Difference is view minus design; tolerance $tolerance ns\n"
+    puts $report [format "%-6s %6s %12s  %s" arc rows largest_ns "port, clock, edge"]
+    set largest 0.0
+    foreach kind {setup hold max min} {
+        if {![dict exists $worst $kind]} {
+            puts $report [format "%-6s %6d %12s" $kind 0 -]
+            continue
+        }
+        lassign [dict get $worst $kind] difference key
+        puts $report [format "%-6s %6d %12.4f  %s" $kind [dict get $counts $kind] $difference [join [lreplace $key 1 1] ", "]]
+        set largest [expr {max($largest, abs($difference))}]
+    }
+    puts $report ""
+    puts $report [format "Largest difference %.4f ns" $largest]
+    puts $report "Ports bound by a path delay exception, timed in the view as clock checks: [llength $bound]"
+    puts $report "  [join $bound]"
+    puts $report "Arcs of the view that the design does not check: [llength $extra]"
+    foreach key [lrange [lsort $extra] 0 9] {
+        puts $report "  $key"
+    }
+    close $report
+
+    if {$missing ne ""} {
+        fail "[llength $missing] arcs of the routed design are not in the view, such as [lrange [lsort $missing] 0 4]"
+    }
+    if {$largest > $tolerance} {
+        fail [format "the view differs from the routed design by %.4f ns, over the tolerance of %s ns" $largest $tolerance]
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Exceptions of the SDC view
+# -----------------------------------------------------------------------------
+
+# The view as the top reads it: every exception has a reason right above it
+# that repeats those of the project's exceptions it covers, and the
+# exceptions of the view and of the project's constraints cover each other
+if {$step eq "exceptions"} {
+    set mode $::env(HANDOFF_MODE)
+    set view $::env(HANDOFF_SDC)
+    read_db $::env(HANDOFF_DB)
+    foreach library [corner_libraries slow] {
+        read_liberty $library
+    }
+    read_sdc $view
+    cd $::env(HANDOFF_SDC_ROOT)
+    set sources [source_exceptions constraints/$mode.sdc]
+
+    set failures {}
+    set covered {}
+    set count 0
+    foreach item [sdc_items $view] {
+        lassign $item kind text reason name
+        if {$kind ne "command" || $name ni $exception_commands} {
+            continue
+        }
+        incr count
+        set shown [string range [regsub -all {\\\n\s*} $text " "] 0 119]
+        if {$reason eq ""} {
+            lappend failures "without a written reason: $shown"
+        }
+        set form [exception_form $name $text]
+        set matched 0
+        foreach source $sources {
+            lassign $source source_form source_reason path
+            if {![exception_covers $form $source_form]} {
+                continue
+            }
+            set matched 1
+            lappend covered $source
+            foreach words $source_reason {
+                if {$words ni $reason} {
+                    lappend failures "reason of $path not above: $shown"
+                    break
+                }
+            }
+        }
+        if {!$matched} {
+            lappend failures "not in the constraints of the $mode mode: $shown"
+        }
+    }
+    foreach source $sources {
+        if {$source ni $covered} {
+            lassign $source source_form source_reason path
+            lappend failures "missing from the view: $path: [dict get $source_form command] [dict get $source_form options]"
+        }
+    }
+
+    set report [open $::env(HANDOFF_REPORT) w]
+    puts $report "$mode: $count exceptions in the view, [llength $sources] in the constraints, [llength $failures] faults"
+    close $report
+    if {$failures ne ""} {
+        fail "SDC view of the $mode mode:\n  [join [lsort -unique $failures] "\n  "]"
     }
 }
