@@ -29,6 +29,8 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).s
 HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(mode)_$(corner).lib))
 HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEW)_$(mode).sdc)
 HANDOFF_CHECK := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check_$(mode).txt)
+HANDOFF_COMPARE := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare_$(mode)_$(corner).txt))
+HANDOFF_EXCEPTIONS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/exceptions_$(mode).txt)
 HANDOFF_VIEWS := $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS)
 
 HANDOFF_SPEF_FILES := HANDOFF_SPEF_SLOW=$(abspath $(HANDOFF_VIEW)_slow.spef) \
@@ -82,12 +84,30 @@ $(HANDOFF_VIEW)_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(H
 # Liberty views by mode and corner
 # -----------------------------------------------------------------------------
 
+# Each view is read back and timed as the routed design is in the same mode
+# and corner. A larger difference than this fails the build.
+HANDOFF_TOLERANCE ?= 0.015
+
 # $(1) mode, $(2) corner
 define handoff_model
 $(HANDOFF_VIEW)_$(1)_$(2).lib: $(HANDOFF_DB) $(HANDOFF_VIEW)_$(2).spef $(HANDOFF_TIMING_SDC) $(HANDOFF_SCRIPT)
 	$$(call handoff_session,$(HANDOFF_WORK)/lib_$(1)_$(2).log,HANDOFF_STEP=model HANDOFF_MODE=$(1) \
 		HANDOFF_CORNER=$(2) $(HANDOFF_SPEF_FILES) HANDOFF_SDC_ROOT=$(abspath $(HANDOFF_TIMING_ROOT)) \
 		HANDOFF_LIB=$$(abspath $$@))
+
+$(HANDOFF_WORK)/ports_$(1)_$(2).txt: $(HANDOFF_DB) $(HANDOFF_VIEW)_$(2).spef $(HANDOFF_TIMING_SDC) $(HANDOFF_SCRIPT)
+	$$(call handoff_session,$(HANDOFF_WORK)/ports_$(1)_$(2).log,HANDOFF_STEP=ports HANDOFF_MODE=$(1) \
+		HANDOFF_CORNER=$(2) $(HANDOFF_SPEF_FILES) HANDOFF_SDC_ROOT=$(abspath $(HANDOFF_TIMING_ROOT)) \
+		HANDOFF_PORTS=$$(abspath $$@))
+
+$(HANDOFF_WORK)/compare_$(1)_$(2).txt: $(HANDOFF_VIEW)_$(1)_$(2).lib $(HANDOFF_WORK)/ports_$(1)_$(2).txt \
+		$(HANDOFF_VIEW).v $(HANDOFF_TIMING_SDC) $(HANDOFF_SCRIPT)
+	$$(call handoff_session,$(HANDOFF_WORK)/compare_$(1)_$(2).log,HANDOFF_STEP=compare HANDOFF_MODE=$(1) \
+		HANDOFF_CORNER=$(2) HANDOFF_VIEW_LIB=$$(abspath $$<) HANDOFF_PORTS=$$(abspath $$(word 2,$$^)) \
+		HANDOFF_NETLIST=$(abspath $(HANDOFF_VIEW).v) HANDOFF_WRAPPER=$(abspath $(HANDOFF_WORK)/compare_$(1)_$(2).v) \
+		HANDOFF_VIEW_PORTS=$(abspath $(HANDOFF_WORK)/view_ports_$(1)_$(2).txt) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
+		HANDOFF_SDC_ROOT=$(abspath $(HANDOFF_TIMING_ROOT)) HANDOFF_REPORT=$$(abspath $$@).new)
+	@mv $$@.new $$@
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
@@ -102,17 +122,39 @@ $(HANDOFF_WORK)/check_%.txt: $(HANDOFF_VIEW)_%_slow.lib $(HANDOFF_VIEW)_%_fast.l
 		HANDOFF_REPORT=$(abspath $@.new))
 	@mv $@.new $@
 
+# Every exception of an SDC view has its reason above it, and the view holds
+# exactly the exceptions of the mode's constraints
+$(HANDOFF_WORK)/exceptions_%.txt: $(HANDOFF_VIEW)_%.sdc $(HANDOFF_DB) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT)
+	$(call handoff_session,$(HANDOFF_WORK)/exceptions_$*.log,HANDOFF_STEP=exceptions HANDOFF_MODE=$* \
+		HANDOFF_SDC=$(abspath $<) HANDOFF_SDC_ROOT=$(CURDIR) HANDOFF_REPORT=$(abspath $@.new))
+	@mv $@.new $@
+
 # -----------------------------------------------------------------------------
 # Targets
 # -----------------------------------------------------------------------------
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECK)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECK) $(HANDOFF_COMPARE) $(HANDOFF_EXCEPTIONS)
 	@for mode in $(HANDOFF_MODES); do echo "== $$mode views"; cat $(HANDOFF_WORK)/check_$$mode.txt; done
+	@for report in $(HANDOFF_COMPARE); do sed -n '1p;4,8p;10p' $$report; done
+	@cat $(HANDOFF_EXCEPTIONS)
 	@ls -l $(HANDOFF_VIEWS)
 
-# The check must refuse a fast view written with both corners loaded, and the
-# constraints step a mode whose exceptions have lost their reasons. Each must
-# stop on that fault and not on another.
+# The LEF abstract and the Liberty views are committed under views/, where
+# the sign-off holds them to the views just built
+HANDOFF_COMMITTED := views
+HANDOFF_KEPT      := $(HANDOFF_VIEW).lef $(HANDOFF_LIBS)
+
+.PHONY: handoff-views
+
+handoff-views: handoff
+	@mkdir -p $(HANDOFF_COMMITTED)
+	cp $(HANDOFF_KEPT) $(HANDOFF_COMMITTED)/
+
+# The view check must refuse a fast view written with both corners loaded,
+# the constraints step a mode whose exceptions have lost their reasons, the
+# comparison a view whose clock-to-output arcs lack the derates, and the
+# exception check an SDC view that lost an exception or its reasons. Each
+# must stop on that fault and not on another.
 HANDOFF_FAILS := $(HANDOFF_WORK)/fails
 
 $(HANDOFF_FAILS)/$(DESIGN)_func_fast.lib: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF_TIMING_SDC) $(HANDOFF_SCRIPT)
@@ -120,13 +162,30 @@ $(HANDOFF_FAILS)/$(DESIGN)_func_fast.lib: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDO
 		HANDOFF_CORNER=fast HANDOFF_LOADED="slow fast" $(HANDOFF_SPEF_FILES) \
 		HANDOFF_SDC_ROOT=$(abspath $(HANDOFF_TIMING_ROOT)) HANDOFF_LIB=$(abspath $@))
 
+$(HANDOFF_FAILS)/nominal_func_slow.lib: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF_TIMING_SDC) $(HANDOFF_SCRIPT)
+	$(call handoff_session,$(HANDOFF_FAILS)/lib_nominal_func_slow.log,HANDOFF_STEP=model HANDOFF_MODE=func \
+		HANDOFF_CORNER=slow HANDOFF_NOMINAL=1 $(HANDOFF_SPEF_FILES) \
+		HANDOFF_SDC_ROOT=$(abspath $(HANDOFF_TIMING_ROOT)) HANDOFF_LIB=$(abspath $@))
+
 $(HANDOFF_FAILS)/constraints/func.sdc: $(HANDOFF_CONSTRAINTS)
 	@mkdir -p $(dir $@)
 	cp $(HANDOFF_CONSTRAINTS) $(dir $@)
 	sed -i '/^[[:space:]]*#/d' $@
 
+# Bad SDC views: one exception taken out, and every reason taken out
+$(HANDOFF_FAILS)/missing_func.sdc: $(HANDOFF_VIEW)_func.sdc
+	@mkdir -p $(dir $@)
+	awk -v RS= -v ORS='\n\n' '!/rst_dac_n}] 5\.3030/' $< > $@
+	@! cmp -s $< $@
+
+$(HANDOFF_FAILS)/unexplained_func.sdc: $(HANDOFF_VIEW)_func.sdc
+	@mkdir -p $(dir $@)
+	sed '/^#/d' $< > $@
+
 handoff-fails: $(HANDOFF_VIEW)_func_slow.lib $(HANDOFF_FAILS)/$(DESIGN)_func_fast.lib $(HANDOFF_VIEW).v \
-		$(HANDOFF_FAILS)/constraints/func.sdc $(HANDOFF_SPEFS) $(HANDOFF_SCRIPT)
+		$(HANDOFF_FAILS)/constraints/func.sdc $(HANDOFF_SPEFS) $(HANDOFF_SCRIPT) \
+		$(HANDOFF_FAILS)/nominal_func_slow.lib $(HANDOFF_WORK)/ports_func_slow.txt $(HANDOFF_TIMING_SDC) \
+		$(HANDOFF_FAILS)/missing_func.sdc $(HANDOFF_FAILS)/unexplained_func.sdc
 	@if $(call handoff_command,$(HANDOFF_FAILS)/check_func.log,HANDOFF_STEP=check HANDOFF_MODE=func \
 		HANDOFF_SLOW_VIEW=$(abspath $(word 1,$^)) HANDOFF_FAST_VIEW=$(abspath $(word 2,$^)) \
 		HANDOFF_NETLIST=$(abspath $(HANDOFF_VIEW).v) HANDOFF_WRAPPER=$(abspath $(HANDOFF_FAILS)/check_func.v) \
@@ -144,3 +203,26 @@ handoff-fails: $(HANDOFF_VIEW)_func_slow.lib $(HANDOFF_FAILS)/$(DESIGN)_func_fas
 		|| { tail -20 $(HANDOFF_FAILS)/sdc_func.log; echo "the constraints step stopped for another reason"; exit 1; }
 	@grep -A3 '^handoff:' $(HANDOFF_FAILS)/sdc_func.log
 	@echo "the constraints step refused exceptions without reasons, as it must"
+	@if $(call handoff_command,$(HANDOFF_FAILS)/compare_func_slow.log,HANDOFF_STEP=compare HANDOFF_MODE=func \
+		HANDOFF_CORNER=slow HANDOFF_VIEW_LIB=$(abspath $(HANDOFF_FAILS)/nominal_func_slow.lib) \
+		HANDOFF_PORTS=$(abspath $(HANDOFF_WORK)/ports_func_slow.txt) HANDOFF_NETLIST=$(abspath $(HANDOFF_VIEW).v) \
+		HANDOFF_WRAPPER=$(abspath $(HANDOFF_FAILS)/compare_func_slow.v) \
+		HANDOFF_VIEW_PORTS=$(abspath $(HANDOFF_FAILS)/view_ports_func_slow.txt) HANDOFF_TOLERANCE=$(HANDOFF_TOLERANCE) \
+		HANDOFF_SDC_ROOT=$(abspath $(HANDOFF_TIMING_ROOT)) HANDOFF_REPORT=$(abspath $(HANDOFF_FAILS)/compare_func_slow.txt)); then \
+		echo "the comparison passed a view without derates on its clock-to-output arcs"; exit 1; fi
+	@grep -q 'over the tolerance' $(HANDOFF_FAILS)/compare_func_slow.log \
+		|| { tail -20 $(HANDOFF_FAILS)/compare_func_slow.log; echo "the comparison stopped for another reason"; exit 1; }
+	@sed -n '4,10p' $(HANDOFF_FAILS)/compare_func_slow.txt
+	@echo "the comparison refused the view without derates on its clock-to-output arcs, as it must"
+	@for fault in missing unexplained; do \
+		if $(call handoff_command,$(HANDOFF_FAILS)/exceptions_$$fault.log,HANDOFF_STEP=exceptions HANDOFF_MODE=func \
+			HANDOFF_SDC=$(abspath $(HANDOFF_FAILS))/$${fault}_func.sdc HANDOFF_SDC_ROOT=$(CURDIR) \
+			HANDOFF_REPORT=$(abspath $(HANDOFF_FAILS))/exceptions_$$fault.txt); then \
+			echo "the exception check passed the $$fault view"; exit 1; fi; \
+		grep -A2 '^handoff:' $(HANDOFF_FAILS)/exceptions_$$fault.log; \
+	done
+	@grep -q 'missing from the view' $(HANDOFF_FAILS)/exceptions_missing.log \
+		|| { echo "the exception check stopped on the missing view for another reason"; exit 1; }
+	@grep -q 'without a written reason' $(HANDOFF_FAILS)/exceptions_unexplained.log \
+		|| { echo "the exception check stopped on the unexplained view for another reason"; exit 1; }
+	@echo "the exception check refused both bad SDC views, as it must"
