@@ -47,6 +47,7 @@ help:
 	@echo "make xcheck    four-state check of the control outputs after reset"
 	@echo "make scan-sim  shift through every scan chain of the routed netlist"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC views for the top"
+	@echo "make handoff-views  copy the LEF and Liberty views just built into views/"
 	@echo "make signoff   the whole flow and the whole sign-off"
 
 lock:
@@ -80,7 +81,7 @@ ci: function occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-f
 # renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-signoff: gds handoff occ-sim occ-sim-fails xcheck xcheck-fails scan-sim scan-sim-fails check-floorplan
+signoff: gds handoff handoff-fails occ-sim occ-sim-fails xcheck xcheck-fails scan-sim scan-sim-fails check-floorplan
 	$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 

@@ -16,6 +16,20 @@ def   = "build/flow/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/field_regulator/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# make handoff-views copies the LEF abstract and the Liberty views of the
+# routed block into views/, and the views just built must equal them
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/handoff/*.lib"
+
+# -----------------------------------------------------------------------------
 # Timing modes, functional first
 # -----------------------------------------------------------------------------
 
