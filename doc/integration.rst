@@ -252,11 +252,18 @@ grid and package drop within the chip's budget less this 2.5%.
 7 Hand-off views
 ================
 
+7.1 Views
+---------
+
 ``make handoff`` builds the views from the routed database of the flow into
 ``build/handoff/``. The results folder of a recorded run can be named in its
 place by ``HANDOFF_RESULTS`` on the command line. A view is rebuilt only when
-the database, the constraints or the view script change. None of the views is
-committed.
+the database, the constraints or the view script change. The LEF abstract and
+the six Liberty views are also committed in ``views/``, each with a header
+that names the target that made it. ``make handoff-views`` builds the views
+and copies them there, so one command refreshes them after a new layout.
+Sign-off compares the committed views with those just built and fails while
+they differ, Liberty figures by more than 1% or 0.5 ps.
 
 The views are listed below with the corners and modes that they cover.
 
@@ -273,7 +280,9 @@ The views are listed below with the corners and modes that they cover.
    * - LEF abstract
      - ``field_regulator.lef``
      - Signal pins on Metal2 and Metal3, with antenna figures on every pin
-       that is connected inside, and ``VDD`` and ``VSS`` on TopMetal1
+       that is connected inside, ``VDD`` and ``VSS`` on TopMetal1, and
+       obstructions on Metal1 to TopMetal1 that keep the layer's spacing
+       from every pin
    * - Netlist
      - ``field_regulator.v``
      - Final netlist with scan chains and antenna diodes, without filler
@@ -296,6 +305,9 @@ nominal rules, and their capacitance is scaled by 1.12 at the slow corner and
 by 0.88 at the fast corner through the capacitance unit of each SPEF, as in
 the block's sign-off.
 
+7.2 Liberty views
+-----------------
+
 Each Liberty view is written in a session of its own, with only its corner
 and that corner's parasitics loaded, from a copy of the mode's constraints
 without the input drivers, because the top drives the pins with its own
@@ -306,21 +318,74 @@ model writer leaves out exceptions given with ``-to``, which are the
 that the view may then be tighter than the constraints. ``scan_out[31]`` has
 no arc, since it is tied low.
 
-Each SDC view holds the mode's constraints as the timer reads them with both
-corners loaded. The port budgets keep the reference pin that the block's
-constraints choose, and the driving cells are written without a library, so
-that each corner takes its own cell. The reason given in the block's
-constraint files is written above every exception, and the build stops at an
-exception without one.
+The views carry the block's on-chip variation. The model writer derates the
+setup and hold arcs but leaves the clock-to-output arcs at their nominal
+delay, so the view script scales them by the mode's derates (0.95 early,
+1.05 late). The top must therefore not derate the block's cell again. The
+clock tree latencies of the clock pins are nominal, and are the latencies
+that the top balances to.
 
-Both Liberty views of a mode are read back in a new session and instantiated
-in a test netlist. The build stops unless each view has exactly the ports of
-the netlist view, and the fast view is faster than the slow view in
-clock-to-output at ``dac_data`` and in the minimum period of every clock.
-``make handoff-fails`` shows that the check refuses a fast view written with
-both corners loaded, and that the SDC step refuses a mode whose comments have
-been removed. The check gave the figures below on the R07 database, with
-532 ports in every view.
+Each view is read back alone under a test netlist and timed as the routed
+design is in a session of the same mode and corner, with the same clocks and
+output load, no outside delay and no clock uncertainty. The setup and hold of
+every input and the clock-to-output of every output must agree at each edge
+within 0.015 ns, and every check of the routed design must have its arc in
+the view. Ports that a path delay exception bounds (the resets, ``scan_en``,
+``test_domain``, ``scan_in`` and ``scan_out`` where the mode bounds them)
+are listed apart, because the view times them as plain clock checks and is
+tighter than the constraints there. The largest differences on the rebuilt
+R07 database are listed below, as the view's figure less the design's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 26 24 24
+
+   * - Mode
+     - Corner
+     - Largest (ns)
+     - Setup or hold at
+     - Clock-to-output (ns)
+   * - func
+     - slow
+     - 0.0097
+     - ``ahb_ready`` setup
+     - −0.0023 at ``irq``
+   * - func
+     - fast
+     - 0.0045
+     - ``ahb_ready`` setup
+     - 0.0012 at ``irq``
+   * - shift
+     - slow
+     - 0.0097
+     - ``ahb_ready`` setup
+     - −0.0023 at ``irq``
+   * - shift
+     - fast
+     - 0.0045
+     - ``ahb_ready`` setup
+     - 0.0011 at ``scan_out[0]``
+   * - capture
+     - slow
+     - 0.0097
+     - ``ahb_ready`` setup
+     - −0.0023 at ``irq``
+   * - capture
+     - fast
+     - 0.0045
+     - ``ahb_ready`` setup
+     - 0.0012 at ``irq``
+
+The setup differences are on the pessimistic side, and the hold arcs agree
+to 0.1 ps. Before the scaling, the clock-to-output arcs differed by up to
+0.134 ns (``irq``, func, slow).
+
+Both Liberty views of a mode are also read back in one session and
+instantiated in a test netlist. The build stops unless each view has exactly
+the ports of the netlist view, and the fast view is faster than the slow view
+in clock-to-output at ``dac_data`` and in the minimum period of every clock.
+The check gave the figures below on the rebuilt R07 database, with 532 ports
+in every view.
 
 .. list-table::
    :header-rows: 1
@@ -332,28 +397,49 @@ been removed. The check gave the figures below on the R07 database, with
      - ``clk_core`` minimum period (ns)
    * - func
      - slow
-     - 1.744
+     - 1.831
      - 8.159
    * - func
      - fast
-     - 0.684
+     - 0.719
      - 3.191
    * - shift
      - slow
-     - 2.423
+     - 2.544
      - 3.283
    * - shift
      - fast
-     - 0.980
+     - 1.029
      - 1.479
    * - capture
      - slow
-     - 1.744
+     - 1.831
      - 8.159
    * - capture
      - fast
-     - 0.684
+     - 0.719
      - 3.191
+
+7.3 SDC views and checks
+------------------------
+
+Each SDC view holds the mode's constraints as the timer reads them with both
+corners loaded. The port budgets keep the reference pin that the block's
+constraints choose, and the driving cells are written without a library, so
+that each corner takes its own cell. The reason given in the block's
+constraint files is written above every exception, and the build stops at an
+exception without one. A later check reads each finished view and stops
+unless every exception has a reason right above it and the exceptions of the
+view and of the mode's constraints cover each other. The timer merges
+exceptions that differ only in their end points, so the views of func, shift
+and capture hold 16, 4 and 15 exceptions for the 23, 6 and 22 of the
+constraints.
+
+``make handoff-fails`` shows that the view check refuses a fast view written
+with both corners loaded, that the SDC step refuses a mode whose comments
+have been removed, that the comparison refuses a view whose clock-to-output
+arcs lack the derates, and that the SDC view check refuses a view without
+one exception and a view without its comments.
 
 The block's metal fill ends on TopMetal1, so the block draws nothing on
 TopMetal2 and the abstract leaves that layer free. The build stops if the
