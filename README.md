@@ -117,6 +117,7 @@ files.
 | `flow/` | floorplan, pins, power grid, scan, placement, clock and hand-off settings and hooks |
 | `scripts/` | the project's own checks and the fill-rule and chain-tracing scripts |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `views/` | LEF abstract and Liberty views of the routed block, copied by `make handoff-views` |
 | `tools/` | tool invocations, versions and log excerpts |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the sign-off record |
