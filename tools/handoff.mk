@@ -85,7 +85,9 @@ $(HANDOFF_VIEW)_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(H
 # -----------------------------------------------------------------------------
 
 # Each view is read back and timed as the routed design is in the same mode
-# and corner. A larger difference than this fails the build.
+# and corner, and a larger difference than this fails the build. The model
+# writer's setup arcs at the host inputs came out up to 0.0097 ns above the
+# routed design's in the R07 rebuild, on the safe side.
 HANDOFF_TOLERANCE ?= 0.015
 
 # $(1) mode, $(2) corner
