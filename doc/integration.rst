@@ -438,12 +438,14 @@ constraints.
 ``make handoff-fails`` shows that the view check refuses a fast view written
 with both corners loaded, that the SDC step refuses a mode whose comments
 have been removed, that the comparison refuses a view whose clock-to-output
-arcs lack the derates, and that the SDC view check refuses a view without
-one exception and a view without its comments.
+arcs lack the derates, that the SDC view check refuses a view without one
+exception and a view without its comments, and that the layer check refuses
+a GDS with a TopMetal2 shape.
 
 The block's metal fill ends on TopMetal1, so the block draws nothing on
 TopMetal2 and the abstract leaves that layer free. The build stops if the
-database holds fill or a wire on TopMetal2. The top fills TopMetal2 over the
+database holds fill or a wire on TopMetal2, or if the GDS draws on TopVia2 or
+TopMetal2. The top fills TopMetal2 over the
 block at chip level. The results of the OCC simulation, the scan shift
 simulation and the table of insertion delay and skew per domain and mode are
 committed with the runs and are handed off with the views.
