@@ -54,8 +54,13 @@ endef
 # Layout views
 # -----------------------------------------------------------------------------
 
-$(HANDOFF_VIEW).gds: $(HANDOFF_GDS)
+# TopVia2 and TopMetal2 belong to the top, so the GDS must draw nothing there
+HANDOFF_LAYER_MAP   := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+HANDOFF_FREE_LAYERS := TopVia2,TopMetal2
+
+$(HANDOFF_VIEW).gds: $(HANDOFF_GDS) scripts/gds_layers.py
 	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/gds_layers.py --gds $< --map $(HANDOFF_LAYER_MAP) --free $(HANDOFF_FREE_LAYERS)
 	cp $< $@
 
 $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v &: $(HANDOFF_DB) $(HANDOFF_SCRIPT)
@@ -154,9 +159,10 @@ handoff-views: handoff
 
 # The view check must refuse a fast view written with both corners loaded,
 # the constraints step a mode whose exceptions have lost their reasons, the
-# comparison a view whose clock-to-output arcs lack the derates, and the
-# exception check an SDC view that lost an exception or its reasons. Each
-# must stop on that fault and not on another.
+# comparison a view whose clock-to-output arcs lack the derates, the
+# exception check an SDC view that lost an exception or its reasons, and the
+# layer check a GDS with a TopMetal2 shape. Each must stop on that fault and
+# not on another.
 HANDOFF_FAILS := $(HANDOFF_WORK)/fails
 
 $(HANDOFF_FAILS)/$(DESIGN)_func_fast.lib: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF_TIMING_SDC) $(HANDOFF_SCRIPT)
@@ -168,6 +174,10 @@ $(HANDOFF_FAILS)/nominal_func_slow.lib: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF
 	$(call handoff_session,$(HANDOFF_FAILS)/lib_nominal_func_slow.log,HANDOFF_STEP=model HANDOFF_MODE=func \
 		HANDOFF_CORNER=slow HANDOFF_NOMINAL=1 $(HANDOFF_SPEF_FILES) \
 		HANDOFF_SDC_ROOT=$(abspath $(HANDOFF_TIMING_ROOT)) HANDOFF_LIB=$(abspath $@))
+
+$(HANDOFF_FAILS)/topmetal2.gds: tests/cases/topmetal2_gds.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) $< --out $@
 
 $(HANDOFF_FAILS)/constraints/func.sdc: $(HANDOFF_CONSTRAINTS)
 	@mkdir -p $(dir $@)
@@ -187,7 +197,7 @@ $(HANDOFF_FAILS)/unexplained_func.sdc: $(HANDOFF_VIEW)_func.sdc
 handoff-fails: $(HANDOFF_VIEW)_func_slow.lib $(HANDOFF_FAILS)/$(DESIGN)_func_fast.lib $(HANDOFF_VIEW).v \
 		$(HANDOFF_FAILS)/constraints/func.sdc $(HANDOFF_SPEFS) $(HANDOFF_SCRIPT) \
 		$(HANDOFF_FAILS)/nominal_func_slow.lib $(HANDOFF_WORK)/ports_func_slow.txt $(HANDOFF_TIMING_SDC) \
-		$(HANDOFF_FAILS)/missing_func.sdc $(HANDOFF_FAILS)/unexplained_func.sdc
+		$(HANDOFF_FAILS)/missing_func.sdc $(HANDOFF_FAILS)/unexplained_func.sdc $(HANDOFF_FAILS)/topmetal2.gds
 	@if $(call handoff_command,$(HANDOFF_FAILS)/check_func.log,HANDOFF_STEP=check HANDOFF_MODE=func \
 		HANDOFF_SLOW_VIEW=$(abspath $(word 1,$^)) HANDOFF_FAST_VIEW=$(abspath $(word 2,$^)) \
 		HANDOFF_NETLIST=$(abspath $(HANDOFF_VIEW).v) HANDOFF_WRAPPER=$(abspath $(HANDOFF_FAILS)/check_func.v) \
@@ -228,3 +238,10 @@ handoff-fails: $(HANDOFF_VIEW)_func_slow.lib $(HANDOFF_FAILS)/$(DESIGN)_func_fas
 	@grep -q 'without a written reason' $(HANDOFF_FAILS)/exceptions_unexplained.log \
 		|| { echo "the exception check stopped on the unexplained view for another reason"; exit 1; }
 	@echo "the exception check refused both bad SDC views, as it must"
+	@if $(PYTHON) scripts/gds_layers.py --gds $(HANDOFF_FAILS)/topmetal2.gds --map $(HANDOFF_LAYER_MAP) \
+		--free $(HANDOFF_FREE_LAYERS) > $(HANDOFF_FAILS)/gds_layers.log 2>&1; then \
+		echo "the layer check passed a GDS with a TopMetal2 shape"; exit 1; fi
+	@grep -q 'must stay free' $(HANDOFF_FAILS)/gds_layers.log \
+		|| { cat $(HANDOFF_FAILS)/gds_layers.log; echo "the layer check stopped for another reason"; exit 1; }
+	@cat $(HANDOFF_FAILS)/gds_layers.log
+	@echo "the layer check refused a GDS with a TopMetal2 shape, as it must"
