@@ -739,13 +739,18 @@ if {$step eq "model"} {
         "   Liberty view of $design in the $mode mode at the $corner corner, generated" \
         "   by make handoff (flow/handoff.tcl) from the routed database. make" \
         "   handoff-views copies it into views/. Clock-to-output arcs carry the" \
-        "   derates of the mode's constraints (early $early, late $late), and the" \
-        "   clock tree latencies are nominal. */"]
+        "   derates of the mode's constraints (early $early, late $late), the early" \
+        "   ones in the timing groups with an sdf_cond, and the clock tree latencies" \
+        "   are nominal. */"]
     set output [open $::env(HANDOFF_LIB).new w]
     puts $output [join $header "\n"]
     set group {}
     set scaled 0
     foreach line [lrange $lines 1 end] {
+        # The writer's own notes in the library group give way to the header
+        if {[regexp {^  /\*.*\*/$} $line]} {
+            continue
+        }
         if {$line eq "  comment : \"\";"} {
             set line "  comment : \"$design, $mode mode, $corner corner\";"
         }
