@@ -89,6 +89,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
       "+test=frames",
       "+test=host",
       "+test=limits",

@@ -62,13 +62,14 @@ set_output_delay {*}$scan_edge -min  0.0 $scan_outputs
 # Resets and test access
 # -----------------------------------------------------------------------------
 
-# The reset pins hold still during a pattern and reach only the clear pins of
-# their domain's reset synchronizer. Each path is bounded to one functional
-# period of the domain and has no hold check.
+# The reset pins hold still during a pattern and reach the clear pins of their
+# domain's reset synchronizer. Each path is bounded to one functional period of
+# the domain and has no hold check.
 set_max_delay  8.333 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
-# clk_dac reset, bounded to one clk_dac period
+# clk_dac reset, bounded to one clk_dac period. It also gates every dac_data
+# bit, and that path takes the same bound less the output delay.
 set_max_delay  5.303 -ignore_clock_latency -from [get_ports rst_dac_n]
 set_false_path -hold -from [get_ports rst_dac_n]
 

@@ -46,14 +46,17 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports irq]
 # Resets
 # -----------------------------------------------------------------------------
 
-# rst_core_n, rst_dac_n and rst_adc_n are asserted asynchronously and reach only
-# the clear pins of their domain's reset synchronizer, so the path from the pin
-# is bounded to one period of that domain and has no hold check. hresetn is
+# rst_core_n, rst_dac_n and rst_adc_n are asserted asynchronously and reach the
+# clear pins of their domain's reset synchronizer, so the path from the pin is
+# bounded to one period of that domain and has no hold check. hresetn is
 # released in step with hclk and is timed as a host input.
 set_max_delay  8.333 -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
-# Asynchronous reset of the clk_dac synchronizer, bounded to one clk_dac period
+# rst_dac_n also gates every dac_data bit, so that the bus is 0 from the pin's
+# fall on. That path ends at the output and is bounded to the same clk_dac
+# period, less the 2.4 ns output delay. It needs no hold check, because the
+# lanes are still 0 when the pin rises again.
 set_max_delay  5.303 -ignore_clock_latency -from [get_ports rst_dac_n]
 set_false_path -hold -from [get_ports rst_dac_n]
 

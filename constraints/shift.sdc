@@ -52,9 +52,9 @@ set_output_delay {*}$scan_edge -min  0.0 $scan_outputs
 # -----------------------------------------------------------------------------
 
 # The reset pins are held inactive while the chains shift. hresetn reaches the
-# host registers directly, the others only the clear pins of their domain's
-# reset synchronizer. All are bounded to half the scan period without a hold
-# check.
+# host registers directly, the others the clear pins of their domain's reset
+# synchronizer, and rst_dac_n also the gates in front of dac_data. All are
+# bounded to half the scan period without a hold check.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_dac_n rst_adc_n hresetn}]
 set_false_path -hold -from [get_ports {rst_core_n rst_dac_n rst_adc_n hresetn}]
 

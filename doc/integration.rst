@@ -122,9 +122,10 @@ which the block's hold timing assumes. Inputs are assumed driven by
      - half the period, less uncertainty
      - all
 
-``dac_data``, ``irq`` and the AHB-Lite outputs leave the block straight from
-flops, and the ADC bus and the triggers are registered at their first flop,
-so those paths spend their inside time on wires and buffers.
+``irq`` and the AHB-Lite outputs leave the block straight from flops, and
+``dac_data`` from flops through one AND gate with ``rst_dac_n``. The ADC bus
+and the triggers are registered at their first flop, so those paths spend
+their inside time on wires, buffers and that gate.
 
 The digitizer must send frames back to back, each marker exactly eight ADC
 cycles after the previous one. An idle gap of two to four cycles between
@@ -154,7 +155,9 @@ others, at any time. The release rules are listed below.
      - May be released at any time. Each is released inside the block
        through its domain's two-flop synchronizer. ``hresetn`` has no such
        synchronizer and reaches ``clk_core`` only through the bridge's reset
-       handshake.
+       handshake. ``rst_dac_n`` also holds ``dac_data`` at 0 through a gate,
+       from its fall on, so the DAC bus is 0 in reset even before the first
+       ``clk_dac`` edge.
 
 Each crossing between two domains reopens only after a four-phase handshake
 between its sides, so both clocks of a crossing must run for a reset to

@@ -83,6 +83,7 @@ module field_regulator #(
     wire                     output_pop;
     wire                     output_closed;
     wire                     output_missing;
+    wire [36*CAVITIES-1:0]   lane_data;
 
     // The capture unit reads the ready of its FIFO, which holds the closed
     // state, and the engine never waits for the output FIFO.
@@ -662,9 +663,14 @@ module field_regulator #(
         .fifo_data   (output_data),
         .fifo_closed (output_closed),
         .fifo_pop    (output_pop),
-        .dac_data    (dac_data),
+        .dac_data    (lane_data),
         .missing     (output_missing)
     );
+
+    // The reset pin clears the DAC bus at once, without a clk_dac edge. The
+    // lane flops reach 0 only through the synchronizer, which keeps whatever
+    // state it powered up in until the first edge.
+    assign dac_data = lane_data & {36*CAVITIES{rst_dac_n}};
 
     // =========================================================================
     // Trigger edges (clk_core)

@@ -1296,6 +1296,14 @@ module field_regulator_tb;
     if (bench_ready && !rst_dac_n) check(dac_data == '0, "dac_data not zero during rst_dac_n");
   end
 
+  // and from the fall of the pin on, before any clk_dac edge
+  always @(negedge rst_dac_n) begin
+    if (bench_ready) begin
+      #0.001;
+      check(dac_data == '0, "dac_data not zero at once after rst_dac_n fell");
+    end
+  end
+
   // Resets of either side of the output FIFO restart the schedule at an unknown frame
   always @(negedge rst_dac_n) begin
     if (bench_ready) lanes_restart_back(8);
