@@ -12,7 +12,7 @@ its budgets, and reported only faults that they could show with a failing
 case. Findings DR-01 to DR-15 come from that review. Findings DR-16 to DR-21
 come from a second review of the same kind, of the plan with the first fixes
 in it. The plan was fixed after each review, and the Field Regulator
-Specification holds the result. DR-22 to DR-25 are weaknesses of the RTL
+Specification holds the result. DR-22 to DR-26 are weaknesses of the RTL
 that were found after the reviews.
 
 2 Findings
@@ -224,8 +224,8 @@ synthesis margin and the placement of record).
      - low
      - Each toggle edge is taken one cycle late and dropped while the FIFO
        between the same two domains is closed.
-     - ``resets``, ``frames`` (``FRAME_ERROR``), ``OUTPUT_MISSING`` not yet
-       covered
+     - ``resets`` (``OUTPUT_MISSING``: a DAC reset after a missed round, then
+       a real miss), ``frames`` (``FRAME_ERROR``)
    * - DR-23
      - A pending pulse with no ADC input locks the host out
      - ``trig_pulse`` arrives while no ADC words come. The pulse stays
@@ -268,6 +268,18 @@ synthesis margin and the placement of record).
        released after two shift or capture clocks. 642 gates, 64,836 cells
        (R07).
      - R06, R07, scan shift simulation, ``scan``
+
+   * - DR-26
+     - DAC bus not 0 in reset from some start states
+     - ``rst_dac_n`` falls while the DAC reset synchronizer holds the state
+       it powered up in. If that state is already low, its output has no
+       falling edge, and the lanes keep their start state until the first
+       ``clk_dac`` edge. ``dac_data`` is then not 0 at that edge (``resets``
+       from a random start, seeds 1, 2, 6 and 8 of the first eight, R07 RTL).
+     - medium
+     - Fixed. ``rst_dac_n`` gates every bit of ``dac_data``, so the bus is 0
+       from the fall of the pin on. 288 AND gates, not yet synthesized.
+     - ``resets``, ``resets`` from a random start
 
 3 Architecture changes
 ======================

@@ -6,9 +6,10 @@ Field Regulator Interface
 =======
 
 The field regulator has the ports listed below. Data ports are synchronous to
-the clock given. ``dac_data``, ``irq`` and the AHB-Lite outputs come straight
-from flops. In the RTL ``scan_in`` is unread and ``scan_out`` is tied low,
-because the chains are stitched in the layout.
+the clock given. ``irq`` and the AHB-Lite outputs come straight from flops,
+and ``dac_data`` from flops through one AND gate with ``rst_dac_n``. In the
+RTL ``scan_in`` is unread and ``scan_out`` is tied low, because the chains
+are stitched in the layout.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +223,7 @@ The outputs take the reset values below while their domain is in reset.
      - Reset that sets it
    * - ``dac_data``
      - 0
-     - ``rst_dac_n``, and within 4 DAC cycles ``rst_core_n``
+     - ``rst_dac_n`` at once, and ``rst_core_n`` within 4 DAC cycles
    * - ``ahb_readyout``, ``ahb_resp``
      - 1, 0
      - ``hresetn``
@@ -667,6 +668,9 @@ is the one in which the sequencer takes the event.
      - idle, ``run_enable`` 1
      - The pulse becomes pending. The update request is ignored with
        ``TRIGGER_ERROR``.
+   * - ``trig_pulse`` and ``start_update`` together
+     - idle, ``run_enable`` 0
+     - The update starts. ``trig_pulse`` is ignored, no flag.
    * - ``run_enable`` cleared
      - pending
      - The pending pulse is cancelled, no flag, ``PULSE_COUNT`` unchanged.
@@ -675,6 +679,16 @@ is the one in which the sequencer takes the event.
      - pending
      - The pending pulse is cancelled, ``INPUT_LOST``, ``PULSE_COUNT``
        unchanged, no ``PULSE_DONE``
+
+"Together" means that the ``trig_pulse`` event and the ``start_update`` of a
+``CONTROL`` write reach the sequencer in the same ``clk_core`` cycle. The
+pulse then wins. The host sees ``pulse_active`` 1, ``update_busy`` 0 and
+``TRIGGER_ERROR`` set, and ``UPDATE_DONE`` is not set. The update request is
+not kept, so no update follows the pulse unless ``auto_update`` is 1. The
+write itself completes with OKAY, and its other fields take effect. If the
+write comes one cycle earlier, the update starts, and the trigger is ignored
+with ``TRIGGER_ERROR``. The host cannot choose the cycle, because the write
+crosses from ``hclk``, so it reads ``STATUS`` to learn which of the two won.
 
 The state changes at frame ticks, at the pulse end, at the input-loss timeout
 and at the cancel of a pending pulse. An event whose pin edge lies within 3
@@ -710,9 +724,15 @@ set. ``FRAME_ERROR`` and ``OUTPUT_MISSING`` come from other domains and are
 set a few core cycles after their event. ``OUTPUT_MISSING`` is raised at most
 once per 16-cycle round of the schedule.
 
-A reset of the ADC side or the DAC side sets neither flag. Events from those
-domains are dropped while the FIFO between the same two domains is closed,
-so a frame error or a missed word during a reset handshake is not flagged.
+A reset of the ADC side or the DAC side sets neither flag. Such a reset
+returns that side's event toggle to 0, and the core would see this as an
+event whenever the toggle was 1. Events from those domains are therefore
+taken one core cycle late and dropped while the FIFO between the same two
+domains is closed, which it is from a few core cycles after the reset's fall
+until its handshake ends. A ``rst_dac_n`` alone thus never sets
+``OUTPUT_MISSING``, whatever events came before it. A frame error or a missed
+word during a reset handshake is not flagged either. A word that misses its
+slot once the schedule has restarted after the reset is flagged as usual.
 
 6 Resets
 ========
@@ -762,7 +782,10 @@ resumes.
        first cavity-0 word written carries the realign mark, which clears
        the lanes and restarts the schedule.
    * - ``rst_dac_n``
-     - ``dac_data`` is 0. The engine goes on, and its words are dropped.
+     - ``dac_data`` is 0 from the fall of the pin on, before any ``clk_dac``
+       edge and whatever state the DAC domain powered up in, because the pin
+       gates every bit of the bus. The engine goes on, and its words are
+       dropped.
      - ``dac_data`` is 0.
      - The FIFO opens within 16 ``clk_dac`` cycles. The first cavity-0 word
        at the FIFO head starts the schedule, slot 0 follows 3 DAC cycles

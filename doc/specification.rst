@@ -707,7 +707,11 @@ is given in the Field Regulator Interface, section 6.
        pulse, and a pending pulse is cancelled. The realign mark restarts the
        output schedule.
    * - ``rst_dac_n``
-     - Lanes and schedule clear, the DAC output is 0.
+     - The DAC output is 0 from the fall of the pin, before any ``clk_dac``
+       edge, because the pin gates every bit of ``dac_data``. The lanes and
+       the schedule clear through the synchronizer, whose flops power up
+       unknown, so that after power-up they may clear only at the first
+       ``clk_dac`` edge.
      - The output FIFO clears. The engine goes on, and its words are dropped
        while the FIFO is closed. The schedule restarts from the first cavity-0
        word.
@@ -1217,7 +1221,16 @@ its clock.
        even numbers of accesses, ``hresetn`` inside a core reset. Responses,
        DAC output 0, reset values, status flags and a recovery pulse. An ADC
        reset released so that a frame marker meets the first capture edge.
-     - DR-04, DR-05, DR-18, DR-20, DR-21, DR-22
+       A DAC output of 0 at once when ``rst_dac_n`` falls, the order of the
+       lanes' first changes after its release, and no ``OUTPUT_MISSING``
+       from a DAC reset that follows a missed round, with a real miss
+       flagged after it.
+     - DR-04, DR-05, DR-18, DR-20, DR-21, DR-22, DR-26
+   * - ``resets``, random start
+     - The same run from a random start state of every flop and memory
+       (Verilator's ``+verilator+rand+reset+2 +verilator+seed+2``). On the
+       RTL of R07 this run failed at the first ``clk_dac`` edge.
+     - DR-26
    * - ``frames``
      - Early and late markers, gaps, forty markers in a row, a late marker
        and a frame phase shift in a pulse, loss of ADC words in a pulse, a
@@ -1235,7 +1248,9 @@ its clock.
        wrong triggers in a pending pulse, a pulse and an update,
        ``start_update`` in a pulse, ``trig_pulse`` with ``run_enable`` 0,
        snapshots in a pulse and while idle, each interrupt enable. A trigger
-       driven at three points of the core period.
+       driven at three points of the core period. ``trig_pulse`` and the
+       ``start_update`` of a ``CONTROL`` write in the same core cycle and one
+       cycle apart, placed by the ``irq`` edge of each refusal.
      - DR-08, DR-11, DR-12, DR-15
    * - ``limits``
      - Holds of 64 and 1 up to point 511, every value of the delay field,
@@ -1264,8 +1279,31 @@ its clock.
        modes.
      - none
 
-No run covers ``OUTPUT_MISSING`` after a DAC reset (DR-22) or the outcome of
-``start_update`` and ``trig_pulse`` in the same cycle.
+Each reset is followed by an access in the first cycle after its release.
+The cases of the ``resets`` run that do this are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset
+     - Access in the first cycle after it
+     - Case
+   * - ``rst_core_n``
+     - A host read and a ``trig_pulse`` edge, the read answered ERROR and
+       the trigger ignored without a flag, as ``run_enable`` is 0
+     - Core reset in a drive ramp
+   * - ``rst_adc_n``
+     - A frame marker at the first ``clk_adc`` edge out of reset, which the
+       block drops
+     - ADC reset released at a frame marker, with a pulse pending
+   * - ``rst_dac_n``
+     - The first DAC samples, which are 0, and the first slot, with lane
+       ``c`` changing ``2c`` DAC cycles after lane 0
+     - DAC reset in a pulse
+   * - ``hresetn``
+     - A write, served after wait states and read back
+     - ``hresetn`` in a transfer while a pulse runs
 
 10.3 Other checks
 -----------------
@@ -1367,4 +1405,6 @@ from R07. The sign-off command's results are recorded with the runs.
 The RTL is frozen at commit ``9480a89``, the last commit that changed a file
 of ``rtl/``. Runs R06 and R07 were made from it. From there on an RTL change
 needs a reason from a sign-off report, a review finding or a failing test,
-and it is recorded in a run record.
+and it is recorded in a run record. The gate of ``dac_data`` by ``rst_dac_n``
+(DR-26) is the first such change. It has been run on the testbench only,
+and the figures of section 10.4 are those of R07 without it.

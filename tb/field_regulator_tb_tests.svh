@@ -225,7 +225,16 @@ task automatic core_reset_ramp();
   #1;
   rst_core_n = 1;
   ahb_aligned_at = $realtime;
-  expect_response(0, REG_ID, 0, 2, 1, "access in the first cycle after rst_core_n");
+  fork
+    expect_response(0, REG_ID, 0, 2, 1, "access in the first cycle after rst_core_n");
+    begin
+      // run_enable is back at 0, so the trigger is ignored without a flag
+      model.trig_pulse();
+      trig_pulse = 1;
+      repeat (4) @(negedge clk_core);
+      trig_pulse = 0;
+    end
+  join
   wait_host_ready(attempts);
   note($sformatf("host port answered OKAY after %0d attempts", attempts));
   check_dac_zero(2000.0, "after a core reset in a drive ramp");
@@ -354,24 +363,86 @@ task automatic hresetn_mid_transfer();
   reg_write(REG_IRQ_ENABLE, 0);
 endtask
 
+// Release the DAC reset and follow the restart of the schedule. The bus is 0
+// in the first cycles, lane 0 changes first, and lane c follows 2c DAC cycles
+// later, 2 cycles after its slot.
+task automatic dac_release_check(string what);
+  int first_change[CAVITIES];
+  int edges, open;
+  foreach (first_change[c]) first_change[c] = -1;
+  rst_dac_n = 1;
+  edges = 0;
+  open = CAVITIES;
+  while (open > 0 && edges < 200) begin
+    @(posedge clk_dac);
+    edges++;
+    @(negedge clk_dac);
+    for (int c = 0; c < CAVITIES; c++)
+      if (first_change[c] < 0 && dac_data[36 * c +: 36] != '0) begin
+        first_change[c] = edges;
+        open--;
+      end
+  end
+  check(open == 0, $sformatf("%s: %0d DAC lanes still 0 after 200 DAC cycles", what, open));
+  check(first_change[0] > 1, $sformatf("%s: dac_data not 0 in the first DAC cycle after the release", what));
+  for (int c = 1; c < CAVITIES; c++)
+    check(first_change[c] == first_change[0] + 2 * c,
+          $sformatf("%s: lane %0d first changed at DAC edge %0d, lane 0 at %0d", what, c, first_change[c],
+                    first_change[0]));
+  note($sformatf("%s: lane 0 first changed at DAC edge %0d after the release", what, first_change[0]));
+endtask
+
+// A frame slot without words is a real miss for every lane, in one round of the
+// schedule, and must be flagged
+task automatic output_miss_check(string what);
+  int status;
+  clear_flags(1 << STATUS_OUTPUT_MISSING);
+  empty_requests += 1;
+  wait_slots(4);
+  read_status(status);
+  check(status[STATUS_OUTPUT_MISSING], $sformatf("empty frame slot %s not flagged as OUTPUT_MISSING", what));
+  clear_flags(1 << STATUS_OUTPUT_MISSING);
+endtask
+
+task automatic output_missing_clear(string what);
+  int status;
+  read_status(status);
+  check(!status[STATUS_OUTPUT_MISSING], $sformatf("OUTPUT_MISSING set %s", what));
+endtask
+
 task automatic test_resets();
   delay_offset = 2;
   bench_start();
   configure_pattern(4, 5, 2, 8, 15, 0);
   load_tables(0, 15);
 
-  // DAC reset in a pulse
+  // DAC reset in a pulse. The empty slot of the trigger has set OUTPUT_MISSING.
   clear_flags(32'h3F00);
   start_pulse();
+  wait_model_point(0, 1, 1);
+  clear_flags(1 << STATUS_OUTPUT_MISSING);
   wait_model_point(0, 2, 2);
   #13.7;
   rst_dac_n = 0;
   #60;
-  rst_dac_n = 1;
+  dac_release_check("after a DAC reset in a pulse");
   wait_pulse_end();
   wait_lanes_locked("after rst_dac_n");
   compare_records(0, 15, 1, "records after a DAC reset in a pulse");
   check_status(1 << STATUS_OUTPUT_MISSING, "after a DAC reset in a pulse");
+  output_missing_clear("after a DAC reset alone");
+
+  // A DAC reset after one missed round, whose event left the status toggle at
+  // 1. The reset returns it to 0, which must not be flagged, and a real miss
+  // after the reset still is.
+  output_miss_check("after the DAC reset");
+  #21.9;
+  rst_dac_n = 0;
+  #60;
+  rst_dac_n = 1;
+  wait_slots(8);
+  output_missing_clear("after a DAC reset that returned the status toggle to 0");
+  output_miss_check("after the second DAC reset");
 
   // Short ADC reset in a pulse
   clear_flags(32'h3F00);
@@ -780,6 +851,144 @@ task automatic trigger_setup_check();
   clear_flags(32'h3F00);
 endtask
 
+// =============================================================================
+// start_update and trig_pulse in the same core cycle
+// =============================================================================
+
+// Rising edges of clk_core are counted, and each refused request is placed by
+// the edge at which irq rises, three edges after the request's own cycle.
+int      core_edges = 0;
+int      irq_rise_edge = -1;
+int      write_launch_edge = -1;
+realtime trig_pin_at = 0.0;
+
+always @(posedge clk_core) core_edges++;
+always @(posedge irq) irq_rise_edge = core_edges;
+
+// Start a CONTROL write at the hclk edge that lies in the first 1.667 ns after
+// a core edge. Clocks of 20 ns and 8.333 ns repeat their phases every five hclk
+// edges, so the write reaches the core after the same number of core edges
+// each time.
+task automatic control_write_aligned(int data, bit to_model);
+  int  rdata;
+  bit  error, completed;
+  write_launch_edge = -1;
+  do @(posedge hclk);
+  while ($realtime - core_rise_at >= core_period_ns / 5.0);
+  #1;
+  ahb_aligned_at = $realtime;
+  write_launch_edge = core_edges;
+  if (to_model) begin
+    reg_write(REG_CONTROL, data);
+  end else begin
+    ahb_transfer(1, REG_CONTROL, data, 2, rdata, error, completed);
+    check(completed && !error, "CONTROL write against a trigger refused");
+  end
+endtask
+
+// Raise trig_pulse so that its event is taken at a given core edge, two edges
+// after the pin is sampled
+task automatic trig_pulse_at_edge(int event_edge);
+  while (core_edges < event_edge - 2) @(negedge clk_core);
+  check(core_edges == event_edge - 2, $sformatf("bench: trig_pulse for core edge %0d raised too late", event_edge));
+  trig_pulse = 1;
+  trig_pin_at = $realtime;
+  repeat (4) @(negedge clk_core);
+  trig_pulse = 0;
+endtask
+
+// A CONTROL write of start_update and a trig_pulse event placed at a given
+// distance in core cycles from the write's start_update
+task automatic write_against_trigger(int latency, int distance);
+  write_launch_edge = -1;
+  fork
+    control_write_aligned(32'h5, 0);
+    begin
+      wait (write_launch_edge >= 0);
+      trig_pulse_at_edge(write_launch_edge + latency + distance);
+    end
+  join
+endtask
+
+task automatic update_meets_trigger();
+  int pin_edge, latency, status;
+
+  // No ADC words, so that a pending pulse stays pending until it is cancelled
+  adc_stream_on = 0;
+  wait_slots(2);
+  reg_write(REG_IRQ_ENABLE, 1 << STATUS_TRIGGER_ERROR);
+  clear_flags(32'h3F00);
+
+  // Trigger timing, from a trig_segment refused while idle
+  irq_rise_edge = -1;
+  @(negedge clk_core);
+  pin_edge = core_edges;
+  model.trig_segment();
+  trig_segment = 1;
+  repeat (4) @(negedge clk_core);
+  trig_segment = 0;
+  repeat (4) @(posedge clk_core);
+  check(irq_rise_edge - 3 == pin_edge + 2,
+        $sformatf("trig_segment raised after core edge %0d taken at edge %0d, expected %0d", pin_edge,
+                  irq_rise_edge - 3, pin_edge + 2));
+  clear_flags(1 << STATUS_TRIGGER_ERROR);
+
+  // Write timing, from a start_update refused in a pending pulse
+  trigger_now(TRIGGER_PULSE);
+  irq_rise_edge = -1;
+  control_write_aligned(32'h5, 1);
+  wait_ns(50.0);
+  latency = irq_rise_edge - 3 - write_launch_edge;
+  check(irq_rise_edge > write_launch_edge, "start_update in a pending pulse raised no TRIGGER_ERROR");
+  note($sformatf("start_update taken %0d core edges after the start of its write", latency));
+  read_status(status);
+  check(status[STATUS_PULSE_ACTIVE] && !status[STATUS_UPDATE_BUSY] && status[STATUS_TRIGGER_ERROR],
+        $sformatf("start_update in a pending pulse: STATUS 0x%08h", status));
+  wait_ns(1000.0);
+  check_status(1 << STATUS_OUTPUT_MISSING, "pending pulse cancelled after a refused start_update");
+  clear_flags(32'h3F00);
+
+  // Both in the same cycle: the pulse becomes pending and the update is refused
+  irq_rise_edge = -1;
+  write_against_trigger(latency, 0);
+  check(irq_rise_edge - 3 == write_launch_edge + latency,
+        $sformatf("same cycle: TRIGGER_ERROR from core edge %0d, start_update due at %0d", irq_rise_edge - 3,
+                  write_launch_edge + latency));
+  model.trig_pulse();
+  pending_time = trig_pin_at;
+  model.host_write(REG_CONTROL, 32'h5);
+  read_status(status);
+  check(status[STATUS_PULSE_ACTIVE] && !status[STATUS_UPDATE_BUSY] && status[STATUS_TRIGGER_ERROR] &&
+        !status[STATUS_UPDATE_DONE],
+        $sformatf("trig_pulse and start_update in one cycle: STATUS 0x%08h, expected a pending pulse, no update, TRIGGER_ERROR",
+                  status));
+  wait_ns(1000.0);
+  check_status(1 << STATUS_OUTPUT_MISSING, "pending pulse of the same-cycle case cancelled");
+  clear_flags(32'h3F00);
+
+  // One cycle later the update has started and the trigger is refused
+  irq_rise_edge = -1;
+  write_against_trigger(latency, 1);
+  check(irq_rise_edge - 3 == write_launch_edge + latency + 1,
+        $sformatf("trigger one cycle after start_update: TRIGGER_ERROR from core edge %0d, expected %0d",
+                  irq_rise_edge - 3, write_launch_edge + latency + 1));
+  model.host_write(REG_CONTROL, 32'h5);
+  note_update_start();
+  update_start_time = trig_pin_at;
+  model.trig_pulse();
+  read_status(status);
+  check(!status[STATUS_PULSE_ACTIVE] && status[STATUS_UPDATE_BUSY] && status[STATUS_TRIGGER_ERROR],
+        $sformatf("trig_pulse one cycle after start_update: STATUS 0x%08h, expected an update and TRIGGER_ERROR",
+                  status));
+  wait_update_done();
+  check_status(1 << STATUS_OUTPUT_MISSING, "after the update that won over a later trigger");
+
+  reg_write(REG_IRQ_ENABLE, 0);
+  clear_flags(32'h3F00);
+  adc_stream_on = 1;
+  wait_slots(4);
+endtask
+
 task automatic test_host();
   int status;
   longint disturbance_i, disturbance_q;
@@ -1113,6 +1322,7 @@ task automatic test_host();
   check_status(1 << STATUS_OUTPUT_MISSING, "trig_pulse with run_enable low");
   set_control(1, 0);
   trigger_setup_check();
+  update_meets_trigger();
 
   // Update by command, and a snapshot while idle
   reg_write(REG_CONTROL, 32'h5);
