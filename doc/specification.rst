@@ -1224,7 +1224,8 @@ its clock.
        A DAC output of 0 at once when ``rst_dac_n`` falls, the order of the
        lanes' first changes after its release, and no ``OUTPUT_MISSING``
        from a DAC reset that follows a missed round, with a real miss
-       flagged after it.
+       flagged after it. A core reset while the ADC bus is silent after a
+       short frame, then a pulse triggered in the silence.
      - DR-04, DR-05, DR-18, DR-20, DR-21, DR-22, DR-26
    * - ``resets``, random start
      - The same run from a random start state of every flop and memory

@@ -56,8 +56,11 @@ the others. The results of that run are listed below.
      - fails at 1.0 ns, ``dac_data not zero at once after rst_dac_n fell``
      - passes, 1075 checks
    * - with the gate, new testbench
-     - passes, 1075 checks
-     - passes, 1075 checks
+     - passes, 1241 checks
+     - passes, 1241 checks
+
+The R07 row of the new testbench was run before the case of section 3 was
+added, which raised the count from 1075 to 1241 checks.
 
 2 Checks of the resets and of a meeting of requests
 ===================================================
@@ -101,7 +104,33 @@ Both DR-22 checks fail on the copy without the drop, the second one with
 0``, which shows that the toggle was at 1 there. These copies were built
 beside the clone and are not committed.
 
-3 Not run
+3 A surviving mutant
+===================
+
+The sign-off's mutant check on these changes (``signoff run --only
+lock,design,bench,coverage,mutants``, output ``build/signoff_fn``) passed
+its bars, but one mutant survived::
+
+    note: survivor 6 (all): rtl/async_fifo.v:157: u_input_fifo.rd_binary is never reset
+
+A core reset then leaves the input FIFO's binary read pointer where it was,
+while its Gray pointer and the write side restart at 0. Every core reset of
+the runs came while ADC words were flowing, so the reads off the wrong
+entries came at once after the FIFO opened, with no pulse running, and
+changed nothing that a port shows. The ``resets`` run now stops the ADC bus
+after a frame of three words, so that the pointer is not a multiple of 8,
+resets the core in the silence, and triggers a pulse before the words come
+back. Its first frames then come from the FIFO entries that the reset must
+have restarted.
+
+With mutant 6 switched on in the sign-off's own mutated RTL, the run now
+fails there, at the first samples of that pulse::
+
+    [285261.6 ns] resets: DAC lane 0: output (-1017, 684) matches no start of the model stream after a clear
+
+and it passes without the mutant.
+
+4 Not run
 =========
 
 The change has been run on the testbench only. Synthesis, the layout and

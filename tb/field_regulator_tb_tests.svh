@@ -335,6 +335,32 @@ task automatic odd_access_core_reset();
   end
 endtask
 
+// Core reset while the ADC bus is silent after a short frame, so that the
+// input FIFO's read pointer is not at a multiple of 8, then a pulse triggered
+// in the silence. Its first words show a read pointer that the reset missed.
+task automatic core_reset_silent();
+  int attempts;
+  adc_stream_on = 0;
+  wait_slots(2);
+  custom_frame(3, 1, 0);
+  wait_custom_done();
+  wait_slots(2);
+  @(posedge hclk);
+  #3;
+  rst_core_n = 0;
+  #100;
+  rst_core_n = 1;
+  wait_host_ready(attempts);
+  configure_pattern(4, 5, 2, 8, 15, 0);
+  clear_flags(32'h3F00);
+  trigger_now(TRIGGER_PULSE);
+  wait_slots(2);
+  adc_stream_on = 1;
+  wait_pulse_end();
+  wait_lanes_locked("pulse after a core reset in silence");
+  compare_records(0, 15, 1, "records of a pulse after a core reset in silence");
+endtask
+
 task automatic hresetn_mid_transfer();
   int rdata;
   bit error, completed;
@@ -497,6 +523,7 @@ task automatic test_resets();
   short_core_reset();
   hresetn_in_core_reset();
   odd_access_core_reset();
+  core_reset_silent();
 
   // A full pulse after all of it
   configure_pattern(4, 5, 2, 8, 15, 1);
