@@ -105,11 +105,11 @@ Both DR-22 checks fail on the copy without the drop, the second one with
 beside the clone and are not committed.
 
 3 A surviving mutant
-===================
+====================
 
 The sign-off's mutant check on these changes (``signoff run --only
-lock,design,bench,coverage,mutants``, output ``build/signoff_fn``) passed
-its bars, but one mutant survived::
+lock,design,bench,coverage,mutants`` on commit ``58138d0``) passed its
+bars, but one mutant survived::
 
     note: survivor 6 (all): rtl/async_fifo.v:157: u_input_fifo.rd_binary is never reset
 
