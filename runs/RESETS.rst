@@ -130,7 +130,40 @@ fails there, at the first samples of that pulse::
 
 and it passes without the mutant.
 
-4 Not run
+4 Function checks
+=================
+
+The sign-off's function checks were run on commit ``df733ad`` with
+``signoff run signoff/field_regulator.toml --only
+lock,design,bench,coverage,mutants -j 4``. They gave the figures below, and
+the run ended SIGNOFF PARTIAL, as ``--only`` leaves the other checks out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Result
+     - Bar
+   * - bench
+     - 16 of 16 items, 9 runs passed
+     - every run
+   * - coverage, lines
+     - 94.22 % (1174 of 1246)
+     - 90 %
+   * - coverage, branches
+     - 90.11 % (574 of 637)
+     - 90 %
+   * - mutants, all
+     - 30 of 30 caught, 1 proved equivalent
+     - 85 %
+   * - mutants, control
+     - 20 of 20 caught, 1 proved equivalent
+     - 70 %
+
+Branch coverage is only just above its bar.
+
+5 Not run
 =========
 
 The change has been run on the testbench only. Synthesis, the layout and
