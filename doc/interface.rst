@@ -262,8 +262,9 @@ the bus settles to 0.
 
 An event on ``trig_pulse`` or ``trig_segment`` is a rising edge, a low
 ``clk_core`` sample followed by a high one. Samples are taken only while the
-core is out of reset, so an input that is high when the core reset ends makes
-no event until it has been low for a cycle. Each level must last at least one
+core is out of reset and start from low, so an input that is already high when
+the core reset ends makes an event on the second ``clk_core`` edge after the
+release. Each level must last at least one
 ``clk_core`` cycle.
 
 ``irq`` is the registered OR of ``STATUS[13:8] & IRQ_ENABLE[13:8]``. It
