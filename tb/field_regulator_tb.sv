@@ -664,6 +664,12 @@ module field_regulator_tb;
   custom_word_t custom_words[$];
   bit  custom_active = 0;
 
+  // Idle cycles put into the running stream
+  int  gap_cycles = 0;
+  int  gap_position = 0;
+  int  gap_after = 0;
+  int  gap_rounds = 0;
+
   // Word on the pins, as the block samples it at the next rising edge
   bit  pins_slot_word = 0;
   int  pins_slot = 0;
@@ -812,6 +818,23 @@ module field_regulator_tb;
       end
       return;
     end
+
+    // Idle cycles ahead of the word at gap_position, then gap_after more
+    // ahead of the next marker. Each whole frame of them misses every lane.
+    if (gap_cycles > 0 && slot_cycle == gap_position) begin
+      for (int k = 0; k < gap_rounds; k++) lanes_push_all(ENTRY_MISS, 0);
+      gap_rounds = 0;
+      gap_cycles--;
+      if (gap_cycles == 0) begin
+        gap_cycles = gap_after;
+        gap_after = 0;
+        gap_position = 0;
+      end
+      put_idle();
+      pins_slot_word = 0;
+      return;
+    end
+
     if (slot_cycle == 0) begin
       slot_number++;
       slot_empty = !adc_stream_on || empty_requests > 0;
@@ -883,6 +906,7 @@ module field_regulator_tb;
   realtime last_cavity0_time = 0.0;
   int      input_losses = 0;
   int      words_taken = 0;
+  int      realign_words = 0;
 
   function automatic real loss_time_ns();
     return 64.0 * core_period_ns;
@@ -921,9 +945,9 @@ module field_regulator_tb;
       input_losses++;
     end
 
-    if (!adc_valid) return;
     accepted = 0;
     if (!in_reset) accepted = model.capture_word(adc_valid, adc_frame, cavity_number, realign);
+    if (!adc_valid) return;
 
     // Taken by the capture but dropped by the closed FIFO, so the realign mark stays pending
     if (accepted && write_closed) begin
@@ -936,7 +960,10 @@ module field_regulator_tb;
       return;
     end
 
-    if (realign) lanes_push_all(ENTRY_RESTART, 1);
+    if (realign) begin
+      lanes_push_all(ENTRY_RESTART, 1);
+      realign_words++;
+    end
     if (cavity_number == 0) begin
       real gap;
       if (model.pending && pending_time >= 0.0) begin

@@ -617,119 +617,120 @@ task automatic test_frames();
   wait_lanes_locked("last pulse");
   compare_tables(0, 13, 1, "tables after the last update");
 
-  frame_gap_probe();
+  frame_gaps();
 endtask
 
 // =============================================================================
-// Idle gaps between frames against the output schedule
+// Idle gaps against the output schedule
 // =============================================================================
 
-// A DAC cycle of a lane pair shows a missing sample when its output stays flat
-// (a repeated sample) or falls steeply (the zero taken from the fourth miss on).
-// This holds for the probe's drive, whose I part is positive and changes from
-// frame to frame by less than 480.
-bit           gap_watch = 0;
-int           gap_missing_cycles[CAVITIES];
-logic [287:0] gap_last_dac;
-
-always @(posedge clk_dac) begin
-  if (gap_watch) begin
-    for (int c = 0; c < CAVITIES; c++) begin
-      longint now_i, now_q, was_i, was_q;
-      now_i = sign_extend(dac_data[36 * c + 18 +: 18], 18);
-      now_q = sign_extend(dac_data[36 * c +: 18], 18);
-      was_i = sign_extend(gap_last_dac[36 * c + 18 +: 18], 18);
-      was_q = sign_extend(gap_last_dac[36 * c +: 18], 18);
-      if ((now_i == was_i && now_q == was_q) || now_i - was_i < -120) gap_missing_cycles[c]++;
-    end
-  end
-  gap_last_dac = dac_data;
-end
-
-// Missing samples per frame over whole rounds from a given time
-task automatic count_missing(realtime from, int rounds, output real per_frame, output string cavities);
-  int total;
-  while ($realtime < from) @(posedge clk_dac);
-  foreach (gap_missing_cycles[c]) gap_missing_cycles[c] = 0;
-  gap_watch = 1;
-  repeat (16 * rounds) @(posedge clk_dac);
-  gap_watch = 0;
-  total = 0;
-  cavities = "";
-  foreach (gap_missing_cycles[c]) begin
-    total += gap_missing_cycles[c];
-    if (gap_missing_cycles[c] > 0)
-      cavities = {cavities, $sformatf(" %0d:%0.2f", c, gap_missing_cycles[c] / (16.0 * rounds))};
-  end
-  per_frame = total / (16.0 * rounds);
-endtask
-
-// One pulse of pure feedforward, one point a frame, with an idle gap after its
-// sixth frame and the rest of a whole frame of idle cycles after its 24th,
-// which puts the words back at their old phase to the schedule
-task automatic gap_pulse(int gap);
-  localparam real FRAME_NS = 8 * ADC_PERIOD_PS / 1000.0;
-  int      total, status;
-  realtime start_at, gap_end;
-  real     missing_before, missing_first, missing_early, missing_late;
-  string   cavities_before, cavities_first, cavities_early, cavities_late;
-  clear_flags(32'h3F00);
-  start_pulse();
-  for (int i = 0; i < 6; i++) custom_frame(8, 1, 0);
-  custom_gap(gap);
-  for (int i = 0; i < 18; i++) custom_frame(8, 1, 0);
-  if (gap % 8 != 0) custom_gap(8 - gap % 8);
-  total = custom_words.size();
-  do begin
+// Idle ADC cycles in the running stream ahead of the word at a frame position
+// (0 for the next marker), then more ahead of the next marker, and a lost
+// frame after them if asked
+task automatic idle_gap(int cycles, int position, int after_cycles, bit lost_frame);
+  int guard;
+  wait_frame_slot_start();
+  gap_position = position;
+  gap_after = after_cycles;
+  gap_rounds = (cycles + after_cycles) / 8;
+  gap_cycles = cycles;
+  if (lost_frame) empty_requests++;
+  guard = 0;
+  while (gap_cycles > 0) begin
     @(negedge clk_adc);
-    #0.5;
-  end while (!(custom_active && custom_words.size() == total - 1));
-  start_at = $realtime;
-  gap_end = start_at + 6 * FRAME_NS + gap * ADC_PERIOD_PS / 1000.0;
+    if (++guard > 100) begin
+      fail("bench: idle gap never driven");
+      return;
+    end
+  end
+endtask
 
-  // Rounds counted from the end of the gap at the ADC pins. The flag is cleared
-  // once the empty slot before the pulse has been reported, and read before the
-  // idle cycles that restore the phase reach the DAC.
-  fork
-    begin
-      count_missing(start_at + 3 * FRAME_NS, 3, missing_before, cavities_before);
-      count_missing(gap_end, 4, missing_first, cavities_first);
-      count_missing(gap_end + 4 * FRAME_NS, 6, missing_early, cavities_early);
-      count_missing(gap_end + 10 * FRAME_NS, 6, missing_late, cavities_late);
-    end
-    begin
-      wait_ns(2 * FRAME_NS);
-      clear_flags(1 << STATUS_OUTPUT_MISSING);
-    end
-  join
+// One pulse of pure feedforward with a new drive in every frame, so that a
+// repeated sample differs from the model, and one gap in its fill. The lanes
+// are compared with the model throughout.
+task automatic gap_pulse(int cycles, int position, int after_cycles = 0, bit lost_frame = 0);
+  int    idle, realign, drops, status, guard;
+  int    realigns, locks, dropped;
+  bit    missing, missing_seen;
+  real   gap_at, relock_ns;
+  string what;
+
+  // Expected from the specification. After a gap of 1 before cavity 7 the
+  // realign may clear lane 7 ahead of its slot, and after a gap of 1 or 2
+  // between frames cavity 0 misses in some clock phases only.
+  idle = cycles + after_cycles + 8 * lost_frame;
+  realign = idle % 8 != 0;
+  drops = position > 0 ? 8 - position : 0;
+  missing = idle >= 8 || idle % 8 >= 3 || (drops > 0 && !(idle == 1 && position == 7));
+
+  what = position == 0 ? $sformatf("gap of %0d between frames", cycles)
+                       : $sformatf("gap of %0d before word %0d", cycles, position);
+  if (after_cycles > 0) what = $sformatf("%s and %0d before the next marker", what, after_cycles);
+  if (lost_frame) what = {what, ", then a lost frame"};
+
+  clear_flags(32'h3F00);
+  start_pulse();
+  wait_model_point(0, 4, 1);
+  wait_lanes_locked($sformatf("%s: before the gap", what));
+  clear_flags(1 << STATUS_OUTPUT_MISSING);
+  realigns = realign_words;
+  locks = lane_locks;
+  dropped = model.dropped_words;
+  idle_gap(cycles, position, after_cycles, lost_frame);
+  gap_at = $realtime;
+  wait_slots(2 + lost_frame);
+  check(realign_words - realigns == realign && model.dropped_words - dropped == drops,
+        $sformatf("bench: %s: %0d realign marks and %0d dropped words in the model", what,
+                  realign_words - realigns, model.dropped_words - dropped));
+
+  // Every lane is cleared and locks once more after a realign
+  guard = 0;
+  while (lane_locks < locks + CAVITIES * realign || !lanes_all_locked()) begin
+    @(negedge clk_dac);
+    if (++guard > 1000) break;
+  end
+  relock_ns = $realtime - gap_at;
+  repeat (32) @(posedge clk_dac);
   read_status(status);
-  if (cavities_late != "") cavities_late = {" (cavity:share", cavities_late, ")"};
-  note($sformatf("idle gap of %0d ADC cycles between frames: missing samples a frame %0.2f before it, %0.2f in rounds 1 to 4 after it, %0.2f in rounds 5 to 10, %0.2f in rounds 11 to 16%s, OUTPUT_MISSING %0d",
-                 gap, missing_before, missing_first, missing_early, missing_late, cavities_late,
-                 status[STATUS_OUTPUT_MISSING]));
-  wait_custom_done();
+  missing_seen = status[STATUS_OUTPUT_MISSING];
+  if (missing) check(missing_seen, $sformatf("%s: OUTPUT_MISSING not set", what));
+
+  // Nothing missed from the second round after the gap
+  clear_flags(1 << STATUS_OUTPUT_MISSING);
+  wait_slots(8);
+  read_status(status);
+  check(!status[STATUS_OUTPUT_MISSING], $sformatf("%s: OUTPUT_MISSING from the second round after the gap", what));
+  check(!status[STATUS_FRAME_ERROR] && !model.frame_error, $sformatf("%s: taken as a frame error", what));
+  check(lane_locks - locks == CAVITIES * realign,
+        $sformatf("%s: %0d lane locks, expected %0d", what, lane_locks - locks, CAVITIES * realign));
+  check_lanes_locked(what);
+  note($sformatf("%s: %0d realign, %0d words dropped, OUTPUT_MISSING %0d, lanes locked %0.1f ns after the gap",
+                 what, realign, drops, missing_seen, relock_ns));
   wait_pulse_end();
 endtask
 
-// Open weakness of the schedule, printed and not judged: a gap of a few ADC
-// cycles between frames moves the words against the running schedule, and only
-// a realign mark restarts it
-task automatic frame_gap_probe();
-  lane_checking = 0;
+// Gaps of 1 to 7 ADC cycles between frames and inside a frame at two
+// positions each, a lost frame alone, after a gap and with a gap that keeps
+// the frame phase
+task automatic frame_gaps();
+  int positions[7] = '{4, 1, 7, 2, 6, 5, 3};
   set_control(1, 0);
-  write_sequencer(1, 15, 16'h1000, 1, 0, 15);
+  write_sequencer(1, 47, 16'h1000, 1, 0, 47);
   for (int c = 0; c < CAVITIES; c++) write_cavity(c, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0);
-  load_tables(0, 15);
-  for (int gap = 0; gap < 8; gap++) gap_pulse(gap);
-
-  // Back at the old phase, the lanes follow the model again
-  lanes_init();
-  lane_checking = 1;
-  clear_flags(32'h3F00);
-  start_pulse();
-  wait_pulse_end();
-  wait_lanes_locked("after the frame gap probe");
-  compare_records(0, 15, 1, "records of the pulse after the frame gap probe");
+  load_tables(0, 47);
+  for (int cycles = 1; cycles < 8; cycles++) gap_pulse(cycles, 0);
+  for (int cycles = 1; cycles < 8; cycles++) begin
+    gap_pulse(cycles, 8 - cycles);
+    gap_pulse(cycles, positions[cycles - 1]);
+  end
+  gap_pulse(7, 2);
+  gap_pulse(7, 4);
+  gap_pulse(8, 0);
+  gap_pulse(3, 2, 5);
+  gap_pulse(2, 0, 0, 1);
+  gap_pulse(5, 4, 0, 1);
+  gap_pulse(7, 1, 0, 1);
+  compare_records(0, 47, 1, "records of the pulse with a gap and a lost frame");
 endtask
 
 // =============================================================================

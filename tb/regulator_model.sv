@@ -177,6 +177,9 @@ package regulator_model_pkg;
     bit  capture_synced;
     int  capture_cavity;
     bit  realign_next;
+    bit  frame_dropped;
+    int  marker_distance;
+    int  dropped_words;
     int  frame_errors;
 
     // Update log for snapshot lookup, keyed by frame tag and cavity
@@ -279,23 +282,35 @@ package regulator_model_pkg;
       capture_synced = 0;
       capture_cavity = 0;
       realign_next = 1;
+      frame_dropped = 0;
+      marker_distance = 0;
     endfunction
 
     // -------------------------------------------------------------------------
     // ADC capture, frame numbering and frame errors
     // -------------------------------------------------------------------------
 
-    // Returns 1 with the cavity and realign mark when the word enters the FIFO
+    // Called at every capture edge out of reset, valid or not. Returns 1 with
+    // the cavity and realign mark when the word enters the FIFO.
     function bit capture_word(bit valid, bit frame_marker, output int cavity, output bit realign);
       cavity = 0;
       realign = 0;
-      if (!valid) return 0;
+      marker_distance++;
+      if (!valid) begin
+        if (capture_synced && capture_cavity != 7) frame_dropped = 1;
+        return 0;
+      end
       if (frame_marker) begin
         if (capture_synced && capture_cavity != 7) begin
           frame_error = 1;
           frame_errors++;
           realign_next = 1;
         end
+
+        // Frames moved against the output schedule by a gap
+        if (marker_distance % 8 != 0) realign_next = 1;
+        marker_distance = 0;
+        frame_dropped = 0;
         capture_synced = 1;
         capture_cavity = 0;
         cavity = 0;
@@ -313,6 +328,12 @@ package regulator_model_pkg;
       end
       capture_cavity++;
       cavity = capture_cavity;
+
+      // The rest of a frame after a gap inside it is counted and dropped
+      if (frame_dropped) begin
+        dropped_words++;
+        return 0;
+      end
       return 1;
     endfunction
 
