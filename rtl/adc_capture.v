@@ -27,11 +27,15 @@ module adc_capture (
     reg         in_frame;
     reg  [2:0]  cavity;
     reg         realign_pending;
+    reg         frame_dropped;
+    reg  [2:0]  marker_phase;
     wire        marker;
     wire        follower;
     wire        early_marker;
     wire        late_marker;
     wire        next_word;
+    wire        shifted_marker;
+    wire        counted;
     wire        accept;
     wire [2:0]  word_cavity;
     wire        word_realign;
@@ -55,22 +59,53 @@ module adc_capture (
     assign early_marker = marker & in_frame & (cavity != 3'd7);
     assign late_marker  = follower & in_frame & (cavity == 3'd7);
     assign next_word    = follower & in_frame & (cavity != 3'd7);
-    assign accept       = marker | next_word;
+    assign counted      = marker | next_word;
+    assign accept       = marker | (next_word & ~frame_dropped);
     assign word_cavity  = marker ? 3'd0 : cavity + 3'd1;
-    assign word_realign = marker & (realign_pending | early_marker);
+    assign word_realign = marker & (realign_pending | early_marker | shifted_marker);
     assign frame_error  = early_marker | late_marker;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_frame <= 1'b0;
             cavity   <= 3'd0;
-        end else if (accept) begin
+        end else if (counted) begin
             in_frame <= 1'b1;
             cavity   <= word_cavity;
         end else if (late_marker) begin
             in_frame <= 1'b0;
         end
     end
+
+    // A follower after a gap inside its frame would reach the output schedule
+    // after its slot and could wait at the FIFO head into the next round,
+    // holding later words back. The rest of that frame is therefore dropped,
+    // though still counted for the frame check. An idle cycle outside a frame
+    // sets the same flag to no effect, because only a marker clears it.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_dropped <= 1'b0;
+        end else if (marker) begin
+            frame_dropped <= 1'b0;
+        end else if (!valid_in) begin
+            frame_dropped <= 1'b1;
+        end
+    end
+
+    // ADC cycles since the last marker, modulo one frame. A marker at another
+    // phase follows a gap that moved the frames against the output schedule,
+    // so it carries the realign mark. Lost whole frames keep the phase.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            marker_phase <= 3'd0;
+        end else if (marker) begin
+            marker_phase <= 3'd1;
+        end else begin
+            marker_phase <= marker_phase + 3'd1;
+        end
+    end
+
+    assign shifted_marker = (marker_phase != 3'd0);
 
     // The realign mark stays pending until a marked word is actually
     // written, because the FIFO drops words while it is closed or full.
