@@ -243,17 +243,16 @@ synthesis margin and the placement of record).
        legal. Later frames reach the DAC side after their slots, so cavity
        samples are missed in every later frame (about half of every cavity's
        samples after a gap of 2) until a realign mark restarts the schedule.
-       Gaps of 5 to 7 cycles cost one round only.
+       Gaps of 5 to 7 cycles cost one round only. A gap inside a frame
+       delays the rest of that frame in the same way.
      - medium
-     - Open. A marker that does not come a whole number of frames after
-       the previous one is to carry the realign mark. Trials showed that
-       this alone leaves gaps of 2 to 6 cycles inside a frame failing,
-       because the delayed word of a late cavity waits at the FIFO head and
-       holds the realign word back, and that dropping head words more than
-       5 slots ahead still fails a gap of 7 inside a frame. The capture is
-       to drop the rest of a frame whose words come off the frame's phase.
-       Until then the ADC bus must run without gaps.
-     - frames (prints the misses, does not fail)
+     - Fixed in the capture after the RTL freeze. A marker that does not
+       come a whole number of frames after the previous one carries the
+       realign mark, and the followers after a gap inside a frame are
+       dropped with the rest of that frame, so a delayed word never waits
+       at the FIFO head. The outcome of each gap is given in the Field
+       Regulator Interface, section 2.1. No layout has been run with it.
+     - ``frames``, run record DR24
 
    * - DR-25
      - The reset synchronizers' test bypass blocks clock gating

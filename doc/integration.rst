@@ -126,10 +126,11 @@ which the block's hold timing assumes. Inputs are assumed driven by
 flops, and the ADC bus and the triggers are registered at their first flop,
 so those paths spend their inside time on wires and buffers.
 
-The digitizer must send frames back to back, each marker exactly eight ADC
-cycles after the previous one. An idle gap of two to four cycles between
-frames shifts the output schedule, and samples are then missed in every
-frame until a frame error realigns it (review finding DR-24).
+The digitizer should send frames back to back, each marker exactly eight ADC
+cycles after the previous one. Idle gaps are legal. A gap that moves the
+frame phase restarts the output schedule with cleared lanes at the next
+marker, and a gap inside a frame drops the rest of that frame, as the Field
+Regulator Interface, section 2.1, lists for each gap.
 
 4 Resets
 ========

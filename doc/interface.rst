@@ -241,10 +241,66 @@ The outputs take the reset values below while their domain is in reset.
 
 A word is taken in each ``clk_adc`` cycle with ``adc_valid`` high. A frame is
 a word with ``adc_frame`` high (cavity 0) followed by seven valid words
-(cavities 1 to 7), with any number of gaps. The handling of early and late
-markers, dropped words and the realign mark is given in the Field Regulator
-Specification, section 4.1. The bus has no back pressure. Words that the
-block cannot take are dropped.
+(cavities 1 to 7). The handling of early and late markers, dropped words and
+the realign mark is given in the Field Regulator Specification, section 4.1.
+The bus has no back pressure. Words that the block cannot take are dropped.
+
+Frames should follow each other back to back, each marker eight ADC cycles
+after the previous one. Gaps (cycles with ``adc_valid`` low) are legal
+between frames and inside a frame, and none of them raises ``FRAME_ERROR``.
+Because each cavity's DAC slot keeps a fixed phase to the frames, a gap is
+handled by its length and place, as the table below gives. A gap of ``g``
+cycles moves the following words ``2g`` DAC cycles later against the slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 42
+
+   * - Gap
+     - Words
+     - Realign
+     - DAC lanes
+   * - 8, 16 or 24 cycles between frames (1 to 3 lost frames)
+     - All later words are taken
+     - No
+     - Every lane repeats its last sample once for each lost frame, and
+       ``OUTPUT_MISSING`` is set. From the next frame on the lanes follow
+       the drive words exactly.
+   * - 1 to 7 cycles between frames
+     - All words are taken
+     - At the next marker
+     - In the round of the marker, the lanes whose slot comes before the
+       marked word reaches the schedule repeat their last sample once. For a
+       gap of 1 no lane does, for a gap of 2 cavity 0 may, and for a gap of
+       ``g`` from 3 to 7 cavities 0 to ``g - 3`` do and cavity ``g - 2``
+       may, so ``OUTPUT_MISSING`` is set from a gap of 3. Then every lane is
+       cleared to 0, and the schedule restarts at the marked word.
+   * - 1 to 7 cycles inside a frame, before cavity ``p``
+     - Cavities ``p`` to 7 of that frame are dropped
+     - At the next marker, unless it comes a whole number of frames after
+       the previous marker
+     - Lanes ``p`` to 7 repeat their last sample once in that round, and
+       ``OUTPUT_MISSING`` is set. The one exception is a gap of 1 before
+       cavity 7, after which the realign may clear lane 7 before its slot
+       instead. The next marker comes ``8 + g`` cycles after the previous
+       one and acts as after a gap of ``g`` between frames.
+       If further idle cycles before it make the total a multiple of 8, no
+       realign follows and every lane only repeats its last sample once for
+       each lost frame.
+   * - Any of these gaps followed by lost frames
+     - As for the gap
+     - As for the total idle cycles
+     - As for the gap, and every lane also repeats its last sample once for
+       each lost frame before the realign.
+
+After a realign, every lane is 0 from the DAC cycle after the marked word
+reaches the schedule. Lane pair ``c`` leaves 0 two cycles after its first
+slot, so it stays at 0 for ``2c + 4`` DAC cycles (21.2 ns for cavity 0 to
+95.4 ns for cavity 7). It then moves linearly to the new drive word in one
+frame (16 DAC cycles) and follows the drive words exactly from there on. A
+lane that misses four frames in a row outputs 0 from the fourth, and a pulse
+without a cavity-0 word for 64 core cycles ends with ``INPUT_LOST`` (Field
+Regulator Specification, sections 4.5 and 4.3).
 
 2.2 DAC bus
 -----------

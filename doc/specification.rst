@@ -312,12 +312,28 @@ A frame error is either of two cases:
 - A late marker is a valid word without ``adc_frame`` after cavity 7. It is
   dropped, and words are dropped until the next marker.
 
+Gaps keep the output schedule at the phase of the frames (DR-24). Each
+cavity's DAC slot has a fixed phase to its data (section 2.1), and a word
+that comes later than its frame's phase would reach the schedule after its
+slot, or wait at the FIFO head for the next round and hold later words back.
+Two rules apply, and neither is a frame error:
+
+- A follower that comes after a gap inside its own frame is dropped, and so
+  are the later followers of that frame. They are counted, so the frame
+  check above still sees where the frame ends.
+- A marker carries the realign mark unless it comes a whole number of frames
+  (a multiple of 8 ADC cycles) after the previous marker. Lost whole frames
+  therefore keep the schedule, and only their slots are missed.
+
+The outcome of each gap at the DAC bus is listed in the Field Regulator
+Interface, section 2.1.
+
 Each frame error raises the status flag ``FRAME_ERROR``. The first cavity-0
-word written into the input FIFO after ``rst_adc_n`` or after a frame error
-carries the realign mark. The mark stays pending while the FIFO drops words
-(while it is closed or full), so it is never lost with a dropped word. It
-travels with its word through the engine and the output FIFO and restarts the
-output schedule (section 4.5).
+word written into the input FIFO after ``rst_adc_n``, after a frame error or
+after a gap that moved the frame phase carries the realign mark. The mark
+stays pending while the FIFO drops words (while it is closed or full), so it
+is never lost with a dropped word. It travels with its word through the
+engine and the output FIFO and restarts the output schedule (section 4.5).
 
 The input FIFO word has 76 bits: ``{realign, cavity[2:0], probe_i[17:0],
 probe_q[17:0], fwd_i[17:0], fwd_q[17:0]}``.
@@ -571,6 +587,10 @@ lanes) takes its word at slot ``2c``. The schedule is phased from the data
   circle, waits at the head instead. The margin of 3 and an arrival spread of
   2 DAC cycles can bring cavities 0 to 2 to the head in the last slots of the
   round before their own, and they are not late.
+
+The capture keeps words that a gap has delayed out of the output FIFO (section
+4.1), so every word reaches the head at the frame phase or carries the
+realign mark.
 
 Each of the 16 lanes is a two-stage CIC interpolator by 16. Its input samples
 ``x[n]`` (16 bits) are taken at DAC cycles ``16n`` counted from the lane's
@@ -1225,8 +1245,12 @@ its clock.
        ``FRAME_ERROR``, ``INPUT_LOST``, ``PULSE_DONE``, no update after an
        input loss, DAC output 0 from the fourth missing word, the cancel of
        a pending pulse with no input or with ``run_enable`` cleared. Idle gaps
-       of 0 to 7 ADC cycles between frames, whose output misses are printed
-       and not judged.
+       in a pulse with the lanes compared: 1 to 7 ADC cycles between frames
+       and inside a frame (two places each, four for 7), a lost frame alone
+       and after gaps, and a gap completed to a whole frame. The model's
+       realign marks and dropped words, ``OUTPUT_MISSING`` where a lane
+       must miss and never from the second round after the gap, no
+       ``FRAME_ERROR``, one lock of every lane after a realign.
      - DR-09, DR-17, DR-19, DR-22, DR-23, DR-24
    * - ``host``
      - Reset values, read and write patterns, read-only registers, unmapped
@@ -1367,4 +1391,5 @@ from R07. The sign-off command's results are recorded with the runs.
 The RTL is frozen at commit ``9480a89``, the last commit that changed a file
 of ``rtl/``. Runs R06 and R07 were made from it. From there on an RTL change
 needs a reason from a sign-off report, a review finding or a failing test,
-and it is recorded in a run record.
+and it is recorded in a run record. The ADC capture was changed after the
+freeze for DR-24 (run record DR24), and no layout has been run from it yet.

@@ -26,13 +26,13 @@ passed on the same layout. The steps of `make signoff` ahead of the command
 clean clone, which gave the same routed DEF. The command itself ran once, on
 the build of the working copy. Its figures are recorded in
 [runs/signoff.csv](runs/signoff.csv) and its record is
-[runs/R07.rst](runs/R07.rst). One review finding (DR-24, idle gaps in the ADC
-stream) is open and listed in [signoff/pending](signoff/pending), with the
-other known weaknesses below.
+[runs/R07.rst](runs/R07.rst). The known weaknesses are listed below.
 
 The RTL is frozen at commit `9480a89`. From there on an RTL change
 needs a reason from a report, a review finding or a failing test, recorded
-in [runs/](runs/README.rst).
+in [runs/](runs/README.rst). The ADC capture changed after R07 for review
+finding DR-24 (idle gaps in the ADC stream, [runs/DR24.rst](runs/DR24.rst)).
+The function checks pass on it, and no layout has been run from it yet.
 
 The table below sets the specification's targets against what has been
 measured. Figures of the bench come from the workload run of the testbench;
@@ -63,12 +63,6 @@ R07 ran on the RTL of the freeze commit and the flow of commit `5352e34`.
 
 Known open items:
 
-- Idle gaps of 2 to 4 ADC cycles between frames cause recurring output misses
-  until a realign (review finding DR-24, listed in
-  [signoff/pending](signoff/pending)). Two fixes were tried in R07 and not
-  landed, so the ADC bus must run without gaps. The remaining fix is in the
-  capture, which is to drop the rest of a frame whose words come off the
-  frame's phase.
 - The static IR drop is measured from the block's TopMetal1 pins, fed at all
   of them. The drop through the chip top's grid and the package is the top's
   share of the chip's budget and is not measured here.
