@@ -444,7 +444,7 @@ endtask
 // =============================================================================
 
 task automatic test_frames();
-  int status;
+  int status, realigns, dropped;
   delay_offset = 4;
   bench_start();
   configure_pattern(2, 5, 2, 8, 13, 0);
@@ -471,7 +471,10 @@ task automatic test_frames();
   check_status(1 << STATUS_OUTPUT_MISSING, "after a late frame marker");
   clear_flags(1 << STATUS_FRAME_ERROR);
 
-  // Gaps inside a frame are legal, then an early marker realigns the schedule
+  // Gaps of 3 inside a frame and 5 after it keep the frame phase, and the words
+  // after the first are dropped. Then an early marker realigns the schedule.
+  realigns = realign_words;
+  dropped = model.dropped_words;
   custom_frame(2, 1, 0);
   custom_gap(3);
   slot_number--;
@@ -479,6 +482,9 @@ task automatic test_frames();
   custom_gap(5);
   custom_frame(8, 1, 0);
   wait_custom_done();
+  check(realign_words == realigns && model.dropped_words == dropped + 6,
+        $sformatf("bench: %0d realign marks and %0d dropped words after gaps of 3 and 5",
+                  realign_words - realigns, model.dropped_words - dropped));
   wait_slots(6);
   check(!model.frame_error, "bench: gaps taken as a frame error by the model");
   check_status(1 << STATUS_OUTPUT_MISSING, "after gaps inside a frame");
