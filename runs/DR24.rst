@@ -79,9 +79,10 @@ where a lane must miss, ``OUTPUT_MISSING`` from the second round after the
 gap, ``FRAME_ERROR``, or a lane that does not lock exactly once after a
 realign.
 
-The new checks were run on the capture of R07 (commit ``abef39a``) and on the
-fixed capture, each with the testbench of commit ``4579831``, built with the
-sign-off command's simulator options. On R07 the ``frames`` run stops at its
+The new checks were run on the capture of R07 (commit ``abef39a``) with the
+testbench of commit ``4579831``, built with the sign-off command's simulator
+options, and on the fixed capture with the testbench of commit ``106bcd7``,
+which adds one check of the model's drops. On R07 the ``frames`` run stops at its
 first failure, the first gap case::
 
     [370449.0 ns] frames: DAC lane 0: not cleared to zero after a reset or
@@ -100,7 +101,7 @@ shift of the earlier ones. With the fix, the sign-off command's bench check
 (``--only lock,design,bench,coverage,mutants``) passed every run, and the
 ``frames`` run ended in::
 
-    frames: 1580 checks, 0 failed, 896500 DAC samples compared, 240 lane
+    frames: 1581 checks, 0 failed, 896500 DAC samples compared, 240 lane
       locks, 62701 words taken
     frames: ADC-to-DAC latency 135.2 to 145.8 ns over 240 locks
 
