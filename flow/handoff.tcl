@@ -738,7 +738,7 @@ if {$step eq "model"} {
     set header [list "/* [file tail $::env(HANDOFF_LIB)]" \
         "   Liberty view of $design in the $mode mode at the $corner corner, generated" \
         "   by make handoff (flow/handoff.tcl) from the routed database. make" \
-        "   handoff-views copies it into views/. Clock-to-output arcs carry the" \
+        "   handoff-views copies it into views/. Clock-to-output and combinational arcs carry the" \
         "   derates of the mode's constraints (early $early, late $late), the early" \
         "   ones in the timing groups with an sdf_cond, and the clock tree latencies" \
         "   are nominal. */"]
@@ -763,11 +763,12 @@ if {$step eq "model"} {
             continue
         }
 
-        # One timing group: constraint arcs pass, clock edge arcs are scaled
+        # One timing group: constraint arcs pass, clock edge arcs and the
+        # combinational arcs from rst_dac_n to dac_data are scaled
         set type ""
         regexp {timing_type : (\w+);} [join $group "\n"] -> type
         switch -- $type {
-            rising_edge - falling_edge {
+            rising_edge - falling_edge - combinational {
                 set factor [expr {[string match "*sdf_cond*" [join $group "\n"]] ? $early : $late}]
                 set table ""
                 foreach member $group {
