@@ -230,6 +230,13 @@ proc port_timing {path bound} {
                         if {$launch eq "" || [get_name $launch] ne $name} {
                             continue
                         }
+
+                        # The view gives the path from rst_dac_n through the
+                        # reset gate as a combinational arc, not as a clock's
+                        set start [get_full_name [get_property $end startpoint]]
+                        if {[llength [get_ports -quiet $start]] > 0} {
+                            continue
+                        }
                         set value [get_property $end arrival]
                         if {$worst eq "" || ($delay eq "max" ? $value > $worst : $value < $worst)} {
                             set worst $value
