@@ -220,6 +220,10 @@ proc port_timing {path bound} {
                 }
             }
         }
+        # Without input delays only the registers launch paths to the outputs,
+        # so the combinational arc from rst_dac_n to dac_data, which the view
+        # gives apart, hides no clock-to-output arc at the same endpoint
+        unset_input_delay -clock $clock $inputs
         foreach port $outputs {
             foreach edge {rise fall} {
                 foreach delay {max min} {
@@ -231,12 +235,6 @@ proc port_timing {path bound} {
                             continue
                         }
 
-                        # The view gives the path from rst_dac_n through the
-                        # reset gate as a combinational arc, not as a clock's
-                        set start [get_full_name [get_property $end startpoint]]
-                        if {[llength [get_ports -quiet $start]] > 0} {
-                            continue
-                        }
                         set value [get_property $end arrival]
                         if {$worst eq "" || ($delay eq "max" ? $value > $worst : $value < $worst)} {
                             set worst $value
@@ -248,7 +246,6 @@ proc port_timing {path bound} {
                 }
             }
         }
-        unset_input_delay -clock $clock $inputs
         unset_output_delay -clock $clock $outputs
     }
     close $channel
