@@ -6,17 +6,42 @@ Field Regulator Integration Notes
 =======
 
 The field regulator is a hardened block with a die of 2,559.8 µm by 1,598.9 µm
-and a core of 2,544.5 µm by 1,583.8 µm in the layout of record (R07), with
-its eight SRAMs along the north edge. The outline follows the synthesized cell
-area and can still change with it. The ADC bus enters at the west edge, the
-DAC bus leaves at the east edge, and the host, timing and test ports are on
-the south edge. The north edge has no pins. Signals and clocks are routed on
+(4,093,031 µm²) and a core of 2,544.5 µm by 1,583.8 µm, with its eight SRAMs
+along the north edge. The outline was frozen with the RTL and does not change
+with later netlists. The layout of record is R08. The ADC bus enters at the
+west edge, the DAC bus leaves at the east edge, and the host, timing and test
+ports are on the south edge. The north edge has no pins. Signals and clocks are routed on
 Metal1 to Metal5, and the block's power grid ends on TopMetal1. TopMetal2
 belongs to the chip top. The top may route over the block on TopMetal2 only.
 
 The ports and their behaviour are given in the Field Regulator Interface.
 The floorplan and the budgets behind it are in the Field Regulator
 Specification, sections 7 to 9.
+
+The signal pins are on Metal3 (west and east edges) and Metal2 (south edge),
+in the order listed below. The LEF abstract gives their exact places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Edge
+     - Pins
+     - Order
+   * - west
+     - 76
+     - ADC bus, ``rst_adc_n`` and ``clk_adc`` along the logic band below the
+       macros, ``clk_adc`` in the middle of the span
+   * - east
+     - 290
+     - ``dac_data`` in cavity order over the full height, cavity 0 at the
+       south end, with ``rst_dac_n`` and ``clk_dac`` in the middle of the
+       span
+   * - south
+     - 166
+     - From west to east: the test pins (each ``scan_in`` beside its
+       ``scan_out``), the host pins with ``hresetn`` and ``hclk``, and the
+       timing pins in the middle of the edge with ``clk_core`` at its centre
 
 2 Clocks
 ========
@@ -30,6 +55,63 @@ every domain and mode. The neighbours' trees are built to the same 2.7 ns,
 and the top balances its clock distribution so that the block's flops and the
 neighbours' flops on each port path see the same arrival. The block's Liberty
 views give the latency that the top balances to.
+
+The insertion delay of each domain in the layout of record, from the block
+pin to the flops and SRAM clock pins through the OCC or test mux, is listed
+below as the mean over the sinks with the range in brackets (late arrival
+with the 5% derate, extracted wires, written by ``make clock-table`` on R08).
+The top balances to these figures. In the test modes the ``clk_adc`` and
+``hclk`` domains, and the shift of all domains, run on ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 28 28
+
+   * - Domain
+     - Mode
+     - Clock
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - ``clk_core``
+     - func, capture
+     - ``clk_core``
+     - 1.747 (1.407 to 1.853)
+     - 0.756 (0.604 to 0.810)
+   * - ``clk_core``
+     - shift
+     - ``scan_clk``
+     - 1.640 (1.300 to 1.746)
+     - 0.710 (0.558 to 0.764)
+   * - ``clk_dac``
+     - func, capture
+     - ``clk_dac``
+     - 0.875 (0.865 to 0.883)
+     - 0.388 (0.383 to 0.393)
+   * - ``clk_dac``
+     - shift
+     - ``scan_clk``
+     - 1.683 (1.673 to 1.691)
+     - 0.749 (0.744 to 0.754)
+   * - ``clk_adc``
+     - func
+     - ``clk_adc``
+     - 0.949 (0.916 to 0.964)
+     - 0.410 (0.400 to 0.419)
+   * - ``clk_adc``
+     - shift, capture
+     - ``scan_clk``
+     - 1.643 (1.610 to 1.659)
+     - 0.720 (0.710 to 0.729)
+   * - ``hclk``
+     - func
+     - ``hclk``
+     - 0.944 (0.929 to 0.957)
+     - 0.399 (0.391 to 0.406)
+   * - ``hclk``
+     - shift, capture
+     - ``scan_clk``
+     - 1.677 (1.662 to 1.690)
+     - 0.720 (0.712 to 0.726)
 
 The functional clocks are derived from one LO but have no known phase at the
 block, so the top must not time paths between them, and there are none
@@ -194,7 +276,7 @@ synchronizers are not on any chain. Shift runs on ``scan_clk`` at up to
 25 MHz with ``test_mode`` and ``scan_en`` high. The clock gates have their
 test enable on ``scan_en``, so every gated flop shifts.
 
-The chains are numbered by domain, largest domain first. Their use in R07 is
+The chains are numbered by domain, largest domain first. Their use in R08 is
 listed below. The tester's pattern files come from the final netlist, which
 fixes the order.
 
@@ -212,8 +294,8 @@ fixes the order.
      - 296 to 297
    * - 24 to 26
      - ``clk_adc``
-     - 710
-     - 236 to 237
+     - 714
+     - 238
    * - 27 to 29
      - ``clk_dac``
      - 644
@@ -227,7 +309,46 @@ fixes the order.
      - 0
      - ``scan_in[31]`` unread, ``scan_out[31]`` low
 
-5.3 Capture
+5.3 Clock controls
+------------------
+
+The test clock muxes and OCCs take their controls from the pins as listed
+below. ``scan_clk`` must be still whenever ``test_mode`` changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 58
+
+   * - ``test_mode``
+     - ``scan_en``
+     - ``test_domain``
+     - Clocks of the flops
+   * - 0
+     - any
+     - any
+     - Function. Each domain runs on its own clock pin, and the OCCs pass
+       their clock.
+   * - 1
+     - 1
+     - any
+     - Shift. Every domain runs on ``scan_clk``, through the test muxes of
+       ``clk_adc`` and ``hclk`` and the OCC muxes of ``clk_core`` and
+       ``clk_dac``.
+   * - 1
+     - 0
+     - 0
+     - Capture in ``clk_core``: its OCC issues two pulses of ``clk_core``.
+   * - 1
+     - 0
+     - 1
+     - Capture in ``clk_dac``: its OCC issues two pulses of ``clk_dac``.
+   * - 1
+     - 0
+     - 2 or 3
+     - Capture in ``clk_adc`` and ``hclk`` on the ``scan_clk`` pulses of the
+       tester. Both OCCs hold their domains still.
+
+5.4 Capture
 -----------
 
 With ``test_domain`` 0 or 1, the OCC of ``clk_core`` or ``clk_dac`` issues
@@ -243,15 +364,20 @@ between these two domains.
 6 Power
 =======
 
-The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, which
-run north-south over the whole block. The top connects them from its
-TopMetal2 straps by vias, and places no other TopMetal1 wire over the block.
-The top's grid and the package are the top's design.
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, 2.2 µm
+wide, which run north-south over the whole block, one of each rail every
+30.24 µm (84 a rail). The top connects them from its TopMetal2 straps by vias,
+and places no other TopMetal1 wire over the block. The top's grid and the
+package are the top's design.
 
-The static IR drop of the block is 2.5% or less of the supply on each rail,
-measured from the block's TopMetal1 pins. This is the block's share of the
-chip's drop, because the drops at the levels add, so the top must keep its
-grid and package drop within the chip's budget less this 2.5%.
+The block's static IR figure assumes TopMetal2 straps running east-west at a
+pitch of 75.6 µm for each rail, ``VDD`` centred 13.6 µm and ``VSS`` 51.4 µm
+above the block's south edge, each joined to every TopMetal1 strap of its rail
+that it crosses (1,764 feed points a rail). With these feeds the sign-off IR
+check of R08 gives 0.11% on ``VDD`` and 0.12% on ``VSS`` at the workload's
+49.0 mW (typical corner), which is about 5% of the chip's 2.5% budget. A
+wider strap pitch raises this share. The top must keep its own grid and the
+package within the 2.5% less the block's share.
 
 7 Hand-off views
 ================
@@ -453,3 +579,21 @@ TopMetal2. The top fills TopMetal2 over the
 block at chip level. The results of the OCC simulation, the scan shift
 simulation and the table of insertion delay and skew per domain and mode are
 committed with the runs and are handed off with the views.
+
+8 Not checked here
+==================
+
+The items below were not run on the block, and are left to the chip top or
+to later work.
+
+- The top's timing with these views, and flat timing of the block inside the
+  top.
+- The fault coverage of the scan chains. No pattern generator has been run,
+  and the scan shift simulation holds the functional clocks still.
+- The kit's density rules. They fail on the filled block (Activ 32.5% with no
+  Activ fill, Metal1 to Metal5 at 25% to 34%, Metal2 to Metal4 under 25% in
+  some 800 µm windows, TopMetal1 14.6%, TopMetal2 0%), measured on the layout
+  of R07 with the same fill as R08. The chip's fill must make up the metal
+  layers where it can, and Activ needs fill inside the block.
+- Current density in the grid and the signal wires.
+- Routing of the top against the LEF abstract.
