@@ -10,7 +10,7 @@ disturbance-observer regulator of a pulsed-linac LLRF controller ASIC. It is
 one flat hardened block in IHP SG13G2 with eight
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` single-port SRAMs, with its main clock
 ``clk_core`` at 120 MHz. It was planned at about 34,000 standard cells and
-synthesizes to 64,836 (R07, section 9.6). The number of cavities is the
+synthesizes to 64,783 (R08, section 9.6). The number of cavities is the
 parameter ``CAVITIES``. It is 8, and the design is verified at 8 only.
 
 The signal path runs west to east. Each ADC cycle carries the probe and
@@ -926,12 +926,13 @@ the metal fill on TopMetal1, times the ADC and host pins against
 -----------
 
 The plan sized the core from an estimate of 0.73 mm² of cells for about
-34,000 cells, which gave a core of 1,500 µm by 2,400 µm. The floorplan script
-now computes the outline from the synthesized areas by the same rule, so the
-core follows the netlist. The first synthesis (R01) gave 80,525 cells. The
-derivation below uses the areas of R07. The floorplan script sums the cell
-areas of the netlist as the layout database holds it, which gives 345 µm²
-more than the synthesis report of section 9.6.
+34,000 cells, which gave a core of 1,500 µm by 2,400 µm. Up to the RTL
+freeze the floorplan script computed the outline from the synthesized areas
+by the same rule, so the core followed the netlist. The first synthesis (R01)
+gave 80,525 cells. The outline was frozen on the areas of R07, as derived
+below, and later netlists are placed in it. The floorplan script sums the
+cell areas of the netlist as the layout database holds it, which gives about
+345 µm² more than the synthesis report of section 9.6.
 
 .. list-table::
    :header-rows: 1
@@ -955,7 +956,9 @@ more than the synthesis report of section 9.6.
      - about 784 µm high
 
 The cell area came out 33% above the planning estimate, and the core grew
-from 3.600 mm² to 4.029 mm² with it (section 9.6).
+from 3.600 mm² to 4.029 mm² with it (section 9.6). In R08 the cells of the
+fixed RTL take 975,612 µm², and the utilization of the frozen core at the
+floorplan is 54.01%.
 
 9.2 Latency
 -----------
@@ -1182,8 +1185,12 @@ The synthesized counts are listed below.
      - 64,836
      - Reset synchronizers without test bypass, 642 clock gates for 4,896
        register bits. 975,093 µm² of cell area.
+   * - R08
+     - 64,783
+     - Frame-gap capture and the reset gate of ``dac_data``, 641 clock
+       gates. 975,265 µm² of cell area.
 
-The count of R07 is 1.9 times the estimate and 4.7% under the ceiling. The
+The count of R08 is 1.9 times the estimate and 4.7% under the ceiling. The
 observer engine alone takes about 25,000 cells, for its sixteen real
 multipliers, the per-cavity state and its multiplexers. Synthesis holds back
 a setup margin of 26% of each functional period, in synthesis only.
@@ -1361,7 +1368,7 @@ IR drop) are part of sign-off.
 10.4 Results to date
 --------------------
 
-The flow has run from synthesis to GDS, and R07 is the layout of record. Its
+The flow has run from synthesis to GDS, and R08 is the layout of record. Its
 results, with those of the OCC and four-state simulations on the RTL, are
 listed below. Setup is timed at the slow corner with 5% OCV, and the routed
 figures come from the flow's own timing of each mode on the extracted design.
@@ -1374,7 +1381,7 @@ figures come from the flow's own timing of each mode on the extracted design.
      - Result
      - Target
    * - Cells (section 9.6)
-     - 64,836
+     - 64,783
      - 68,000 at most
    * - Equivalence of the placed netlist with the RTL, ``scan_en`` held at 0
      - proved
@@ -1383,34 +1390,34 @@ figures come from the flow's own timing of each mode on the extracted design.
      - PARTIAL, no failure
      - no failure
    * - Floorplan and scan check
-     - 17 of 17
+     - 17 of 17, utilization 54.01% of the frozen core
      - all
    * - Placed setup slack, ``clk_core``, ideal clocks
-     - +0.367 ns
+     - +0.077 ns
      - -0.42 ns at placement
    * - Placed setup slack, ``clk_dac``, ideal clocks
-     - +0.799 ns
+     - +0.830 ns
      - -0.27 ns at placement
    * - Placed setup slack, crossings
-     - -0.030 ns, at the host read data from the bridge's held address,
-       +1.014 ns once routed
+     - +0.928 ns
      -
    * - Routing
-     - 6 global route edges over their adjusted capacity, 0 detailed
+     - 7 global route edges over their adjusted capacity, 0 detailed
        route markers, 0 antenna violations
      - no marker and no antenna violation
    * - Routed setup slack, ``clk_core``
-     - +0.330 ns
+     - +0.447 ns
      - 0 ns or more
    * - Routed setup slack, ``clk_dac``, func and capture
-     - +0.875 ns
+     - +0.737 ns
      - 0 ns or more
    * - Routed hold slack, worst over the modes and corners
-     - +0.080 ns, shift mode at the fast corner
+     - +0.092 ns, ``clk_core`` in func and capture and ``scan_clk`` in
+       shift, fast corner
      - 0 ns or more
    * - Clock table on the routed design (section 8)
-     - Insertion delay 1.820 ns at most (``clk_core``, func and capture,
-       slow), skew 0.455 ns at most (``clk_core``, slow)
+     - Insertion delay 1.853 ns at most (``clk_core``, func and capture,
+       slow), skew 0.446 ns at most (``clk_core``, slow)
      - 2.7 ns and 0.6 ns or less
    * - Scan shift simulation of the routed netlist with SDF delays
      - 31 of 31 chains at the fast and at the slow corner, no timing-check
@@ -1423,10 +1430,10 @@ figures come from the flow's own timing of each mode on the extracted design.
      - no control output unknown in 5 reset phases
      - none unknown
 
-In the same clock table ``clk_dac`` shows 0.885 ns of insertion delay and
-0.032 ns of skew, and ``clk_adc`` 1.017 ns and 0.043 ns (func, slow). The
+In the same clock table ``clk_dac`` shows 0.883 ns of insertion delay and
+0.018 ns of skew, and ``clk_adc`` 0.964 ns and 0.048 ns (func, slow). The
 hand-off views of the Field Regulator Integration Notes, section 7, are built
-from R07. The sign-off command's results are recorded with the runs.
+from R08. The sign-off command's results are recorded with the runs.
 
 10.5 RTL freeze
 ---------------
