@@ -590,10 +590,11 @@ to later work.
   top.
 - The fault coverage of the scan chains. No pattern generator has been run,
   and the scan shift simulation holds the functional clocks still.
-- The kit's density rules. They fail on the filled block (Activ 32.5% with no
-  Activ fill, Metal1 to Metal5 at 25% to 34%, Metal2 to Metal4 under 25% in
-  some 800 µm windows, TopMetal1 14.6%, TopMetal2 0%), measured on the layout
-  of R07 with the same fill as R08. The chip's fill must make up the metal
-  layers where it can, and Activ needs fill inside the block.
+- The kit's density rules. They fail on the filled block of R08 (Activ 32.5%
+  with no Activ fill, Metal1 29.5%, Metal2 24.9%, Metal3 28.0%, Metal4 33.5%
+  and Metal5 32.4% against 35%, Metal2 and Metal3 under 25% in some 800 µm
+  windows over the logic, TopMetal1 14.6% against 25% and TopMetal2 0%). The
+  chip's fill cannot reach inside the block, so Activ and the lower metals
+  need more fill in the block's own flow before tape-out.
 - Current density in the grid and the signal wires.
 - Routing of the top against the LEF abstract.

@@ -67,11 +67,12 @@ uncertainty_ns = [0.05, 0.16]
 # -----------------------------------------------------------------------------
 
 # The kit's density rules stay off, because the filled block fails them (drc
-# check alone with density on, layout of R07). The flow places no Activ fill,
-# so Activ is 32.5% of the block against a minimum of 35%. The metal fill
-# leaves Metal1 to Metal5 at 25% to 34% against 35%, and Metal2 to Metal4
-# under 25% in some 800 um windows over the logic. TopMetal1 holds only the
-# grid straps (14.6% against 25%), and TopMetal2 belongs to the chip top (0%).
+# check alone with density on, layouts of R07 and R08). The flow places no
+# Activ fill, so Activ is 32.5% of the block against a minimum of 35%. The
+# metal fill leaves Metal1 to Metal5 at 25% to 34% against 35%, and Metal2
+# and Metal3 under 25% in some 800 um windows over the logic. TopMetal1 holds
+# only the grid straps (14.6% against 25%), and TopMetal2 belongs to the chip
+# top (0%).
 [decks]
 density = false
 
