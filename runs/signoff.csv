@@ -3,16 +3,16 @@ field_regulator,bench_activity_from_ns,835931
 field_regulator,bench_activity_to_ns,1.94077e+06
 field_regulator,bench_latency_ns,140.5
 field_regulator,bench_update_cycles,32773
-field_regulator,cell_area_um2,1.17537e+06
+field_regulator,cell_area_um2,1.1801e+06
 field_regulator,core_area_um2,4.03e+06
 field_regulator,die_area_um2,4.09303e+06
-field_regulator,excepted_endpoints,16508
-field_regulator,exceptions,51
-field_regulator,hold_slack_ns,0.09128
-field_regulator,max_delays_ns,44.242
+field_regulator,excepted_endpoints,18524
+field_regulator,exceptions,52
+field_regulator,hold_slack_ns,0.070976
+field_regulator,max_delays_ns,84.242
 field_regulator,period_ns,8.333
-field_regulator,power_mw,49.0221
-field_regulator,setup_slack_ns,0.221715
-field_regulator,synth_cells,64836
-field_regulator,timed_endpoints,80750
-field_regulator,wire_length_um,4.27235e+06
+field_regulator,power_mw,49.0038
+field_regulator,setup_slack_ns,0.370026
+field_regulator,synth_cells,64783
+field_regulator,timed_endpoints,80783
+field_regulator,wire_length_um,4.26827e+06
