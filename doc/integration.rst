@@ -463,8 +463,11 @@ within 0.015 ns, and every check of the routed design must have its arc in
 the view. Ports that a path delay exception bounds (the resets, ``scan_en``,
 ``test_domain``, ``scan_in`` and ``scan_out`` where the mode bounds them)
 are listed apart, because the view times them as plain clock checks and is
-tighter than the constraints there. The largest differences on the rebuilt
-R07 database are listed below, as the view's figure less the design's.
+tighter than the constraints there, and so is ``dac_data`` in shift mode,
+whose path from ``rst_dac_n`` is bounded to the scan period. The
+combinational arcs from ``rst_dac_n`` to ``dac_data`` are derated as the
+clock-to-output arcs are, and are not compared. The largest differences on
+the R08 database are listed below, as the view's figure less the design's.
 
 .. list-table::
    :header-rows: 1
@@ -477,45 +480,45 @@ R07 database are listed below, as the view's figure less the design's.
      - Clock-to-output (ns)
    * - func
      - slow
-     - 0.0097
-     - ``ahb_ready`` setup
-     - −0.0023 at ``irq``
+     - 0.0059
+     - 0.0027, ``ahb_ready`` setup
+     - 0.0059 at ``dac_data[29]``
    * - func
      - fast
-     - 0.0045
-     - ``ahb_ready`` setup
-     - 0.0012 at ``irq``
+     - 0.0029
+     - 0.0022, ``ahb_ready`` setup
+     - 0.0029 at ``dac_data[29]``
    * - shift
      - slow
-     - 0.0097
-     - ``ahb_ready`` setup
-     - −0.0023 at ``irq``
+     - 0.0046
+     - 0.0028, ``ahb_trans[1]`` setup
+     - 0.0046 at ``scan_out[4]``
    * - shift
      - fast
-     - 0.0045
-     - ``ahb_ready`` setup
-     - 0.0011 at ``scan_out[0]``
+     - 0.0022
+     - 0.0022, ``ahb_ready`` setup
+     - 0.0012 at ``scan_out[30]``
    * - capture
      - slow
-     - 0.0097
-     - ``ahb_ready`` setup
-     - −0.0023 at ``irq``
+     - 0.0059
+     - 0.0028, ``ahb_trans[1]`` setup
+     - 0.0059 at ``dac_data[29]``
    * - capture
      - fast
-     - 0.0045
-     - ``ahb_ready`` setup
-     - 0.0012 at ``irq``
+     - 0.0029
+     - 0.0022, ``ahb_ready`` setup
+     - 0.0029 at ``dac_data[29]``
 
 The setup differences are on the pessimistic side, and the hold arcs agree
 to 0.1 ps. Before the scaling, the clock-to-output arcs differed by up to
-0.134 ns (``irq``, func, slow).
+0.134 ns (``irq``, func, slow, on a rebuild of R07).
 
 Both Liberty views of a mode are also read back in one session and
 instantiated in a test netlist. The build stops unless each view has exactly
 the ports of the netlist view, and the fast view is faster than the slow view
 in clock-to-output at ``dac_data`` and in the minimum period of every clock.
-The check gave the figures below on the rebuilt R07 database, with 532 ports
-in every view.
+The check gave the figures below on the R08 database, with 532 ports in
+every view.
 
 .. list-table::
    :header-rows: 1
@@ -527,28 +530,28 @@ in every view.
      - ``clk_core`` minimum period (ns)
    * - func
      - slow
-     - 1.831
-     - 8.159
+     - 2.078
+     - 7.939
    * - func
      - fast
-     - 0.719
-     - 3.191
+     - 0.823
+     - 3.189
    * - shift
      - slow
-     - 2.544
-     - 3.283
+     - 2.874
+     - 3.263
    * - shift
      - fast
-     - 1.029
-     - 1.479
+     - 1.158
+     - 1.465
    * - capture
      - slow
-     - 1.831
-     - 8.159
+     - 2.078
+     - 7.939
    * - capture
      - fast
-     - 0.719
-     - 3.191
+     - 0.823
+     - 3.189
 
 7.3 SDC views and checks
 ------------------------

@@ -32,10 +32,13 @@ R05    2026-12-21  sign-off of R04b, GDS      +0.226        +0.812        0.000 
 R06    2026-12-21  GDS and sign-off           +0.494        +0.826        0.000       8 edges   0     975,093          clock gating without the
                    (hold +0.064)                                                                                        reset bypass; port buffers
                                                                                                                         kept out of repair
-R07    2026-12-21  GDS and whole sign-off     +0.330        +0.875        0.000       6 edges   0     975,093          layout of record; fill
-                   (hold +0.080)                                                                                        ends on TopMetal1; scan
-                                                                                                                        budgets of the ADC and
-                                                                                                                        host pins in the layout
+R07    2026-12-21  GDS and whole sign-off     +0.330        +0.875        0.000       6 edges   0     975,093          fill ends on TopMetal1;
+                   (hold +0.080)                                                                                        scan budgets of the ADC
+                                                                                                                        and host pins in the
+                                                                                                                        layout
+R08    2026-12-22  GDS and whole sign-off     +0.447        +0.737        0.000       7 edges   0     975,265          layout of record; frame
+                   from a clean clone                                                                                   gaps and DAC reset gate
+                   (hold +0.092)                                                                                        in the RTL; die frozen
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 
 The sign-off command's figures of the last whole run are kept in

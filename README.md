@@ -10,71 +10,80 @@ update engine learns the feedforward tables from the recorded errors. The block
 runs at 120 MHz on `clk_core`, holds eight 512x64 SRAMs and is driven over
 AHB-Lite.
 
-![Routed layout of run R07, clock nets drawn](runs/R07/route.png)
+![Routed layout of run R08, clock nets drawn](runs/R08/route.png)
+
+The table below sets the specification's targets against the measured
+results. Sign-off figures come from the whole sign-off run of R08, made by
+`make signoff` on a clean clone at commit `01b983a` ([runs/R08.rst](runs/R08.rst),
+[runs/signoff.csv](runs/signoff.csv)).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup at the slow corner, 5% OCV, all modes | met | +0.370 ns worst (`clk_core`, func and capture, SRAM read) | R08 sign-off |
+| Hold at slow and fast, all modes | met | +0.071 ns worst (every mode, fast, into an SRAM data input) | R08 sign-off |
+| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 1.853 ns at most (`clk_core`); `clk_dac` 0.883 ns, `clk_adc` 0.964 ns, `hclk` 0.957 ns | R08, [table](runs/R08/clock_table.txt) |
+| Skew in every domain | 0.6 ns or less | 0.446 ns at most (`clk_core`) | R08, [table](runs/R08/clock_table.txt) |
+| Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | RTL |
+| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | R08 sign-off, bench workload |
+| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | R08 sign-off, bench workload |
+| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | R08 sign-off |
+| Starting utilization | 54% at the freeze | 54.01% of the frozen core | R08 floorplan check |
+| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 297 flops | R08 |
+| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R08 sign-off |
+| Static IR drop per rail | 2.5% or less | 0.11% on VDD, 0.12% on VSS, fed under TopMetal2 straps at 75.6 µm | R08 sign-off |
+| DRC and LVS | clean | no marker (main and extra rules), LVS clean; density rules not met (below) | R08 sign-off |
+| Cells | about 34,000, ceiling 68,000 | 64,783 synthesized | R08 |
+| Power, workload at 120 MHz | no target | 49.0 mW (typical corner) | R08 sign-off |
+| Testbench coverage | 90% of lines and branches | 94.4% of lines, 90.4% of branches | sign-off coverage check on the RTL of R08 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutant check on the RTL of R08 |
+| OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified | `make occ-sim` |
+| Control outputs after reset | never unknown | none unknown in 5 reset phases | `make xcheck` |
+| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make scan-sim` on R08 |
+| Hand-off Liberty against the routed design | within 0.015 ns | 0.0059 ns at most | `make handoff` on R08 |
+
+Eight cavities were kept although the plan estimated about 34,000 cells. A
+trial synthesis with four cavities gave 60,752 cells against 73,922 with
+eight ([runs/R01.rst](runs/R01.rst)), so each cavity costs about 3,300 cells
+and the shared observer engine sets the size, and half the cavities would
+still have left the block at 1.8 times the estimate.
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-notes for the chip top are in [doc/integration.rst](doc/integration.rst).
+notes for the chip top, with the hand-off views in [views/](views), are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **signed off**. Run R07, routed to GDS from this repository,
-passed the whole sign-off command in the three modes at the slow, typical and
-fast corners (`SIGNOFF PASS`, 29 checks), and the project's own checks
-passed on the same layout. The steps of `make signoff` ahead of the command
-(flow to GDS, hand-off views and the project's own checks) were also run on a
-clean clone, which gave the same routed DEF. The command itself ran once, on
-the build of the working copy. Its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv) and its record is
-[runs/R07.rst](runs/R07.rst). The known weaknesses are listed below.
+The block is **signed off**. `make signoff SIGNOFF_ARGS=--record`, run on a
+clean clone of commit `01b983a` with an empty `build/`, rebuilt the layout
+R08 from the RTL and ended in `SIGNOFF PASS` (31 checks passed, not
+applicable: frozen, levels, record) in 1 hour 47 minutes, with the project's
+own checks passing ahead of it. [signoff/pending](signoff/pending) is empty.
+The record of the run is [runs/R08.rst](runs/R08.rst).
 
-The RTL is frozen at commit `9480a89`. From there on an RTL change
-needs a reason from a report, a review finding or a failing test, recorded
-in [runs/](runs/README.rst). The ADC capture changed after R07 for review
-finding DR-24 (idle gaps in the ADC stream, [runs/DR24.rst](runs/DR24.rst)).
-The function checks pass on it, and no layout has been run from it yet.
+The RTL is frozen at commit `9480a89`. From there on an RTL change needs a
+reason from a report, a review finding or a failing test, recorded in
+[runs/](runs/README.rst). Two followed: the frame-gap handling of the ADC
+capture (DR-24, [runs/DR24.rst](runs/DR24.rst)) and the gate of `dac_data` by
+`rst_dac_n` (DR-26, [runs/RESETS.rst](runs/RESETS.rst)).
 
-The table below sets the specification's targets against what has been
-measured. Figures of the bench come from the workload run of the testbench;
-layout figures name their run in [runs/](runs/README.rst).
+Closed since R07: idle ADC gaps (DR-24), the DAC output from an arbitrary
+start state, `OUTPUT_MISSING` after a DAC reset (DR-22), `start_update` and
+`trig_pulse` in the same cycle, an access in the first cycle after each
+reset, the frozen outline, the IR check fed under the top's straps, the
+committed hand-off views and the planted faults of the project's own checks.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Setup at the slow corner, 5% OCV, all modes | met | +0.222 ns worst (`clk_core`, func and capture) | R07 sign-off |
-| Hold at slow and fast, all modes | met | +0.091 ns worst (func and capture, fast) | R07 sign-off |
-| Insertion delay, pin to flop through the OCC | 2.7 ns or less | 1.82 ns at most (`clk_core`); `clk_dac` 0.89 ns, `clk_adc` 1.02 ns | R07, [table](runs/R07/clock_table.txt) |
-| Skew in every domain | 0.6 ns or less | 0.46 ns at most (`clk_core`) | R07, [table](runs/R07/clock_table.txt) |
-| Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | RTL |
-| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | bench workload |
-| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | bench workload |
-| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 297 flops | R07 |
-| Outline | 1.6:1, 54% starting utilization | 1.601:1, 54.0% | R07 |
-| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R07 sign-off |
-| Static IR drop per rail | 2.5% or less | 0.076% on VDD, 0.087% on VSS, fed at the block's TopMetal1 pins | R07 sign-off |
-| DRC and LVS | clean | no marker (main and extra rules), LVS clean | R07 sign-off |
-| Cells | about 34,000, ceiling 68,000 | 64,836 synthesized | R07 |
-| Testbench coverage | 90% of lines and branches | 94.2% of lines, 90.1% of branches | sign-off coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutant check |
-| OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified | `make occ-sim` |
-| Control outputs after reset | never unknown | none unknown in 5 reset phases | `make xcheck` |
-| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make scan-sim` on R07 |
+Open and not checked here:
 
-R07 ran on the RTL of the freeze commit and the flow of commit `5352e34`.
-
-Known open items:
-
-- The static IR drop is measured from the block's TopMetal1 pins, fed at all
-  of them. The drop through the chip top's grid and the package is the top's
-  share of the chip's budget and is not measured here.
-- The scan shift simulation runs the chains with the functional clocks held
-  still, and no pattern generator has been run, so the fault coverage of the
-  chains is not known.
-- A bench probe found that from some random start states other than the
-  sign-off command's own, every run can fail at the first DAC clock edge
-  ("dac_data not zero during rst_dac_n"), before the reset has acted. The
-  sign-off gate simulation passes from its three random starts and all ones.
-- The kit's density rules are not part of the sign-off command's block check
-  and were not run.
+- The kit's density rules fail on the filled block, and the option stays off
+  in the sign-off configuration with the figures beside it. The flow places
+  no Activ fill (Activ 32.5% against 35%), the metal fill leaves Metal1 to
+  Metal5 at 25% to 34% against 35%, and TopMetal1 carries only the straps
+  (14.6% against 25%), in R08 as in R07. Activ and the lower metals need more
+  fill in the block's own flow before tape-out.
+- No pattern generator has been run, so the fault coverage of the chains is
+  not known, and the scan shift simulation holds the functional clocks still.
+- The top's timing with the hand-off views has not been run.
 
 ## Building and testing
 
