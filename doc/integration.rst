@@ -242,6 +242,37 @@ others, at any time. The release rules are listed below.
        from its fall on, so the DAC bus is 0 in reset even before the first
        ``clk_dac`` edge.
 
+Each reset alone affects the block as listed below. The memories keep their
+contents through every reset, and the Field Regulator Interface, section 6,
+gives the ports cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset alone
+     - Effect
+   * - ``hresetn``
+     - Clears the AHB slave. The core and the streams go on. An access open
+       at the assertion is dropped, or completes in the register file with
+       its answer lost.
+   * - ``rst_core_n``
+     - Clears the registers, the engine, the sequencer and the core side of
+       every FIFO. A running pulse ends, ``irq`` is 0, host transfers get
+       ERROR until the handshake ends, and ``dac_data`` goes to 0 within 4
+       DAC cycles and stays there until the first new frame reaches the DAC
+       side.
+   * - ``rst_adc_n``
+     - Clears the capture and the ADC side of the input FIFO. A running
+       pulse ends by the input-loss timeout, and the first frame after the
+       release realigns the output schedule.
+   * - ``rst_dac_n``
+     - Holds ``dac_data`` at 0 from the fall of the pin and clears the
+       output schedule and the DAC side of the output FIFO. The engine goes
+       on, and the first frame after the release restarts the schedule.
+       Neither this reset nor ``rst_adc_n`` raises ``OUTPUT_MISSING`` or
+       ``FRAME_ERROR`` by itself.
+
 Each crossing between two domains reopens only after a four-phase handshake
 between its sides, so both clocks of a crossing must run for a reset to
 complete. While one of them is stopped, the crossing stays closed and, for
