@@ -169,8 +169,8 @@ Exceptions, excepted endpoints             51, 16,508            52, 18,524
 
 (a) Fed at every TopMetal1 pin along its whole length. (b) Fed under
 TopMetal2 straps at 75.6 µm for each rail. (c) For R08 from the coverage
-check of the CI run on commit ``8f8f49d``, whose RTL and testbench are those
-of R08, since the report of the sign-off run was emptied. The new exception bounds the path
+check of the release run below, on the same RTL and testbench, since the
+report of the record run was emptied. The new exception bounds the path
 from ``rst_dac_n`` through the reset gate to the 288 ``dac_data`` outputs in
 shift mode.
 
@@ -205,7 +205,31 @@ TopMetal2 is the chip top's layer. The option stays off in the sign-off
 configuration with these figures beside it, and the integration notes list
 the item as not met.
 
-6 Not checked
+6 Release
+=========
+
+After ``runs/signoff.csv`` was committed, the same clone was moved to commit
+``7dd46dc``, whose changes from ``01b983a`` are documents, comments in the
+sign-off configuration, and the recorded figures, clock table and scan shift
+result of the record run, and ``signoff run
+signoff/field_regulator.toml --release -j 12`` ran on the layout that it had
+built. It passed in 39 minutes. A release of over 10,000 cells runs the main
+DRC rules without the extra ones. The lines that differ from the record run
+follow.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 1120 s
+   PASS  drc          3 of 3 items passed, 2045 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  faults       5 of 5 items passed, 138 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS field_regulator: 32 passed; not applicable: frozen, levels
+
+Coverage was 94.4% of lines (1,189 of 1,260) and 90.4% of branches (582 of
+644), and the mutants 30 of 30 and 20 of 20.
+
+7 Not checked
 =============
 
 No pattern generator has been run on the chains. The chip top's timing with

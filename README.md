@@ -54,6 +54,15 @@ notes for the chip top, with the hand-off views in [views/](views), are in
 
 ## Status
 
+**Release 1.0** is commit `7dd46dc`. On that commit, in the same clean clone
+and on the layout that it had rebuilt, `signoff run
+signoff/field_regulator.toml --release` ended in `SIGNOFF PASS` (32 checks
+passed, not applicable: frozen and levels), with every figure within its
+tolerance of [runs/signoff.csv](runs/signoff.csv) and the committed views in
+[views/](views) equal to the rebuilt ones. A release of this size runs the
+kit's main DRC rules without the extra ones, which the record run before it
+had passed.
+
 The block is **signed off**. `make signoff SIGNOFF_ARGS=--record`, run on a
 clean clone of commit `01b983a` with an empty `build/`, rebuilt the layout
 R08 from the RTL and ended in `SIGNOFF PASS` (31 checks passed, not
