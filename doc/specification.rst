@@ -919,8 +919,9 @@ the clock trees and routed the design to GDS, and R05 gated the scan enable
 tree with ``test_mode``. R06 removed the test bypass of the reset
 synchronizers, so that synthesis can gate the registers with a reset
 (section 9.6). R07 keeps the scan port buffers out of timing repair, ends
-the metal fill on TopMetal1, times the ADC and host pins against
-``scan_clk`` in the layout, and is the layout of record.
+the metal fill on TopMetal1 and times the ADC and host pins against
+``scan_clk`` in the layout. R08 places the RTL with the frame-gap capture and
+the reset gate of ``dac_data`` in the frozen die, and is the layout of record.
 
 9.1 Outline
 -----------
@@ -1085,9 +1086,9 @@ listed below.
      - Plan estimate
      - R01
      - R03
-     - R07
-     - Chains in R07
-     - Flops a chain in R07
+     - R08
+     - Chains in R08
+     - Flops a chain in R08
    * - ``clk_core``
      - 6,974
      - 7,430
@@ -1106,9 +1107,9 @@ listed below.
      - 710
      - 712
      - 712
-     - 710
+     - 714
      - 3
-     - 236 to 237
+     - 238
    * - ``hclk``
      - 100
      - 100
@@ -1120,7 +1121,7 @@ listed below.
      - 9,304
      - 9,768
      - 8,579
-     - 8,573
+     - 8,577
      - 31
      -
    * - Chains needed
@@ -1155,10 +1156,10 @@ listed below.
      - not counted alone
 
 The other RTL changes between R01 and R03 added flops, so ``clk_core`` fell
-by 309 flops net. R07 uses 31 of the 32 chains, numbered as in the Field
+by 309 flops net. R08 uses 31 of the 32 chains, numbered as in the Field
 Regulator Integration Notes, section 5.2. ``scan_in[31]`` is unread and
 ``scan_out[31]`` stays low. The 24 chains of ``clk_core`` hold 7,200 flops,
-so ``clk_core`` has 81 flops of room in R07 before it needs a 25th chain,
+so ``clk_core`` has 81 flops of room in R08 before it needs a 25th chain,
 which would still fit.
 
 9.6 Cell count and clock gating
