@@ -55,13 +55,12 @@ FORCE:
 # Steps
 # -----------------------------------------------------------------------------
 
-# Metal fill rules of the platform, cut at the block's top supply layer
+# Metal fill rules of the block
 FLOW_FILL_CONFIG := $(FLOW_WORK)/fill_layers.json
 
-$(FLOW_FILL_CONFIG): scripts/fill_layers.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+$(FLOW_FILL_CONFIG): scripts/fill_layers.py
 	@mkdir -p $(dir $@)
-	$(PYTHON) scripts/fill_layers.py --rules $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json \
-		--order Metal1,Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 --top-layer TopMetal1 --out $@
+	$(PYTHON) scripts/fill_layers.py --out $@
 
 FLOW_SCRIPTS_FLOORPLAN := flow/floorplan.tcl flow/pins.tcl flow/tracks.tcl flow/scan_swap.tcl
 
@@ -87,7 +86,7 @@ FLOW_SCRIPTS_CTS := flow/clock_roots.tcl flow/cts_repair.tcl
 
 $(eval $(call flow_step,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_SCRIPTS_CTS),CTS_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts))
 $(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) flow/global_route.tcl,do-5_1_grt))
-$(eval $(call flow_step,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG),do-5_2_route))
+$(eval $(call flow_step,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) flow/decaps.tcl,do-5_2_route))
 $(eval $(call flow_step,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG),do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call flow_step,6_1_fill,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) $(FLOW_FILL_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
