@@ -93,6 +93,9 @@ export MAX_ROUTING_LAYER   = Metal5
 # Layer adjustments are set at global routing only, since the placer reads
 # those of the floorplan
 export PRE_GLOBAL_ROUTE_TCL         = $(DESIGN_DIR)/global_route.tcl
+
+# Decoupling cells go into the row gaps ahead of detailed routing
+export PRE_DETAIL_ROUTE_TCL         = $(DESIGN_DIR)/decaps.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
@@ -100,11 +103,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # Finishing
 # -----------------------------------------------------------------------------
 
-# Filler cells only, since the kit's decap cells break Metal1 spacing
+# The hook before detailed routing has closed every row gap already, with
+# decoupling and filler cells, because decoupling cells placed after routing
+# would break Metal1 spacing. This step checks the rows and finds no gap.
 export FILL_CELLS          = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL            = 1
 
-# Metal fill ends on TopMetal1, because TopMetal2 over the block belongs to
-# the chip top. The make files write this copy of the platform's fill rules,
-# and override keeps the platform's settings from replacing it.
+# Metal fill covers Metal1 to Metal5. TopMetal1 reaches its density with the
+# grid's straps, and TopMetal2 over the block belongs to the chip top. The
+# make files write the block's fill rules, and override keeps the platform's
+# rules from replacing them.
 override export FILL_CONFIG = $(abspath $(DESIGN_DIR)/../build/flow/fill_layers.json)

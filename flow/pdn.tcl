@@ -31,13 +31,14 @@ if {!$built} {
 
     # TopMetal1 carries no signals, so its straps are dense: at this pitch a
     # VDD strap lies wholly over the 38.8 um band of periphery VDD stripes at
-    # the pin edge of every SRAM strip.
+    # the pin edge of every SRAM strip. At 4.4 um the straps cover 29% of the
+    # layer, above the kit's minimum density, so TopMetal1 needs no fill.
     define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 
     add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
     add_pdn_stripe -grid core -layer Metal4    -width 1.20 -pitch 45.60 -offset 10.08
     add_pdn_stripe -grid core -layer Metal5    -width 1.60 -pitch 45.36 -offset 11.34
-    add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 30.24 -offset 13.60 \
+    add_pdn_stripe -grid core -layer TopMetal1 -width 4.40 -pitch 30.24 -offset 13.60 \
         -extend_to_boundary
 
     add_pdn_connect -grid core -layers {Metal1 Metal4}

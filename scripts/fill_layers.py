@@ -1,38 +1,52 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
 # fill_layers.py
-# Metal fill rules up to the block's top layer
+# Metal fill rules of the block
 # -----------------------------------------------------------------------------
+
+# The numbers are the block's own, derived in the specification (metal
+# fill). Each layer is filled with squares from the largest size down, so
+# that the narrow gaps between routes take the small ones.
 
 import argparse
 import json
-import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--rules", required=True, help="the platform's fill rules")
-parser.add_argument("--top-layer", required=True, help="highest layer that gets fill")
-parser.add_argument("--order", required=True, help="metal layers from the lowest up, comma separated")
+parser.add_argument("--space-to-wires", type=float, default=None,
+                    help="one clearance from fill to drawn shapes for every layer, um")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
-order = args.order.split(",")
-if args.top_layer not in order:
-    sys.exit("fill_layers: %s is not among %s" % (args.top_layer, order))
-allowed = order[: order.index(args.top_layer) + 1]
+FILL_DATATYPE = 22
 
-with open(args.rules) as handle:
-    rules = json.load(handle)
+# Layer table
+#                 GDS    sizes, um                between fills, um   to drawn shapes, um
+LAYERS = {
+    "Metal1":    (8,   [5.0, 3.0, 2.0, 1.0],      0.50,               0.60),
+    "Metal2":    (10,  [5.0, 3.0, 2.0, 1.0],      0.50,               0.60),
+    "Metal3":    (30,  [5.0, 3.0, 2.0, 1.0],      0.50,               0.60),
+    "Metal4":    (50,  [5.0, 3.0, 2.0, 1.0],      0.50,               1.00),
+    "Metal5":    (67,  [5.0, 3.0, 2.0, 1.0],      0.50,               1.00),
+}
 
-layers = rules.get("layers")
-if not layers:
-    sys.exit("fill_layers: no layers in %s" % args.rules)
-unknown = [name for name in layers if name not in order]
-if unknown:
-    sys.exit("fill_layers: layers %s are not in the given order" % unknown)
-
-rules["layers"] = {name: value for name, value in layers.items() if name in allowed}
-dropped = sorted(set(layers) - set(rules["layers"]))
+rules = {"layers": {}, "outline": {"layer": 39, "datatype": 4}}
+for name, (gds_layer, sizes, space_to_fill, space_to_wires) in LAYERS.items():
+    if args.space_to_wires is not None:
+        space_to_wires = args.space_to_wires
+    rules["layers"][name] = {
+        "layer": gds_layer,
+        "datatype": 0,
+        "name": name,
+        "space_to_outline": 0,
+        "non-opc": {
+            "datatype": FILL_DATATYPE,
+            "width": sizes,
+            "height": sizes,
+            "space_to_fill": space_to_fill,
+            "space_to_non_fill": space_to_wires,
+        },
+    }
 
 with open(args.out, "w") as handle:
     json.dump(rules, handle, indent=2)
-print("fill_layers: fill on %s, none on %s" % (", ".join(rules["layers"]), ", ".join(dropped) or "no layer"))
+print("fill_layers: fill on %s" % ", ".join(LAYERS))
