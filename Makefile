@@ -43,6 +43,7 @@ help:
 	@echo "make route     detailed routing, antenna repair and fillers"
 	@echo "make gds       metal fill, final report, GDS and routed timing by mode"
 	@echo "make clock-table  insertion delay and skew by domain, mode and corner"
+	@echo "make fill-timing  metal fill in the sign-off extraction and its cost in slack"
 	@echo "make occ-sim   capture pulses of each OCC"
 	@echo "make xcheck    four-state check of the control outputs after reset"
 	@echo "make scan-sim  shift through every scan chain of the routed netlist"
