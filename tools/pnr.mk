@@ -291,6 +291,70 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	echo "gds $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
 
 # -----------------------------------------------------------------------------
+# Metal fill in the sign-off extraction
+# -----------------------------------------------------------------------------
+
+# The routed DEF is extracted by OpenROAD with the kit's rules, as sign-off
+# extracts it, once as drawn, once without fill and once with the fill as
+# a grounded net. The router then times each mode, setup at the slow corner
+# and hold at the fast one, with and without the grounded fill.
+EXTRACT_EXE      ?= $(shell command -v openroad)
+PDK_ROOT         ?= /opt/pdk
+SIGNOFF_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_DIR         := $(FLOW_WORK)/fill_timing
+FILL_VARIANTS    := as_drawn removed grounded
+FILL_SPEFS       := $(addprefix $(FILL_DIR)/,$(addsuffix .spef,$(FILL_VARIANTS)))
+
+$(FILL_DIR)/%.spef: $(FLOW_WORK)/6_final.def scripts/fill_timing.tcl
+	@mkdir -p $(dir $@)
+	FILL_STEP=extract FILL_VARIANT=$* FILL_DEF=$< FILL_SPEF=$@.new FILL_RULES=$(SIGNOFF_RCX_RULES) \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		$(EXTRACT_EXE) -no_init -no_splash -threads 4 -exit scripts/fill_timing.tcl > $(FILL_DIR)/$*.log 2>&1 \
+		|| { tail -20 $(FILL_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+
+$(FILL_DIR)/compare.txt: $(FILL_SPEFS) scripts/fill_timing.tcl
+	FILL_STEP=compare FILL_SPEF_DIR=$(FILL_DIR) FILL_COMPARE=$@.new \
+		$(PNR_EXE) -no_init -threads 4 -exit scripts/fill_timing.tcl > $(FILL_DIR)/compare.log 2>&1 \
+		|| { tail -20 $(FILL_DIR)/compare.log; exit 1; }
+	mv $@.new $@
+
+# $(1) mode, $(2) corner, $(3) variant
+define fill_timing
+$(FILL_DIR)/$(1)_$(2)_$(3).row: $(FILL_DIR)/$(3).spef $(STAGE_DB_final) constraints/$(1).sdc \
+		constraints/common.sdc constraints/functional.sdc scripts/fill_timing.tcl
+	FILL_STEP=time FILL_MODE=$(1) FILL_CORNER=$(2) FILL_DB=$(STAGE_DB_final) FILL_SPEF=$$< FILL_ROW=$$@.new \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		$(PNR_EXE) -no_init -threads 4 -exit scripts/fill_timing.tcl > $$(basename $$@).log 2>&1 \
+		|| { tail -20 $$(basename $$@).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED),$(foreach variant,removed grounded, \
+	$(eval $(call fill_timing,$(mode),$(corner),$(variant))))))
+
+FILL_ROWS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED), \
+	$(FILL_DIR)/$(mode)_$(corner)_removed.row $(FILL_DIR)/$(mode)_$(corner)_grounded.row))
+
+.PHONY: fill-timing fill-timing-fails
+
+fill-timing: $(FILL_DIR)/compare.txt $(FILL_ROWS)
+	FILL_STEP=table FILL_DB=$(STAGE_DB_final) FILL_ROWS_DIR=$(FILL_DIR) FILL_COMPARE=$(FILL_DIR)/compare.txt FILL_TABLE=$(FILL_DIR)/table.txt \
+		$(PNR_EXE) -no_init -threads 4 -exit scripts/fill_timing.tcl
+
+# The check must refuse a claim that the extraction sees the fill, and a
+# limit on lost slack below the loss it measures
+fill-timing-fails: $(FILL_DIR)/compare.txt $(FILL_ROWS)
+	@if FILL_STEP=compare FILL_SPEF_DIR=$(FILL_DIR) FILL_COMPARE=$(FILL_DIR)/compare_bad.txt FILL_EXTRACTION_SEES=yes \
+		$(PNR_EXE) -no_init -threads 4 -exit scripts/fill_timing.tcl > $(FILL_DIR)/compare_bad.log 2>&1; then \
+		echo "fill_timing.tcl passed a claim that the extraction sees the fill"; exit 1; \
+	else tail -1 $(FILL_DIR)/compare_bad.log; echo "fill_timing.tcl refused the claim, as it must"; fi
+	@if FILL_STEP=table FILL_DB=$(STAGE_DB_final) FILL_ROWS_DIR=$(FILL_DIR) FILL_COMPARE=$(FILL_DIR)/compare.txt FILL_TABLE=$(FILL_DIR)/table_bad.txt \
+		FILL_SLACK_LOSS_LIMIT=0.001 $(PNR_EXE) -no_init -threads 4 -exit scripts/fill_timing.tcl > $(FILL_DIR)/table_bad.log 2>&1; then \
+		echo "fill_timing.tcl passed a loss over its limit"; exit 1; \
+	else tail -1 $(FILL_DIR)/table_bad.log; echo "fill_timing.tcl refused the rows, as it must"; fi
+
+# -----------------------------------------------------------------------------
 # Tools on this machine
 # -----------------------------------------------------------------------------
 
@@ -299,4 +363,5 @@ tools-present: pnr-tools-present
 pnr-tools-present:
 	@test -x "$(PNR_EXE)" || { echo "missing place-and-route tool"; exit 1; }
 	@test -x "$(VIEW_EXE)" || { echo "missing layout viewer"; exit 1; }
+	@test -x "$(EXTRACT_EXE)" || { echo "missing sign-off extractor"; exit 1; }
 	@test -f "$(FLOW_HOME)/Makefile" || { echo "missing flow scripts in $(FLOW_HOME)"; exit 1; }
