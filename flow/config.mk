@@ -114,3 +114,8 @@ export USE_FILL            = 1
 # make files write the block's fill rules, and override keeps the platform's
 # rules from replacing them.
 override export FILL_CONFIG = $(abspath $(DESIGN_DIR)/../build/flow/fill_layers.json)
+
+# The SRAM read nets carry the smallest setup margin, so the hook after the
+# fill step takes the fill out of a band around them and writes the
+# database again.
+export POST_DENSITY_FILL_TCL = $(DESIGN_DIR)/fill_clearance.tcl
