@@ -88,7 +88,7 @@ $(eval $(call flow_step,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_pl
 $(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) flow/global_route.tcl,do-5_1_grt))
 $(eval $(call flow_step,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) flow/decaps.tcl,do-5_2_route))
 $(eval $(call flow_step,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG),do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call flow_step,6_1_fill,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) $(FLOW_FILL_CONFIG),do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call flow_step,6_1_fill,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) $(FLOW_FILL_CONFIG) flow/fill_clearance.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 # Files that a step writes beside its database
 $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_RESULTS)/1_synth.odb
