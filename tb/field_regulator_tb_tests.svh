@@ -933,10 +933,10 @@ endtask
 
 // A CONTROL write of start_update and a trig_pulse event placed at a given
 // distance in core cycles from the write's start_update
-task automatic write_against_trigger(int latency, int distance);
+task automatic write_against_trigger(int data, int latency, int distance);
   write_launch_edge = -1;
   fork
-    control_write_aligned(32'h5, 0);
+    control_write_aligned(data, 0);
     begin
       wait (write_launch_edge >= 0);
       trig_pulse_at_edge(write_launch_edge + latency + distance);
@@ -944,8 +944,70 @@ task automatic write_against_trigger(int latency, int distance);
   join
 endtask
 
+// Core edges from an update's start to the UPDATE_DONE edge of irq, less
+// UPDATE_CYCLES
+task automatic update_done_lag(string what, int start_edge, output int lag);
+  int expected_cycles;
+  wait_update_done();
+  expected_cycles = 64 * model.played_total + 5;
+  if (expected_cycles > 65535) expected_cycles = 65535;
+  check(update_cycles_last == expected_cycles,
+        $sformatf("%s: UPDATE_CYCLES %0d, expected %0d for %0d played points", what, update_cycles_last,
+                  expected_cycles, model.played_total));
+  check(irq_rise_edge > start_edge, $sformatf("%s: irq never rose for UPDATE_DONE", what));
+  lag = irq_rise_edge - start_edge - update_cycles_last;
+endtask
+
+// With run_enable 0 the update starts and the trigger is ignored without a
+// flag. The dropped trigger leaves no mark, so the update's start is found
+// from its UPDATE_DONE edge of irq, less UPDATE_CYCLES and the lag measured on
+// an update whose start was placed by a refused trigger. The write can reach
+// the core one edge later than measured, and such a try is repeated.
+task automatic update_meets_disabled_trigger(int latency, int done_lag);
+  int      status, lag, trigger_edge, start_edge, tries;
+  realtime started;
+  bit      met;
+
+  set_control(0, 0);
+  reg_write(REG_IRQ_ENABLE, 1 << STATUS_UPDATE_DONE);
+  clear_flags(32'h3F00);
+
+  met = 0;
+  for (tries = 1; tries <= 4 && !met; tries++) begin
+    irq_rise_edge = -1;
+    started = $realtime;
+    write_against_trigger(32'h4, latency, 0);
+    trigger_edge = write_launch_edge + latency;
+    model.trig_pulse();
+    model.host_write(REG_CONTROL, 32'h4);
+    note_update_start();
+    update_start_time = started;
+    read_status(status);
+    check(!status[STATUS_PULSE_ACTIVE] && status[STATUS_UPDATE_BUSY] && !status[STATUS_TRIGGER_ERROR] &&
+          !status[STATUS_UPDATE_DONE],
+          $sformatf("trig_pulse and start_update with run_enable 0: STATUS 0x%08h, expected an update, no pulse, no TRIGGER_ERROR",
+                    status));
+    check(irq == 0, "trig_pulse and start_update with run_enable 0: irq raised before the update end");
+    update_done_lag("update against a trigger with run_enable 0", 0, lag);
+    start_edge = irq_rise_edge - update_cycles_last - done_lag;
+    met = start_edge == trigger_edge;
+    note($sformatf("run_enable 0, try %0d: trigger at core edge %0d, update started at %0d", tries, trigger_edge,
+                   start_edge));
+    check(start_edge >= trigger_edge - 1 && start_edge <= trigger_edge + 1,
+          $sformatf("run_enable 0: update started at core edge %0d, its start_update was due at %0d", start_edge,
+                    trigger_edge));
+    check_status(1 << STATUS_OUTPUT_MISSING, "after the update that met a trigger with run_enable 0");
+    clear_flags(32'h3F00);
+  end
+  check(met, "run_enable 0: no try placed the trigger in the cycle of the update start");
+  compare_tables(0, 31, 1, "tables after the updates that met a trigger with run_enable 0");
+
+  set_control(1, 0);
+  clear_flags(32'h3F00);
+endtask
+
 task automatic update_meets_trigger();
-  int pin_edge, latency, status;
+  int pin_edge, latency, status, start_edge, done_lag;
 
   // No ADC words, so that a pending pulse stays pending until it is cancelled
   adc_stream_on = 0;
@@ -984,7 +1046,7 @@ task automatic update_meets_trigger();
 
   // Both in the same cycle: the pulse becomes pending and the update is refused
   irq_rise_edge = -1;
-  write_against_trigger(latency, 0);
+  write_against_trigger(32'h5, latency, 0);
   check(irq_rise_edge - 3 == write_launch_edge + latency,
         $sformatf("same cycle: TRIGGER_ERROR from core edge %0d, start_update due at %0d", irq_rise_edge - 3,
                   write_launch_edge + latency));
@@ -1002,7 +1064,7 @@ task automatic update_meets_trigger();
 
   // One cycle later the update has started and the trigger is refused
   irq_rise_edge = -1;
-  write_against_trigger(latency, 1);
+  write_against_trigger(32'h5, latency, 1);
   check(irq_rise_edge - 3 == write_launch_edge + latency + 1,
         $sformatf("trigger one cycle after start_update: TRIGGER_ERROR from core edge %0d, expected %0d",
                   irq_rise_edge - 3, write_launch_edge + latency + 1));
@@ -1014,8 +1076,20 @@ task automatic update_meets_trigger();
   check(!status[STATUS_PULSE_ACTIVE] && status[STATUS_UPDATE_BUSY] && status[STATUS_TRIGGER_ERROR],
         $sformatf("trig_pulse one cycle after start_update: STATUS 0x%08h, expected an update and TRIGGER_ERROR",
                   status));
-  wait_update_done();
+
+  // Lag of UPDATE_DONE on irq behind this update's start
+  start_edge = irq_rise_edge - 4;
+  reg_write(REG_IRQ_ENABLE, 1 << STATUS_UPDATE_DONE);
+  clear_flags(1 << STATUS_TRIGGER_ERROR);
+  irq_rise_edge = -1;
+  update_done_lag("update that won over a later trigger", start_edge, done_lag);
+  note($sformatf("UPDATE_DONE on irq %0d core edges after the update start, %0d beyond UPDATE_CYCLES",
+                 irq_rise_edge - start_edge, done_lag));
+  check(done_lag >= 1, $sformatf("UPDATE_DONE on irq %0d core edges beyond UPDATE_CYCLES", done_lag));
   check_status(1 << STATUS_OUTPUT_MISSING, "after the update that won over a later trigger");
+  clear_flags(32'h3F00);
+
+  update_meets_disabled_trigger(latency, done_lag);
 
   reg_write(REG_IRQ_ENABLE, 0);
   clear_flags(32'h3F00);
