@@ -738,14 +738,16 @@ is the one in which the sequencer takes the event.
        unchanged, no ``PULSE_DONE``
 
 "Together" means that the ``trig_pulse`` event and the ``start_update`` of a
-``CONTROL`` write reach the sequencer in the same ``clk_core`` cycle. The
-pulse then wins. The host sees ``pulse_active`` 1, ``update_busy`` 0 and
+``CONTROL`` write reach the sequencer in the same ``clk_core`` cycle. With
+``run_enable`` 1 the pulse wins. The host sees ``pulse_active`` 1, ``update_busy`` 0 and
 ``TRIGGER_ERROR`` set, and ``UPDATE_DONE`` is not set. The update request is
 not kept, so no update follows the pulse unless ``auto_update`` is 1. The
 write itself completes with OKAY, and its other fields take effect. If the
 write comes one cycle earlier, the update starts, and the trigger is ignored
 with ``TRIGGER_ERROR``. The host cannot choose the cycle, because the write
 crosses from ``hclk``, so it reads ``STATUS`` to learn which of the two won.
+With ``run_enable`` 0 the update starts in that cycle as if alone, and the
+host sees ``update_busy`` 1, ``pulse_active`` 0 and no ``TRIGGER_ERROR``.
 
 The state changes at frame ticks, at the pulse end, at the input-loss timeout
 and at the cancel of a pending pulse. An event whose pin edge lies within 3

@@ -504,8 +504,10 @@ after either (DR-23):
 
 A trigger that comes while a host memory access is in progress makes the
 pulse pending, and the pulse starts at the first tick after that access ends.
-If ``start_update`` and a ``trig_pulse`` event arrive in the same idle cycle,
-the pulse is taken and the update request sets ``TRIGGER_ERROR``.
+If ``start_update`` and a ``trig_pulse`` event arrive in the same idle cycle
+with ``run_enable`` 1, the pulse is taken and the update request sets
+``TRIGGER_ERROR``. With ``run_enable`` 0 the update starts in that cycle and
+the trigger is ignored without a flag.
 
 The value ``ff`` for a word of cavity ``c`` is word ``[point]`` of table
 ``c/2``, half ``c%2`` (lower cavity in bits [31:0] with I in [31:16] and Q in
@@ -1287,7 +1289,9 @@ its clock.
        snapshots in a pulse and while idle, each interrupt enable. A trigger
        driven at three points of the core period. ``trig_pulse`` and the
        ``start_update`` of a ``CONTROL`` write in the same core cycle and one
-       cycle apart, placed by the ``irq`` edge of each refusal.
+       cycle apart with ``run_enable`` 1, placed by the ``irq`` edge of each
+       refusal, and in the same cycle with ``run_enable`` 0, placed by the
+       ``UPDATE_DONE`` edge of ``irq`` less ``UPDATE_CYCLES``.
      - DR-08, DR-11, DR-12, DR-15
    * - ``limits``
      - Holds of 64 and 1 up to point 511, every value of the delay field,
