@@ -55,6 +55,18 @@ foreach {root_name gate_name} $roots {
 }
 
 # -----------------------------------------------------------------------------
+# Spare flops
+# -----------------------------------------------------------------------------
+
+# The tree builder can't connect a sink that is dont_touch, so the spare
+# flops are released for the tree and held again before repair
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 0
+    }
+}
+
+# -----------------------------------------------------------------------------
 # Clock layers
 # -----------------------------------------------------------------------------
 

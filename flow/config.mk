@@ -56,6 +56,10 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
+
+# Spare cells go in after the chains are stitched and the netlist repaired,
+# so that neither takes them, and before legalization places them
+export POST_RESIZE_TCL        = $(DESIGN_DIR)/spares.tcl
 export PRE_DETAIL_PLACE_TCL   = $(DESIGN_DIR)/channels.tcl
 export POST_DETAIL_PLACE_TCL  = $(DESIGN_DIR)/place_checks.tcl
 

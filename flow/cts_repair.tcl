@@ -10,6 +10,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
