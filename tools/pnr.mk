@@ -72,7 +72,7 @@ $(eval $(call flow_step,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.
 $(eval $(call flow_step,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG),do-3_1_place_gp_skip_io))
 $(eval $(call flow_step,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_CONFIG),do-3_2_place_iop))
 $(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) flow/scan_stitch.tcl,do-3_3_place_gp))
-$(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG),do-3_4_place_resized))
+$(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) flow/spares.tcl,do-3_4_place_resized))
 $(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_CONFIG) flow/channels.tcl flow/place_checks.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # Clock tree, routing and finishing. This tree builder spends skew on timing
