@@ -22,6 +22,26 @@ TOP_SIGNAL_LAYER = "Metal5"
 GRID_LAYER = "TopMetal1"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
+# Spare cells: gates of each cluster, the flop kind and the tie cells
+SPARE_PREFIX = "spare_"
+SPARE_GATES = {
+    "sg13g2_inv_1": 2,
+    "sg13g2_nand2_1": 2,
+    "sg13g2_nor2_1": 2,
+    "sg13g2_a22oi_1": 1,
+    "sg13g2_o21ai_1": 1,
+    "sg13g2_a21oi_1": 1,
+    "sg13g2_xnor2_1": 1,
+    "sg13g2_buf_2": 1,
+}
+SPARE_FLOP = "sg13g2_sdfrbpq_1"
+SPARE_FLOPS_PER_CLUSTER = 2
+SPARE_TIE_LOW = ("sg13g2_tielo", "L_LO")
+SPARE_TIE_HIGH = ("sg13g2_tiehi", "L_HI")
+SPARE_HIGH_PINS = {"RESET_B"}
+SPARE_AREA_SHARE = (0.01, 0.02)
+SPARE_DISTANCE = 250.0
+
 CLOCK_PORTS = {"clk_core", "clk_dac", "clk_adc", "hclk", "scan_clk"}
 SCAN_CLOCK = "scan_clk"
 
@@ -360,63 +380,77 @@ def check_layers(design, settings):
         ok("signals up to %s, %s for the grid only" % (TOP_SIGNAL_LAYER, GRID_LAYER))
 
 
-def check_chains(design, masters):
-    components = design["components"]
-    pin_net = {}
-    loads = defaultdict(list)
-    driver = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            if inst == "PIN":
-                pin_net[pin] = net
-                continue
-            pin_net[(inst, pin)] = net
-            direction = masters.get(components.get(inst, {}).get("master"), {}).get("pins", {}).get(pin, {}).get("direction")
-            if direction == "OUTPUT":
-                driver[net] = (inst, pin)
-            else:
-                loads[net].append((inst, pin))
-        for inst, pin in connections:
-            if inst == "PIN" and net not in driver:
-                driver[net] = ("PIN", pin)
+class Connections:
+    """Pins, drivers and loads of the placed netlist, and the clock ports
+    behind each clock net"""
 
-    def master_pins(inst):
-        return masters.get(components[inst]["master"], {}).get("pins", {})
+    def __init__(self, design, masters):
+        self.components = design["components"]
+        self.masters = masters
+        self.pin_net = {}
+        self.loads = defaultdict(list)
+        self.driver = {}
+        self.clock_cache = {}
+        for net, connections in design["nets"].items():
+            for inst, pin in connections:
+                if inst == "PIN":
+                    self.pin_net[pin] = net
+                    continue
+                self.pin_net[(inst, pin)] = net
+                if self.master_pins(inst).get(pin, {}).get("direction") == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+            for inst, pin in connections:
+                if inst == "PIN" and net not in self.driver:
+                    self.driver[net] = ("PIN", pin)
 
-    def is_buffer(inst):
-        return re.match(r"sg13g2_(buf|dlygate)", components[inst]["master"]) is not None
+    def master_pins(self, inst):
+        return self.masters.get(self.components.get(inst, {}).get("master"), {}).get("pins", {})
 
-    def is_sequential(inst):
-        return re.match(r"sg13g2_(s?df|dl|lgcp|slgcp)|RM_", components[inst]["master"]) is not None
+    def is_buffer(self, inst):
+        return re.match(r"sg13g2_(buf|dlygate)", self.components[inst]["master"]) is not None
 
-    clock_cache = {}
+    def is_sequential(self, inst):
+        return re.match(r"sg13g2_(s?df|dl|lgcp|slgcp)|RM_", self.components[inst]["master"]) is not None
 
-    def clock_ports(net, depth=0):
-        if net in clock_cache:
-            return clock_cache[net]
-        clock_cache[net] = set()
+    def clock_ports(self, net, depth=0):
+        if net in self.clock_cache:
+            return self.clock_cache[net]
+        self.clock_cache[net] = set()
         found = set()
-        source = driver.get(net)
+        source = self.driver.get(net)
         if source and source[0] == "PIN":
             found = {source[1]} & CLOCK_PORTS
         elif source and depth < 40:
             inst = source[0]
-            pins = master_pins(inst)
+            pins = self.master_pins(inst)
             clocked = [p for p, info in pins.items() if info["use"] == "CLOCK" and info["direction"] == "INPUT"]
-            if is_sequential(inst) and not re.match(r"sg13g2_s?lgcp", components[inst]["master"]):
+            if self.is_sequential(inst) and not re.match(r"sg13g2_s?lgcp", self.components[inst]["master"]):
                 found = set()
             else:
                 inputs = clocked or [p for p, info in pins.items() if info["direction"] == "INPUT"]
                 for pin in inputs:
-                    if (inst, pin) in pin_net:
-                        found |= clock_ports(pin_net[(inst, pin)], depth + 1)
-        clock_cache[net] = found
+                    if (inst, pin) in self.pin_net:
+                        found |= self.clock_ports(self.pin_net[(inst, pin)], depth + 1)
+        self.clock_cache[net] = found
         return found
 
-    def domain(inst):
-        ports = clock_ports(pin_net.get((inst, "CLK"), ""))
+    def domain(self, inst):
+        ports = self.clock_ports(self.pin_net.get((inst, "CLK"), ""))
         functional = ports - {SCAN_CLOCK}
         return next(iter(functional)) if len(functional) == 1 and SCAN_CLOCK in ports else None
+
+
+def check_chains(design, masters, connections):
+    components = design["components"]
+    pin_net = connections.pin_net
+    loads = connections.loads
+    driver = connections.driver
+    master_pins = connections.master_pins
+    is_buffer = connections.is_buffer
+    is_sequential = connections.is_sequential
+    domain = connections.domain
 
     def through_buffers(net):
         # Loads of a net, looking through buffers
@@ -448,7 +482,9 @@ def check_chains(design, masters):
             net = pin_net.get((source[0], "A"))
         return None
 
-    scan_flops = [name for name, c in components.items() if "SCD" in masters.get(c["master"], {}).get("pins", {})]
+    # Spare flops stay off the chains, which check_spares confirms
+    scan_flops = [name for name, c in components.items()
+                  if "SCD" in masters.get(c["master"], {}).get("pins", {}) and not name.startswith(SPARE_PREFIX)]
     stitched = [name for name in scan_flops if (name, "SCD") in pin_net]
     if not stitched:
         fail("chains: %d scan flops, none stitched" % len(scan_flops))
@@ -543,6 +579,137 @@ def check_chains(design, masters):
         ok("scan enables: all %d scan flops driven by scan_en and test_mode" % len(flops_se))
 
 
+def centre(component, masters):
+    width, height = masters.get(component["master"], {}).get("size", (0.0, 0.0))
+    return component["x"] + width / 2, component["y"] + height / 2
+
+
+def check_spares(design, masters, connections, cell_area):
+    components = design["components"]
+    spares = {name: c for name, c in components.items() if name.startswith(SPARE_PREFIX)}
+    if not spares:
+        fail("spares: no cell named %s*" % SPARE_PREFIX)
+        return
+    clusters = sorted(set(re.match(r"(%sc\d+)_" % SPARE_PREFIX, name).group(1) for name in spares
+                          if re.match(r"%sc\d+_" % SPARE_PREFIX, name)))
+    ties = {SPARE_TIE_LOW[0], SPARE_TIE_HIGH[0]}
+
+    # Kinds and counts
+    counts = defaultdict(int)
+    for component in spares.values():
+        counts[component["master"]] += 1
+    problems = []
+    for master, per_cluster in SPARE_GATES.items():
+        if counts[master] != per_cluster * len(clusters):
+            problems.append("%d %s, %d expected" % (counts[master], master, per_cluster * len(clusters)))
+    if counts[SPARE_FLOP] < SPARE_FLOPS_PER_CLUSTER * len(clusters):
+        problems.append("%d %s, at least %d expected" % (counts[SPARE_FLOP], SPARE_FLOP,
+                                                         SPARE_FLOPS_PER_CLUSTER * len(clusters)))
+    others = sorted(set(counts) - set(SPARE_GATES) - {SPARE_FLOP} - ties)
+    if others:
+        problems.append("kinds outside the mix: %s" % ", ".join(others))
+    unplaced = [name for name, c in spares.items() if c["x"] is None]
+    if unplaced:
+        problems.append("%d unplaced, such as %s" % (len(unplaced), unplaced[0]))
+    if problems:
+        fail("spares: " + "; ".join(problems))
+        return
+    ok("spares: %d clusters, %s" % (len(clusters), ", ".join(
+        "%s %d" % (master.replace("sg13g2_", ""), counts[master])
+        for master in list(SPARE_GATES) + [SPARE_FLOP] + sorted(ties))))
+
+    # Area share against the synthesized cell area
+    area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in spares.values())
+    share = area / cell_area
+    if SPARE_AREA_SHARE[0] <= share <= SPARE_AREA_SHARE[1]:
+        ok("spares: %.0f um2 with their tie cells, %.2f%% of the synthesized cell area" % (area, 100 * share))
+    else:
+        fail("spares: %.0f um2, %.2f%% of the synthesized cell area, outside %.0f%% to %.0f%%"
+             % (area, 100 * share, 100 * SPARE_AREA_SHARE[0], 100 * SPARE_AREA_SHARE[1]))
+
+    # Inputs on the spares' own tie cells, outputs open, flops on a clock root
+    untied = []
+    driven = []
+    unclocked = []
+    spare_flops = defaultdict(list)
+    for name, component in spares.items():
+        if component["master"] in ties:
+            continue
+        for pin, info in connections.master_pins(name).items():
+            if info["use"] in ("POWER", "GROUND"):
+                continue
+            net = connections.pin_net.get((name, pin))
+            if info["direction"] == "OUTPUT":
+                if net is not None and (connections.loads.get(net) or
+                                        any(p["net"] == net for p in design["pins"].values())):
+                    driven.append("%s/%s" % (name, pin))
+            elif pin == "CLK":
+                continue
+            else:
+                wanted = SPARE_TIE_HIGH if pin in SPARE_HIGH_PINS else SPARE_TIE_LOW
+                source = connections.driver.get(net)
+                if (source is None or not source[0].startswith(SPARE_PREFIX)
+                        or components[source[0]]["master"] != wanted[0] or source[1] != wanted[1]):
+                    untied.append("%s/%s" % (name, pin))
+        if component["master"] == SPARE_FLOP:
+            domain = connections.domain(name)
+            if domain is None:
+                unclocked.append(name)
+            else:
+                spare_flops[domain].append(centre(component, masters))
+    flops = sum(len(positions) for positions in spare_flops.values())
+    if untied:
+        fail("spares: %d inputs not on a spare tie cell, such as %s" % (len(untied), ", ".join(untied[:3])))
+    else:
+        ok("spares: every input on a spare tie cell, scan data and enable of the flops included")
+    if driven:
+        fail("spares: %d outputs drive a load, such as %s" % (len(driven), ", ".join(driven[:3])))
+    else:
+        ok("spares: every output open")
+    if unclocked:
+        fail("spares: %d flops on no single clock root, such as %s" % (len(unclocked), unclocked[0]))
+    else:
+        ok("spares: %d flops off the chains, clocked at their roots: %s" % (
+            flops, ", ".join("%s %d" % (d, len(p)) for d, p in sorted(spare_flops.items()))))
+
+    # Longest wire from a register to the nearest spare of each kind, a
+    # spare flop counting only for registers of its own domain
+    positions = defaultdict(list)
+    for component in spares.values():
+        if component["master"] in SPARE_GATES:
+            positions[component["master"]].append(centre(component, masters))
+    registers = defaultdict(list)
+    for name, component in components.items():
+        if (name.startswith(SPARE_PREFIX) or component["x"] is None
+                or not re.match(r"sg13g2_s?df", component["master"])):
+            continue
+        ports = connections.clock_ports(connections.pin_net.get((name, "CLK"), "")) - {SCAN_CLOCK}
+        registers[next(iter(ports)) if len(ports) == 1 else "unknown"].append(centre(component, masters))
+
+    def farthest(points, spares_of_kind):
+        if not spares_of_kind:
+            return float("inf")
+        return max(min(abs(x - sx) + abs(y - sy) for sx, sy in spares_of_kind) for x, y in points)
+
+    kinds = list(SPARE_GATES) + [SPARE_FLOP]
+    print("     %-10s %9s  %s" % ("domain", "registers", "  ".join("%8s" % k.replace("sg13g2_", "")[:8] for k in kinds)))
+    worst = 0.0
+    over = []
+    for domain, points in sorted(registers.items()):
+        row = [farthest(points, positions[kind]) for kind in SPARE_GATES]
+        row.append(farthest(points, spare_flops.get(domain, [])))
+        print("     %-10s %9d  %s" % (domain, len(points), "  ".join("%8.1f" % d for d in row)))
+        for kind, distance in zip(kinds, row):
+            worst = max(worst, distance)
+            if distance > SPARE_DISTANCE or domain == "unknown":
+                over.append("%s %s %.1f um" % (domain, kind.replace("sg13g2_", ""), distance))
+    if over:
+        fail("spares: beyond %.0f um of a register, or a register of no domain: %s"
+             % (SPARE_DISTANCE, ", ".join(over[:6])))
+    else:
+        ok("spares: every register within %.1f um of a spare of each kind, limit %.0f um" % (worst, SPARE_DISTANCE))
+
+
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
@@ -567,7 +734,9 @@ def main():
     check_pins(design)
     check_layers(design, settings)
     if args.stage == "place":
-        check_chains(design, masters)
+        connections = Connections(design, masters)
+        check_chains(design, masters, connections)
+        check_spares(design, masters, connections, cell_area)
 
     print("%d passed, %d failed" % (len(passes), len(failures)))
     return 1 if failures else 0
