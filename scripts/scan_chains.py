@@ -525,6 +525,8 @@ def main():
     parser.add_argument("--cells", action="append", required=True, help="cell model file")
     parser.add_argument("--unscanned", action="append", default=[],
                         help="instance pattern of flops that are left off the chains by design")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="instance pattern of spare scan flops, which must stay off the chains")
     parser.add_argument("--report", help="stitch report for a cross-check")
     parser.add_argument("--out", required=True, help="folder for the chain table and include")
     arguments = parser.parse_args()
@@ -573,7 +575,13 @@ def main():
     for flop, ports in sorted(owner.items()):
         if len(ports) > 1:
             faults.append(f"flop {display(flop)} is on chains {', '.join(map(str, ports))}")
-    missing = sorted(scan_flops - set(owner))
+    spares = {n for n in scan_flops
+              if any(fnmatch.fnmatchcase(display(n), p) for p in arguments.spare)}
+    for flop in sorted(spares & set(owner)):
+        faults.append(f"spare flop {display(flop)} is on chain {owner[flop][0]}")
+    if arguments.spare and not spares:
+        faults.append(f"no spare flop matches {', '.join(arguments.spare)}")
+    missing = sorted(scan_flops - spares - set(owner))
     for flop in missing[:20]:
         faults.append(f"flop {display(flop)} is on no chain")
     if len(missing) > 20:
@@ -597,11 +605,11 @@ def main():
     os.makedirs(arguments.out, exist_ok=True)
     port_width = netlist.port_widths["scan_out"]
     write_include(os.path.join(arguments.out, "scan_chains.svh"), arguments.netlist,
-                  chains, domains, len(scan_flops), port_width)
+                  chains, domains, len(scan_flops - spares), port_width)
     write_table(os.path.join(arguments.out, "chains.txt"), chains, domains)
 
     # Summary
-    summary = [f"chains {len(chains)}, scan flops {len(scan_flops)}, "
+    summary = [f"chains {len(chains)}, scan flops {len(scan_flops - spares)}, spare flops {len(spares)}, "
                f"flops left off by design {len(allowed)}, unused scan port pairs {len(unused)}"]
     for port, source in unused:
         summary.append(f"scan_out[{port}] is driven by {source}")
