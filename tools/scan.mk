@@ -23,11 +23,12 @@ SCAN_MODELS      := $(SCAN_CELLS)/sg13g2_stdcell.v $(SCAN_CELLS)/sg13g2_udp.v $(
 # reset synchronizer would reset its domain, so their flops are left off the
 # chains
 SCAN_UNSCANNED   := u_core_occ.* u_dac_occ.* u_core_reset.* u_dac_reset.* u_adc_reset.*
+SCAN_SPARES      := spare_*
 
 # $(1) netlist, $(2) folder for the chain table
 define scan_extract
 	$(PYTHON) scripts/scan_chains.py --netlist $(1) $(addprefix --cells ,$(SCAN_CELL_MODELS)) \
-		$(foreach pattern,$(SCAN_UNSCANNED),--unscanned '$(pattern)') --report $(SCAN_REPORT) --out $(2)
+		$(foreach pattern,$(SCAN_UNSCANNED),--unscanned '$(pattern)') $(foreach pattern,$(SCAN_SPARES),--spare '$(pattern)') --report $(SCAN_REPORT) --out $(2)
 endef
 
 # -----------------------------------------------------------------------------
