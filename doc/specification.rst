@@ -889,6 +889,85 @@ from the TopMetal1 straps, which cross the stripes, and puts no Metal5 power
 over the macros (DR-10). The static IR drop must stay at or below 2.5% of the
 supply on each rail.
 
+The TopMetal1 straps are 4.40 µm wide at a pitch of 30.24 µm. At the
+2.20 µm of R08 the layer held 14.6% of the die against the kit's minimum of
+25%, and it carries no signals, so the straps were widened in place of fill
+between them. The wider straps also lower the grid's resistance, and they
+keep the same centres, so the feed points under the chip top's TopMetal2
+straps stay where they were.
+
+7.5 Spare cells
+---------------
+
+Spare cells stand in clusters over the logic band, so that a later
+metal-only change can use them without new base layers. Each cluster holds
+the gates that the synthesized netlist uses most and scan flops, as listed
+below. Clusters are placed by query on the placed registers: one cluster
+for each 300 µm square of the grid that holds registers, and more wherever a
+register is over 225 µm from a cluster. The limit that the floorplan check
+holds is 250 µm, measured as Manhattan distance from every register of a
+clock domain to the nearest spare of each kind (for flops, a spare on the
+same domain). The area share is kept between 1% and 2% of the synthesized
+cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cell
+     - Per cluster
+     - Note
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - Inputs tied low through tie cells
+   * - ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_xnor2_1``, ``sg13g2_buf_2``
+     - 1 each
+     - Inputs tied low through tie cells
+   * - ``sg13g2_sdfrbpq_1``
+     - 2, and 1 for each further domain with 8 or more registers near
+     - Clock pin on the domain's clock root, data, scan data and scan
+       enable tied low, reset tied high, on no scan chain
+
+Every spare instance and tie net is named ``spare_c<N>_...``, outputs are
+left open, and the cells are kept from timing repair. They are added in the
+placement step, after scan stitching and before the clock tree, so they sit
+in the base layers and their flops are sinks of the clock trees. The count
+of the layout is given in section 10.4.
+
+7.6 Fill and density
+--------------------
+
+The kit's density rules ask for 35% to 55% of Activ, 15% of GatPoly, 35% to
+60% of Metal1 to Metal5 and 25% to 70% of TopMetal1, over the die and in
+800 µm windows (25% at least in a window for the metals). The die splits
+into the SRAMs (29.4%), the cell rows (69.1%) and open margins (1.5%), so
+the rows must carry nearly all of the shortfall. R08 measured Activ 32.5%,
+Metal1 29.5%, Metal2 24.9%, Metal3 28.0%, Metal4 33.5%, Metal5 32.4% and
+TopMetal1 14.6%, with Metal2 and Metal3 under 25% in windows over the logic.
+
+Fill added to the GDS may put no device layer over a cell, and the open
+margins are too small to lift Activ by 2.5 points, so Activ comes from cells.
+The row gaps take decoupling cells (``sg13g2_decap_8`` and ``_4``) before
+detailed routing, with filler cells only in gaps of fewer than four sites.
+They add Activ and GatPoly and also decouple the supply.
+
+The metals are filled by the flow's fill step with squares of 5, 3, 2 and
+1 µm, from the largest down. Metal1 to Metal3 keep 0.45 µm to drawn shapes
+and between squares, Metal4 and Metal5 keep 1.0 µm to drawn shapes and
+0.5 µm between squares. With 1.0 µm on Metal2, a trial on R08 reached only
+34.9%, below the minimum.
+
+The sign-off extraction does not see the fill, so its effect was measured
+by extracting the routed layout with the fill grounded, which bounds the
+capacitance that floating fill can add. Grounded fill cost 0.025 ns of setup
+on the SRAM read path and moved the hold of the clock trees. The fill step
+therefore removes fill within 2.0 µm of every wire of the SRAM read nets (from
+``A_DOUT`` through up to four cells to the first register), on the same layer
+and the layers above and below, and within 1.0 µm of every clock wire on its
+own layer. A band of 2.0 µm around the clock wires on all three layers left
+no loss, but took Metal2 and Metal3 under 35%.
+
 8 Clocking
 ==========
 

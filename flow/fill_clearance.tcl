@@ -71,6 +71,30 @@ for {set level 0} {$level < $cone_depth && [llength $frontier] > 0} {incr level}
     set frontier $next
 }
 
+# Nets of the slowest paths
+# Every net on the worst path into each of the slowest endpoints, with
+# parasitics estimated from the placement, since the fill step has no
+# extraction of its own.
+set critical_slack_ns 1.0
+set critical_paths    2000
+estimate_parasitics -placement
+set critical_nets 0
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count $critical_paths \
+                  -endpoint_path_count 1 -slack_max $critical_slack_ns] {
+    foreach point [get_property $path points] {
+        set net [get_nets -quiet -of_objects [get_property $point pin]]
+        if {$net == ""} {
+            continue
+        }
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net != "NULL" && ![info exists clear_nets($db_net)] && [$db_net getSigType] != "CLOCK"} {
+            set clear_nets($db_net) read
+            incr critical_nets
+        }
+    }
+}
+puts "fill_clearance: $critical_nets nets of paths under $critical_slack_ns ns of setup slack"
+
 # Clock nets
 set clock_nets 0
 foreach net [$block getNets] {
