@@ -224,3 +224,13 @@ needs   = [
     "build/flow/3_place.def",
     "build/flow/results/ihp-sg13g2/field_regulator/base/1_2_yosys.v",
 ]
+
+[[fault]]
+name    = "east_spares_moved"
+build   = "python3 tests/faults/move_east_spares.py"
+command = "make check-floorplan-built"
+says    = "spares: beyond 250 um of a register"
+needs   = [
+    "build/flow/3_place.def",
+    "build/flow/results/ihp-sg13g2/field_regulator/base/1_2_yosys.v",
+]
