@@ -39,6 +39,9 @@ R07    2026-12-21  GDS and whole sign-off     +0.330        +0.875        0.000 
 R08    2026-12-22  GDS and whole sign-off     +0.447        +0.737        0.000       7 edges   0     975,265          layout of record; frame
                    from a clean clone                                                                                   gaps and DAC reset gate
                    (hold +0.092)                                                                                        in the RTL; die frozen
+R09    2026-12-22  GDS and partial sign-off   +0.434        +0.835        0.000       1 track   0     975,265          density fill, decoupling
+                   (hold +0.070)                                                                                        cells, spare cells, wider
+                                                                                                                        TopMetal1 straps
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 
 The sign-off command's figures of the last whole run are kept in
