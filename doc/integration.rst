@@ -624,11 +624,66 @@ to later work.
   top.
 - The fault coverage of the scan chains. No pattern generator has been run,
   and the scan shift simulation holds the functional clocks still.
-- The kit's density rules. They fail on the filled block of R08 (Activ 32.5%
-  with no Activ fill, Metal1 29.5%, Metal2 24.9%, Metal3 28.0%, Metal4 33.5%
-  and Metal5 32.4% against 35%, Metal2 and Metal3 under 25% in some 800 µm
-  windows over the logic, TopMetal1 14.6% against 25% and TopMetal2 0%). The
-  chip's fill cannot reach inside the block, so Activ and the lower metals
-  need more fill in the block's own flow before tape-out.
+- The kit's density rules on the released layout. They fail on the filled
+  block of R08 (Activ 32.5% with no Activ fill, Metal1 29.5%, Metal2 24.9%,
+  Metal3 28.0%, Metal4 33.5% and Metal5 32.4% against 35%, Metal2 and Metal3
+  under 25% in some 800 µm windows over the logic, TopMetal1 14.6% against
+  25% and TopMetal2 0%). The layout of section 9 meets them on every layer
+  but TopMetal2.
 - Current density in the grid and the signal wires.
 - Routing of the top against the LEF abstract.
+
+9 Fill and spare cells of the next layout
+=========================================
+
+Layout R09 carries the block's own fill and spare cells. It has not yet had
+the whole sign-off, so the views in views/ are still those of R08, and the
+figures below are R09's own.
+
+The row gaps hold decoupling cells (``sg13g2_decap_8`` and ``_4``), which
+bring Activ to 36.9%. Metal1 to Metal5 carry square fill in the block's top
+cell, kept clear of the SRAM read nets, the slowest paths and the clock
+nets. The TopMetal1 straps are 4.40 µm wide on the centres given in
+section 6, so the feed points do not move. The density that the top can
+count on over the block is listed below, measured on the filled GDS of R09
+over the die and in 800 µm windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Die
+     - Lowest window
+     - Kit's rule
+   * - Activ
+     - 36.9%
+     - 26.7%
+     - 35% to 55%
+   * - GatPoly
+     - 23.8%
+     - 16.6%
+     - 15% or more
+   * - Metal1 to Metal5
+     - 35.9% to 42.6%
+     - 28.4% to 31.8%
+     - 35% to 60%
+   * - TopMetal1
+     - 28.9%
+     - 22.3%
+     - 25% to 70%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - the top's fill
+
+Spare cells stand in 67 clusters over the logic band, 737 gates, 154 scan
+flops and 336 tie cells in all (1.9% of the cell area), so that every
+register lies within 250 µm of a spare of each kind. A metal-only change
+finds them by the name prefix ``spare_c<N>_``, for example with
+``get_cells spare_*`` in the timing tool or by the DEF component names. Their
+inputs are tied low through their own tie cells (the flops' reset high) and
+their outputs are open, so a change cuts a tie net and connects the pin.
+The spare flops are clocked at their domain's clock root and stand on no
+scan chain.
+

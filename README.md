@@ -52,6 +52,13 @@ ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 notes for the chip top, with the hand-off views in [views/](views), are in
 [doc/integration.rst](doc/integration.rst).
 
+## Releases
+
+| Release | Commit | Layout | What changed |
+|---|---|---|---|
+| 1.0 | `7dd46dc` | R08 | first signed-off release, density rules off |
+| 1.1 | not made | R09 | fill to the kit's density rules (TopMetal2 left to the top), spare cells, wider TopMetal1 straps; the whole sign-off of R09 has not been run |
+
 ## Status
 
 **Release 1.0** is commit `7dd46dc`. On that commit, in the same clean clone
@@ -84,12 +91,18 @@ committed hand-off views and the planted faults of the project's own checks.
 
 Open and not checked here:
 
-- The kit's density rules fail on the filled block, and the option stays off
-  in the sign-off configuration with the figures beside it. The flow places
-  no Activ fill (Activ 32.5% against 35%), the metal fill leaves Metal1 to
-  Metal5 at 25% to 34% against 35%, and TopMetal1 carries only the straps
-  (14.6% against 25%), in R08 as in R07. Activ and the lower metals need more
-  fill in the block's own flow before tape-out.
+- The kit's density rules fail on R08, the layout of release 1.0. The next
+  layout, R09 ([runs/R09.rst](runs/R09.rst)), adds decoupling cells in the
+  row gaps, denser metal fill kept clear of the critical and clock nets,
+  wider TopMetal1 straps and 67 clusters of spare cells. It meets every
+  density rule but TopMetal2's, which belongs to the chip top, so the option
+  stays off in the sign-off configuration with that reason. R09 passed the
+  sign-off command's placement, structure, electrical, slack and clock
+  checks, equivalence, the floorplan check and the scan shift simulation,
+  but its whole sign-off (record and release runs) has not been run, so
+  release 1.1 is not made. Its worst setup slack at sign-off is +0.079 ns,
+  0.29 ns less than R08's, on a path of the update engine whose wires the
+  flow's extraction underestimates.
 - No pattern generator has been run, so the fault coverage of the chains is
   not known, and the scan shift simulation holds the functional clocks still.
 - The top's timing with the hand-off views has not been run.
