@@ -1002,7 +1002,8 @@ synchronizers, so that synthesis can gate the registers with a reset
 (section 9.6). R07 keeps the scan port buffers out of timing repair, ends
 the metal fill on TopMetal1 and times the ADC and host pins against
 ``scan_clk`` in the layout. R08 places the RTL with the frame-gap capture and
-the reset gate of ``dac_data`` in the frozen die, and is the layout of record.
+the reset gate of ``dac_data`` in the frozen die, and is the layout of record. R09 adds decoupling cells,
+density fill, spare cells and wider TopMetal1 straps.
 
 9.1 Outline
 -----------
@@ -1452,9 +1453,11 @@ IR drop) are part of sign-off.
 10.4 Results to date
 --------------------
 
-The flow has run from synthesis to GDS, and R08 is the layout of record. Its
-results, with those of the OCC and four-state simulations on the RTL, are
-listed below. Setup is timed at the slow corner with 5% OCV, and the routed
+The flow has run from synthesis to GDS, and R08 is the layout of record. R09
+adds the decoupling cells, the fill and 67 clusters of spare cells (737
+gates, 154 flops and 336 tie cells, 18,418 µm²), and its figures stand in its
+run record until its whole sign-off has run. The results of R08, with those
+of the OCC and four-state simulations on the RTL, are listed below. Setup is timed at the slow corner with 5% OCV, and the routed
 figures come from the flow's own timing of each mode on the extracted design.
 
 .. list-table::
