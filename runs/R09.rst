@@ -133,6 +133,18 @@ TopMetal1   14.59%      28.88%      22.3%             25% to 70%
 TopMetal2   0.00%       0.00%       0.0%              25% to 70%
 ==========  ==========  ==========  ================  ==========
 
+The drc check of the sign-off command, run alone with the density option on
+and the extra rules off on the same GDS, ran 590 rules and failed only the
+TopMetal2 rule, which the chip top meets with its own fill. Its density
+lines equal the figures above, and the sign-off configuration keeps the
+option off with this reason.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1224 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1279.92, 799.47) in field_regulator
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
 The sign-off extraction does not see the fill: the SPEF with the fill in the
 database equals the one without it (``make fill-timing``). Grounded fill, the
 upper bound on what floating fill adds, gave the changes below, against the

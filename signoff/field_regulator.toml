@@ -66,13 +66,22 @@ uncertainty_ns = [0.05, 0.16]
 # Decks
 # -----------------------------------------------------------------------------
 
-# The kit's density rules stay off, because the filled block fails them (drc
-# check alone with density on, layouts of R07 and R08). The flow places no
-# Activ fill, so Activ is 32.5% of the block against a minimum of 35%. The
-# metal fill leaves Metal1 to Metal5 at 25% to 34% against 35%, and Metal2
-# and Metal3 under 25% in some 800 um windows over the logic. TopMetal1 holds
-# only the grid straps (14.6% against 25%), and TopMetal2 belongs to the chip
-# top (0%).
+# The kit's density rules stay off only because TopMetal2, which belongs to
+# the chip top, is empty over the block. The drc check alone with density on
+# and the extra rules off, on the filled layout of R09, failed one rule,
+# TM2.c (TopMetal2 0.00% against 25%), and passed every other rule, with no
+# other marker. Global density, R08 then R09, against the kit's minimum:
+#   Activ      32.48%  36.94%   35%
+#   GatPoly    22.60%  23.83%   15%
+#   Metal1     29.47%  41.74%   35%
+#   Metal2     24.88%  36.28%   35%
+#   Metal3     27.95%  35.95%   35%
+#   Metal4     33.50%  38.68%   35%
+#   Metal5     32.43%  42.55%   35%
+#   TopMetal1  14.59%  28.88%   25%
+#   TopMetal2   0.00%   0.00%   25%
+# R08 also had Metal2 and Metal3 under 25% in some 800 um windows, and R09
+# has no window marker.
 [decks]
 density = false
 
