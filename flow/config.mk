@@ -84,7 +84,13 @@ export LAYOUT_SDC_FILE     = $(SDC_FILE)
 # SRAM inputs hold for up to 1.05 ns, and their extracted wires come out
 # shorter than the estimate, so hold is repaired with a margin
 export HOLD_SLACK_MARGIN   = 0.1
-export SETUP_SLACK_MARGIN  = 0.0
+
+# Estimates take the sign-off's corners (layer_rc.tcl), so repairs aim at
+# the sign-off's slack. Setup is repaired to 0.3 ns, close to the margin of
+# R08 (+0.370 ns), so that extraction after routing, fill and the change from
+# estimates to routed wires stay within it.
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
+export SETUP_SLACK_MARGIN    = 0.3
 
 # -----------------------------------------------------------------------------
 # Routing

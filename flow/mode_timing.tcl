@@ -25,7 +25,9 @@ switch $::env(TIMING_CORNER) {
 
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
-source $platform/setRC.tcl
+# Wire values of the flow at this corner (layer_rc.tcl)
+set ::env(LAYER_RC_CORNER) $::env(TIMING_CORNER)
+source flow/layer_rc.tcl
 if {[info exists ::env(TIMING_EXTRACTION_RULES)]} {
     # Extracted parasitics reach the timer only through a SPEF
     set spef [file rootname [file normalize $::env(TIMING_REPORT)]].spef

@@ -13,7 +13,9 @@ read_liberty $::env(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V
 
 read_sdc $::env(TIMING_SDC)
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+# Wire values of the flow's slow corner (layer_rc.tcl)
+set ::env(LAYER_RC_CORNER) slow
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------

@@ -32,7 +32,9 @@ read_sdc $::env(SCAN_SDC)
 # -----------------------------------------------------------------------------
 
 # Extracted parasitics reach the timer only through a SPEF
-source $platform/setRC.tcl
+# Cut resistances of the flow (layer_rc.tcl)
+set ::env(LAYER_RC_CORNER) $::env(SCAN_CORNER)
+source flow/layer_rc.tcl
 set spef [file rootname [file normalize $::env(SCAN_SDF)]].spef
 extract_parasitics -ext_model_file $::env(SCAN_EXTRACTION_RULES)
 write_spef $spef

@@ -101,7 +101,9 @@ switch $corner {
 
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-source $platform/setRC.tcl
+# Wire values of the flow at this corner (flow/layer_rc.tcl)
+set ::env(LAYER_RC_CORNER) $corner
+source flow/layer_rc.tcl
 if {[info exists ::env(CLOCK_EXTRACTION_RULES)]} {
     # Extracted parasitics reach the timer only through a SPEF
     set spef [file rootname [file normalize $::env(CLOCK_ROWS)]].spef
