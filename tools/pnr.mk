@@ -62,18 +62,21 @@ $(FLOW_FILL_CONFIG): scripts/fill_layers.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/fill_layers.py --out $@
 
+# Every step loads the wire values of layer_rc.tcl
+FLOW_SETTINGS := $(FLOW_CONFIG) flow/layer_rc.tcl
+
 FLOW_SCRIPTS_FLOORPLAN := flow/floorplan.tcl flow/pins.tcl flow/tracks.tcl flow/scan_swap.tcl
 
-$(eval $(call flow_step,1_synth,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG),do-yosys do-1_synth))
-$(eval $(call flow_step,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_CONFIG) $(FLOW_SCRIPTS_FLOORPLAN),do-2_1_floorplan))
-$(eval $(call flow_step,2_2_floorplan_macro,$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_1_floorplan.sdc $(FLOW_CONFIG) flow/floorplan.tcl,do-2_2_floorplan_macro))
-$(eval $(call flow_step,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_CONFIG),do-2_3_floorplan_tapcell))
-$(eval $(call flow_step,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_CONFIG) flow/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
-$(eval $(call flow_step,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG),do-3_1_place_gp_skip_io))
-$(eval $(call flow_step,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_CONFIG),do-3_2_place_iop))
-$(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) flow/scan_stitch.tcl,do-3_3_place_gp))
-$(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_CONFIG) flow/spares.tcl,do-3_4_place_resized))
-$(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_CONFIG) flow/channels.tcl flow/place_checks.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call flow_step,1_synth,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS),do-yosys do-1_synth))
+$(eval $(call flow_step,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_SETTINGS) $(FLOW_SCRIPTS_FLOORPLAN),do-2_1_floorplan))
+$(eval $(call flow_step,2_2_floorplan_macro,$(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_1_floorplan.sdc $(FLOW_SETTINGS) flow/floorplan.tcl,do-2_2_floorplan_macro))
+$(eval $(call flow_step,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macro.odb $(FLOW_SETTINGS),do-2_3_floorplan_tapcell))
+$(eval $(call flow_step,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_SETTINGS) flow/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call flow_step,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS),do-3_1_place_gp_skip_io))
+$(eval $(call flow_step,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_SETTINGS),do-3_2_place_iop))
+$(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) flow/scan_stitch.tcl,do-3_3_place_gp))
+$(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) flow/spares.tcl,do-3_4_place_resized))
+$(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_SETTINGS) flow/channels.tcl flow/place_checks.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 
 # Clock tree, routing and finishing. This tree builder spends skew on timing
 # unless -max_skew bounds it, so its arguments are given here in full, with
@@ -84,11 +87,11 @@ PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -sink_clustering_size
 
 FLOW_SCRIPTS_CTS := flow/clock_roots.tcl flow/cts_repair.tcl
 
-$(eval $(call flow_step,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_CONFIG) $(FLOW_SCRIPTS_CTS),CTS_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts))
-$(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_CONFIG) flow/global_route.tcl,do-5_1_grt))
-$(eval $(call flow_step,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_CONFIG) flow/decaps.tcl,do-5_2_route))
-$(eval $(call flow_step,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb $(FLOW_CONFIG),do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call flow_step,6_1_fill,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_CONFIG) $(FLOW_FILL_CONFIG) flow/fill_clearance.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call flow_step,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_SCRIPTS_CTS),CTS_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts))
+$(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS) flow/global_route.tcl,do-5_1_grt))
+$(eval $(call flow_step,5_2_route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_SETTINGS) flow/decaps.tcl,do-5_2_route))
+$(eval $(call flow_step,5_3_fillcell,$(FLOW_RESULTS)/5_2_route.odb $(FLOW_SETTINGS),do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call flow_step,6_1_fill,$(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_SETTINGS) $(FLOW_FILL_CONFIG) flow/fill_clearance.tcl,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
 # Files that a step writes beside its database
 $(FLOW_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_RESULTS)/1_synth.odb
@@ -137,7 +140,7 @@ TIMING_MODES := func capture shift
 TIMING_DIR   := $(FLOW_WORK)/timing
 
 $(TIMING_DIR)/%.txt: $(FLOW_RESULTS)/3_5_place_dp.odb constraints/%.sdc constraints/common.sdc \
-		constraints/functional.sdc flow/placed_timing.tcl
+		constraints/functional.sdc flow/placed_timing.tcl flow/layer_rc.tcl
 	@mkdir -p $(TIMING_DIR)
 	PLACED_DB=$< PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TIMING_SDC=constraints/$*.sdc \
 		TIMING_REPORT=$@.new TIMING_PATHS=$(TIMING_DIR)/$*_paths.txt \
@@ -216,7 +219,7 @@ STAGE_RCX_final := TIMING_EXTRACTION_RULES=$(RCX_RULES) CLOCK_EXTRACTION_RULES=$
 # $(1) stage, $(2) mode, $(3) corner
 define mode_timing
 $(FLOW_WORK)/timing_$(1)/$(2)_$(3).txt: $(STAGE_DB_$(1)) constraints/$(2).sdc constraints/common.sdc \
-		constraints/functional.sdc flow/mode_timing.tcl
+		constraints/functional.sdc flow/mode_timing.tcl flow/layer_rc.tcl
 	@mkdir -p $$(dir $$@)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_DB=$$< TIMING_SDC=constraints/$(2).sdc \
 		TIMING_CORNER=$(3) TIMING_REPORT=$$@.new TIMING_PATHS=$$(basename $$@)_paths.txt $(STAGE_RCX_$(1)) \
@@ -225,7 +228,7 @@ $(FLOW_WORK)/timing_$(1)/$(2)_$(3).txt: $(STAGE_DB_$(1)) constraints/$(2).sdc co
 	mv $$@.new $$@
 
 $(FLOW_WORK)/clock_$(1)/$(2)_$(3).rows: $(STAGE_DB_$(1)) constraints/$(2).sdc constraints/common.sdc \
-		constraints/functional.sdc scripts/clock_table.tcl
+		constraints/functional.sdc scripts/clock_table.tcl flow/layer_rc.tcl
 	@mkdir -p $$(dir $$@)
 	CLOCK_STEP=measure PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CLOCK_DB=$$< CLOCK_MODE=$(2) \
 		CLOCK_CORNER=$(3) CLOCK_ROWS=$$@.new $(STAGE_RCX_$(1)) \

@@ -41,7 +41,7 @@ SCAN_CORNERS     ?= fast slow
 SCAN_MTM_fast    := min
 SCAN_MTM_slow    := max
 SCAN_MODE_SDC    := constraints/shift.sdc
-SCAN_DELAY_INPUTS = $(SCAN_DB) $(SCAN_MODE_SDC) constraints/common.sdc flow/scan_delays.tcl
+SCAN_DELAY_INPUTS = $(SCAN_DB) $(SCAN_MODE_SDC) constraints/common.sdc flow/scan_delays.tcl flow/layer_rc.tcl
 
 # The routed database is read here and never made, so it is not a
 # prerequisite. The SDF is written again when the content of the database,
