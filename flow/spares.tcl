@@ -34,7 +34,7 @@ set tie_low   sg13g2_tielo
 set tie_high  sg13g2_tiehi
 
 # Last cell ahead of each domain's tree, as in the clock root placement
-set clock_roots {
+set ::clock_roots {
     clk_core u_core_occ.u_mux.u_cell
     clk_dac  u_dac_occ.u_mux.u_cell
     clk_adc  u_adc_clock_mux.u_mux.u_cell
@@ -50,7 +50,10 @@ proc is_buffer {inst} {
     return [expr {$lib_cell ne "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter])}]
 }
 
-# Clock port behind a net, through buffers and inverters only
+# Clock domain behind a net: the clock port reached through buffers and
+# inverters, or the domain of the clock root cell (an OCC or test mux) that
+# drives it. A flop off the chains, such as a reset synchronizer's, is
+# clocked from the root cell, and finds its domain there.
 proc clock_port {net} {
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -60,6 +63,13 @@ proc clock_port {net} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set source [$iterm getInst]
+            }
+        }
+        if {$source ne ""} {
+            dict for {domain root} $::clock_roots {
+                if {[$source getName] eq $root} {
+                    return $domain
+                }
             }
         }
         if {$source eq "" || ![is_buffer $source]} {
@@ -143,7 +153,7 @@ foreach inst [$block getInsts] {
         set domain [$property getValue]
     } else {
         set domain [clock_port [[$inst findITerm CLK] getNet]]
-        if {![dict exists $clock_roots $domain]} {
+        if {![dict exists $::clock_roots $domain]} {
             set domain ""
         }
     }
@@ -238,7 +248,7 @@ set reach_clusters [expr {[llength $clusters] - $grid_clusters}]
 # A register whose domain has no spare flop within reach adds one to the
 # cluster nearest it
 set added_flops 0
-foreach domain [dict keys $clock_roots] {
+foreach domain [dict keys $::clock_roots] {
     while {1} {
         set flops [lmap cluster $clusters {
             if {$domain ni [lindex $cluster 5]} continue
@@ -314,7 +324,7 @@ foreach cluster $clusters {
 
     set index 0
     foreach domain $flop_domains {
-        set root [$block findInst [dict get $clock_roots $domain]]
+        set root [$block findInst [dict get $::clock_roots $domain]]
         if {$root eq "NULL"} {
             error "spares: no clock root for $domain"
         }
