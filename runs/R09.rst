@@ -38,24 +38,24 @@ of each mode on its extracted design. The sign-off figures of R09 come from
 ``signoff run --only slack,electrical,structure,placement,clocks`` on the
 layout in the working tree, not from a whole run.
 
-==============================================  ============  ============
-Figure                                          R08           R09
-==============================================  ============  ============
-Cells, synthesized                              64,783        64,783
-Spare cells (gates, flops, tie cells)           none          737, 154, 336
-Decoupling cells                                none          109,783
-Setup, ``clk_core``, slow, flow                 +0.447 ns     +0.434 ns
-Setup, ``clk_dac``, slow, flow                  +0.737 ns     +0.835 ns
-Hold, worst over clocks, modes, corners, flow   +0.092 ns     +0.070 ns
-Setup, worst over modes, slow, sign-off         +0.370 ns     +0.079 ns
-Hold, worst over modes, fast, sign-off          +0.071 ns     +0.070 ns
-Insertion delay, largest (clock table)          1.853 ns      1.763 ns
-Skew, largest (clock table)                     0.446 ns      0.442 ns
-Global route overflow after repair              7 edges       1 track
-Detailed route markers, antenna                 0, 0          0, 0
-Cell area after layout, sign-off                1,180,100 µm² 1,201,100 µm²
-Static IR drop, VDD and VSS                     0.11%, 0.12%  not run
-==============================================  ============  ============
+==============================================  ==============  ==============
+Figure                                          R08             R09
+==============================================  ==============  ==============
+Cells, synthesized                              64,783          64,783
+Spare cells (gates, flops, tie cells)           none            737, 154, 336
+Decoupling cells                                none            109,783
+Setup, ``clk_core``, slow, flow                 +0.447 ns       +0.434 ns
+Setup, ``clk_dac``, slow, flow                  +0.737 ns       +0.835 ns
+Hold, worst over clocks, modes, corners, flow   +0.092 ns       +0.070 ns
+Setup, worst over modes, slow, sign-off         +0.370 ns       +0.079 ns
+Hold, worst over modes, fast, sign-off          +0.071 ns       +0.070 ns
+Insertion delay, largest (clock table)          1.853 ns        1.763 ns
+Skew, largest (clock table)                     0.446 ns        0.442 ns
+Global route overflow after repair              7 edges         1 track
+Detailed route markers, antenna                 0, 0            0, 0
+Cell area after layout, sign-off                1,180,100 µm²   1,201,100 µm²
+Static IR drop, VDD and VSS                     0.11%, 0.12%    not run
+==============================================  ==============  ==============
 
 .. image:: R09/route.png
 
@@ -180,3 +180,7 @@ views were not run on R09, and the views in views/ are still those of R08.
 The spare-cell distance check of the floorplan check fails as planted by the
 new fault ``east_spares_moved`` (the sign-off command's faults check passed
 6 of 6 on R09). The power figure of the workload was not measured on R09.
+
+R10 (``R10.rst``) followed with the flow's wire estimates at the sign-off's
+corners, which restored the setup margin that R09 had lost, and is the layout
+of record.

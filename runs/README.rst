@@ -42,6 +42,10 @@ R08    2026-12-22  GDS and whole sign-off     +0.447        +0.737        0.000 
 R09    2026-12-22  GDS and partial sign-off   +0.434        +0.835        0.000       1 track   0     975,265          density fill, decoupling
                    (hold +0.070)                                                                                        cells, spare cells, wider
                                                                                                                         TopMetal1 straps
+R10    2026-12-22  GDS and whole sign-off     +0.411        +0.852        0.000       1 track   0     975,265          repair at the sign-off's
+                   from a clean clone                                                                                   RC corners, setup margin
+                   (hold +0.074)                                                                                        0.3 ns; layout of record,
+                                                                                                                        release 1.1
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 
 The sign-off command's figures of the last whole run are kept in
