@@ -68,20 +68,21 @@ uncertainty_ns = [0.05, 0.16]
 
 # The kit's density rules stay off only because TopMetal2, which belongs to
 # the chip top, is empty over the block. The drc check alone with density on
-# and the extra rules off, on the filled layout of R09, failed one rule,
-# TM2.c (TopMetal2 0.00% against 25%), and passed every other rule, with no
-# other marker. Global density, R08 then R09, against the kit's minimum:
-#   Activ      32.48%  36.94%   35%
-#   GatPoly    22.60%  23.83%   15%
-#   Metal1     29.47%  41.74%   35%
-#   Metal2     24.88%  36.28%   35%
-#   Metal3     27.95%  35.95%   35%
-#   Metal4     33.50%  38.68%   35%
-#   Metal5     32.43%  42.55%   35%
-#   TopMetal1  14.59%  28.88%   25%
-#   TopMetal2   0.00%   0.00%   25%
+# and the extra rules off, on the filled layouts of R09 and R10, failed one
+# rule, TM2.c (TopMetal2 0.00% against 25%), and passed every other rule,
+# with no other marker. Global density, R08, R09 and R10, against the kit's
+# minimum:
+#   Activ      32.48%  36.94%  37.01%   35%
+#   GatPoly    22.60%  23.83%  23.72%   15%
+#   Metal1     29.47%  41.74%  41.73%   35%
+#   Metal2     24.88%  36.28%  36.23%   35%
+#   Metal3     27.95%  35.95%  35.81%   35%
+#   Metal4     33.50%  38.68%  38.56%   35%
+#   Metal5     32.43%  42.55%  42.63%   35%
+#   TopMetal1  14.59%  28.88%  28.88%   25%
+#   TopMetal2   0.00%   0.00%   0.00%   25%
 # R08 also had Metal2 and Metal3 under 25% in some 800 um windows, and R09
-# has no window marker.
+# and R10 have no window marker.
 [decks]
 density = false
 
