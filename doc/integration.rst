@@ -8,7 +8,7 @@ Field Regulator Integration Notes
 The field regulator is a hardened block with a die of 2,559.8 µm by 1,598.9 µm
 (4,093,031 µm²) and a core of 2,544.5 µm by 1,583.8 µm, with its eight SRAMs
 along the north edge. The outline was frozen with the RTL and does not change
-with later netlists. The layout of record is R08. The ADC bus enters at the
+with later netlists. The layout of record is R10. The ADC bus enters at the
 west edge, the DAC bus leaves at the east edge, and the host, timing and test
 ports are on the south edge. The north edge has no pins. Signals and clocks are routed on
 Metal1 to Metal5, and the block's power grid ends on TopMetal1. TopMetal2
@@ -59,7 +59,7 @@ views give the latency that the top balances to.
 The insertion delay of each domain in the layout of record, from the block
 pin to the flops and SRAM clock pins through the OCC or test mux, is listed
 below as the mean over the sinks with the range in brackets (late arrival
-with the 5% derate, extracted wires, written by ``make clock-table`` on R08).
+with the 5% derate, extracted wires, written by ``make clock-table`` on R10).
 The top balances to these figures. In the test modes the ``clk_adc`` and
 ``hclk`` domains, and the shift of all domains, run on ``scan_clk``.
 
@@ -75,43 +75,43 @@ The top balances to these figures. In the test modes the ``clk_adc`` and
    * - ``clk_core``
      - func, capture
      - ``clk_core``
-     - 1.747 (1.407 to 1.853)
-     - 0.756 (0.604 to 0.810)
+     - 1.827 (1.435 to 2.006)
+     - 0.861 (0.654 to 0.918)
    * - ``clk_core``
      - shift
      - ``scan_clk``
-     - 1.640 (1.300 to 1.746)
-     - 0.710 (0.558 to 0.764)
+     - 1.723 (1.331 to 1.903)
+     - 0.814 (0.607 to 0.871)
    * - ``clk_dac``
      - func, capture
      - ``clk_dac``
-     - 0.875 (0.865 to 0.883)
-     - 0.388 (0.383 to 0.393)
+     - 0.920 (0.910 to 0.950)
+     - 0.431 (0.421 to 0.469)
    * - ``clk_dac``
      - shift
      - ``scan_clk``
-     - 1.683 (1.673 to 1.691)
-     - 0.749 (0.744 to 0.754)
+     - 1.729 (1.719 to 1.759)
+     - 0.821 (0.811 to 0.858)
    * - ``clk_adc``
      - func
      - ``clk_adc``
-     - 0.949 (0.916 to 0.964)
-     - 0.410 (0.400 to 0.419)
+     - 1.036 (0.991 to 1.067)
+     - 0.460 (0.446 to 0.471)
    * - ``clk_adc``
      - shift, capture
      - ``scan_clk``
-     - 1.643 (1.610 to 1.659)
-     - 0.720 (0.710 to 0.729)
+     - 1.868 (1.822 to 1.899)
+     - 0.861 (0.847 to 0.872)
    * - ``hclk``
      - func
      - ``hclk``
-     - 0.944 (0.929 to 0.957)
-     - 0.399 (0.391 to 0.406)
+     - 0.897 (0.872 to 0.927)
+     - 0.384 (0.368 to 0.396)
    * - ``hclk``
      - shift, capture
      - ``scan_clk``
-     - 1.677 (1.662 to 1.690)
-     - 0.720 (0.712 to 0.726)
+     - 1.839 (1.814 to 1.869)
+     - 0.821 (0.805 to 0.832)
 
 The functional clocks are derived from one LO but have no known phase at the
 block, so the top must not time paths between them, and there are none
@@ -307,7 +307,7 @@ synchronizers are not on any chain. Shift runs on ``scan_clk`` at up to
 25 MHz with ``test_mode`` and ``scan_en`` high. The clock gates have their
 test enable on ``scan_en``, so every gated flop shifts.
 
-The chains are numbered by domain, largest domain first. Their use in R08 is
+The chains are numbered by domain, largest domain first. Their use in R10 is
 listed below. The tester's pattern files come from the final netlist, which
 fixes the order.
 
@@ -405,8 +405,8 @@ The block's static IR figure assumes TopMetal2 straps running east-west at a
 pitch of 75.6 µm for each rail, ``VDD`` centred 13.6 µm and ``VSS`` 51.4 µm
 above the block's south edge, each joined to every TopMetal1 strap of its rail
 that it crosses (1,764 feed points a rail). With these feeds the sign-off IR
-check of R08 gives 0.11% on ``VDD`` and 0.12% on ``VSS`` at the workload's
-49.0 mW (typical corner), which is about 5% of the chip's 2.5% budget. A
+check of R10 gives 0.11% on ``VDD`` and 0.10% on ``VSS`` at the workload's
+51.7 mW (typical corner), which is about 4% of the chip's 2.5% budget. A
 wider strap pitch raises this share. The top must keep its own grid and the
 package within the 2.5% less the block's share.
 
@@ -498,7 +498,7 @@ tighter than the constraints there, and so is ``dac_data`` in shift mode,
 whose path from ``rst_dac_n`` is bounded to the scan period. The
 combinational arcs from ``rst_dac_n`` to ``dac_data`` are derated as the
 clock-to-output arcs are, and are not compared. The largest differences on
-the R08 database are listed below, as the view's figure less the design's.
+the R10 database are listed below, as the view's figure less the design's.
 
 .. list-table::
    :header-rows: 1
@@ -511,34 +511,34 @@ the R08 database are listed below, as the view's figure less the design's.
      - Clock-to-output (ns)
    * - func
      - slow
-     - 0.0059
-     - 0.0027, ``ahb_ready`` setup
-     - 0.0059 at ``dac_data[29]``
+     - 0.0023
+     - 0.0001, ``ahb_ready`` setup
+     - 0.0023 at ``irq``
    * - func
      - fast
-     - 0.0029
-     - 0.0022, ``ahb_ready`` setup
-     - 0.0029 at ``dac_data[29]``
+     - 0.0010
+     - 0.0003, ``ahb_ready`` setup
+     - 0.0010 at ``dac_data[23]``
    * - shift
      - slow
      - 0.0046
-     - 0.0028, ``ahb_trans[1]`` setup
-     - 0.0046 at ``scan_out[4]``
+     - 0.0001, ``ahb_ready`` setup
+     - 0.0046 at ``scan_out[0]``
    * - shift
      - fast
-     - 0.0022
-     - 0.0022, ``ahb_ready`` setup
-     - 0.0012 at ``scan_out[30]``
+     - 0.0015
+     - 0.0003, ``ahb_trans[1]`` setup
+     - 0.0015 at ``scan_out[0]``
    * - capture
      - slow
-     - 0.0059
-     - 0.0028, ``ahb_trans[1]`` setup
-     - 0.0059 at ``dac_data[29]``
+     - 0.0023
+     - 0.0001, ``ahb_ready`` setup
+     - 0.0023 at ``irq``
    * - capture
      - fast
-     - 0.0029
-     - 0.0022, ``ahb_ready`` setup
-     - 0.0029 at ``dac_data[29]``
+     - 0.0012
+     - 0.0004, ``ahb_ready`` setup
+     - 0.0012 at ``ahb_rdata[2]``
 
 The setup differences are on the pessimistic side, and the hold arcs agree
 to 0.1 ps. Before the scaling, the clock-to-output arcs differed by up to
@@ -548,7 +548,7 @@ Both Liberty views of a mode are also read back in one session and
 instantiated in a test netlist. The build stops unless each view has exactly
 the ports of the netlist view, and the fast view is faster than the slow view
 in clock-to-output at ``dac_data`` and in the minimum period of every clock.
-The check gave the figures below on the R08 database, with 532 ports in
+The check gave the figures below on the R10 database, with 532 ports in
 every view.
 
 .. list-table::
@@ -561,28 +561,28 @@ every view.
      - ``clk_core`` minimum period (ns)
    * - func
      - slow
-     - 2.078
-     - 7.939
+     - 2.058
+     - 7.997
    * - func
      - fast
-     - 0.823
-     - 3.189
+     - 0.845
+     - 3.093
    * - shift
      - slow
-     - 2.874
-     - 3.263
+     - 2.853
+     - 3.458
    * - shift
      - fast
-     - 1.158
-     - 1.465
+     - 1.204
+     - 1.547
    * - capture
      - slow
-     - 2.078
-     - 7.939
+     - 2.058
+     - 7.997
    * - capture
      - fast
-     - 0.823
-     - 3.189
+     - 0.845
+     - 3.093
 
 7.3 SDC views and checks
 ------------------------
@@ -596,7 +596,7 @@ exception without one. A later check reads each finished view and stops
 unless every exception has a reason right above it and the exceptions of the
 view and of the mode's constraints cover each other. The timer merges
 exceptions that differ only in their end points, so the views of func, shift
-and capture hold 16, 4 and 15 exceptions for the 23, 6 and 22 of the
+and capture hold 16, 5 and 15 exceptions for the 23, 7 and 22 of the
 constraints.
 
 ``make handoff-fails`` shows that the view check refuses a fast view written
@@ -624,29 +624,26 @@ to later work.
   top.
 - The fault coverage of the scan chains. No pattern generator has been run,
   and the scan shift simulation holds the functional clocks still.
-- The kit's density rules on the released layout. They fail on the filled
-  block of R08 (Activ 32.5% with no Activ fill, Metal1 29.5%, Metal2 24.9%,
-  Metal3 28.0%, Metal4 33.5% and Metal5 32.4% against 35%, Metal2 and Metal3
-  under 25% in some 800 µm windows over the logic, TopMetal1 14.6% against
-  25% and TopMetal2 0%). The layout of section 9 meets them on every layer
-  but TopMetal2.
+- The kit's TopMetal2 density rule over the block, which the top meets with
+  its own fill (section 9).
 - Current density in the grid and the signal wires.
 - Routing of the top against the LEF abstract.
 
-9 Fill and spare cells of the next layout
-=========================================
+9 Fill and spare cells
+======================
 
-Layout R09 carries the block's own fill and spare cells. It has not yet had
-the whole sign-off, so the views in views/ are still those of R08, and the
-figures below are R09's own.
+The layout of record, R10, carries the block's own fill and spare cells,
+which layout R09 introduced. The views in views/ are built from it.
 
-The row gaps hold decoupling cells (``sg13g2_decap_8`` and ``_4``), which
-bring Activ to 36.9%. Metal1 to Metal5 carry square fill in the block's top
-cell, kept clear of the SRAM read nets, the slowest paths and the clock
-nets. The TopMetal1 straps are 4.40 µm wide on the centres given in
-section 6, so the feed points do not move. The density that the top can
-count on over the block is listed below, measured on the filled GDS of R09
-over the die and in 800 µm windows.
+The row gaps hold decoupling cells (``sg13g2_decap_8`` and ``_4``, 107,614
+cells), which bring Activ to 37.0%. Metal1 to Metal5 carry square fill in
+the block's top cell, kept clear of the SRAM read nets, the slowest paths
+and the clock nets. The TopMetal1 straps are 4.40 µm wide on the centres
+given in section 6, so the feed points do not move. The density that the
+top can count on over the block is listed below, measured on the filled GDS
+of R10 over the die and in 800 µm windows. The kit's density rules, run by
+the sign-off command's DRC on the same GDS, pass on every layer but
+TopMetal2, which the block leaves to the top.
 
 .. list-table::
    :header-rows: 1
@@ -657,16 +654,16 @@ over the die and in 800 µm windows.
      - Lowest window
      - Kit's rule
    * - Activ
-     - 36.9%
+     - 37.0%
      - 26.7%
      - 35% to 55%
    * - GatPoly
-     - 23.8%
-     - 16.6%
+     - 23.7%
+     - 16.7%
      - 15% or more
    * - Metal1 to Metal5
-     - 35.9% to 42.6%
-     - 28.4% to 31.8%
+     - 35.8% to 42.6%
+     - 28.3% to 31.9%
      - 35% to 60%
    * - TopMetal1
      - 28.9%
@@ -677,13 +674,13 @@ over the die and in 800 µm windows.
      - 0%
      - the top's fill
 
-Spare cells stand in 67 clusters over the logic band, 737 gates, 154 scan
-flops and 336 tie cells in all (1.9% of the cell area), so that every
-register lies within 250 µm of a spare of each kind. A metal-only change
+Spare cells stand in 69 clusters over the logic band, 759 gates, 156 scan
+flops and 346 tie cells in all (1.9% of the cell area), so that every
+register lies within 250 µm of a spare of each kind (235.4 µm at most in
+R10). A metal-only change
 finds them by the name prefix ``spare_c<N>_``, for example with
 ``get_cells spare_*`` in the timing tool or by the DEF component names. Their
 inputs are tied low through their own tie cells (the flops' reset high) and
 their outputs are open, so a change cuts a tie net and connects the pin.
 The spare flops are clocked at their domain's clock root and stand on no
 scan chain.
-

@@ -932,8 +932,10 @@ cell area.
 Every spare instance and tie net is named ``spare_c<N>_...``, outputs are
 left open, and the cells are kept from timing repair. They are added in the
 placement step, after scan stitching and before the clock tree, so they sit
-in the base layers and their flops are sinks of the clock trees. The count
-of the layout is given in section 10.4.
+in the base layers and their flops are sinks of the clock trees. A register
+takes the domain of its scan chain, or, off the chains, the domain of the
+OCC or test mux that clocks it, as the reset synchronizers do. The count of
+the layout is given in section 10.4.
 
 7.6 Fill and density
 --------------------
@@ -967,6 +969,24 @@ therefore removes fill within 2.0 µm of every wire of the SRAM read nets (from
 and the layers above and below, and within 1.0 µm of every clock wire on its
 own layer. A band of 2.0 µm around the clock wires on all three layers left
 no loss, but took Metal2 and Metal3 under 35%.
+
+7.7 Timing repair
+-----------------
+
+The sign-off times the slow corner on wires extracted with 12% more
+capacitance than nominal and the fast corner with 12% less, and gives every
+cut the technology LEF's resistance (20 ohm on Via1 to Via4). The layout's
+estimates and repairs use the same corners: the platform's wire values,
+with the LEF's cut resistances, scaled by 1.12 at the slow corner and by
+0.88 at the fast corner. With the nominal values of R09, repairs left 1x
+drivers on wires of about 100 fF in the update engine, and that path met
+setup by 0.079 ns at sign-off where the flow's own timing gave 0.434 ns.
+
+Setup is repaired to a margin of 0.3 ns and hold to 0.1 ns at their
+corners, so that the change from estimated to extracted wires, the metal
+fill and crosstalk within a block of the top stay inside the margin. The
+SRAM read path (section 6) is the worst setup path at sign-off in R08
+(+0.370 ns) and in R10 (+0.306 ns).
 
 8 Clocking
 ==========
@@ -1002,8 +1022,9 @@ synchronizers, so that synthesis can gate the registers with a reset
 (section 9.6). R07 keeps the scan port buffers out of timing repair, ends
 the metal fill on TopMetal1 and times the ADC and host pins against
 ``scan_clk`` in the layout. R08 places the RTL with the frame-gap capture and
-the reset gate of ``dac_data`` in the frozen die, and is the layout of record. R09 adds decoupling cells,
-density fill, spare cells and wider TopMetal1 straps.
+the reset gate of ``dac_data`` in the frozen die. R09 adds decoupling cells,
+density fill, spare cells and wider TopMetal1 straps. R10 repairs timing at
+the sign-off's corners (section 7.7), and is the layout of record.
 
 9.1 Outline
 -----------
@@ -1453,12 +1474,16 @@ IR drop) are part of sign-off.
 10.4 Results to date
 --------------------
 
-The flow has run from synthesis to GDS, and R08 is the layout of record. R09
-adds the decoupling cells, the fill and 67 clusters of spare cells (737
-gates, 154 flops and 336 tie cells, 18,418 µm²), and its figures stand in its
-run record until its whole sign-off has run. The results of R08, with those
-of the OCC and four-state simulations on the RTL, are listed below. Setup is timed at the slow corner with 5% OCV, and the routed
-figures come from the flow's own timing of each mode on the extracted design.
+The flow has run from synthesis to GDS, and R10 is the layout of record. It
+carries the decoupling cells, the fill and 69 clusters of spare cells (759
+gates, 156 flops and 346 tie cells, 18,803 µm², 1.93% of the synthesized
+cell area) that R09 introduced, with the timing repair of section 7.7. The
+results of R10, with those of the OCC and four-state simulations on the RTL,
+are listed below. Setup is timed at the slow corner with 5% OCV. The placed
+figures come from the flow's estimates at the sign-off's corners, and the
+routed figures from the flow's own timing of each mode on the extracted
+design, whose capacitance is nominal; the sign-off's figures are recorded
+with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -1477,34 +1502,31 @@ figures come from the flow's own timing of each mode on the extracted design.
      - PARTIAL, no failure
      - no failure
    * - Floorplan and scan check
-     - 17 of 17, utilization 54.01% of the frozen core
-     - all
+     - 23 of 23, utilization 54.01% of the frozen core, every register
+       within 235.4 µm of a spare of each kind
+     - all, 250 µm
    * - Placed setup slack, ``clk_core``, ideal clocks
-     - +0.077 ns
+     - -0.009 ns
      - -0.42 ns at placement
    * - Placed setup slack, ``clk_dac``, ideal clocks
-     - +0.830 ns
+     - +0.615 ns
      - -0.27 ns at placement
-   * - Placed setup slack, crossings
-     - +0.928 ns
-     -
    * - Routing
-     - 7 global route edges over their adjusted capacity, 0 detailed
+     - 1 global route edge over its adjusted capacity by 1 track, 0 detailed
        route markers, 0 antenna violations
      - no marker and no antenna violation
    * - Routed setup slack, ``clk_core``
-     - +0.447 ns
+     - +0.411 ns
      - 0 ns or more
    * - Routed setup slack, ``clk_dac``, func and capture
-     - +0.737 ns
+     - +0.852 ns
      - 0 ns or more
    * - Routed hold slack, worst over the modes and corners
-     - +0.092 ns, ``clk_core`` in func and capture and ``scan_clk`` in
-       shift, fast corner
+     - +0.074 ns, ``scan_clk`` in capture, fast corner
      - 0 ns or more
    * - Clock table on the routed design (section 8)
-     - Insertion delay 1.853 ns at most (``clk_core``, func and capture,
-       slow), skew 0.446 ns at most (``clk_core``, slow)
+     - Insertion delay 2.006 ns at most (``clk_core``, func and capture,
+       slow), skew 0.572 ns at most (``clk_core``, slow)
      - 2.7 ns and 0.6 ns or less
    * - Scan shift simulation of the routed netlist with SDF delays
      - 31 of 31 chains at the fast and at the slow corner, no timing-check
@@ -1517,10 +1539,15 @@ figures come from the flow's own timing of each mode on the extracted design.
      - no control output unknown in 5 reset phases
      - none unknown
 
-In the same clock table ``clk_dac`` shows 0.883 ns of insertion delay and
-0.018 ns of skew, and ``clk_adc`` 0.964 ns and 0.048 ns (func, slow). The
-hand-off views of the Field Regulator Integration Notes, section 7, are built
-from R08. The sign-off command's results are recorded with the runs.
+In the same clock table ``clk_dac`` shows 0.950 ns of insertion delay and
+0.040 ns of skew, and ``clk_adc`` 1.067 ns and 0.076 ns (func, slow). The
+earliest ``clk_core`` sinks are the eight SRAM clock pins (1.435 ns to
+1.504 ns), and the registers span 1.689 ns to 2.006 ns. R09 gave 1.763 ns
+and 0.442 ns. The table of R10 counts 20 ohm a cut, as the sign-off does,
+where that of R09 counted 2 ohm; counted at 2 ohm, R10 gives 1.949 ns and
+0.553 ns, so the growth is mostly in the tree that the new estimates built,
+and the skew is 0.028 ns inside its limit. The hand-off views of the Field
+Regulator Integration Notes, section 7, are built from R10.
 
 10.5 RTL freeze
 ---------------
