@@ -10,36 +10,38 @@ update engine learns the feedforward tables from the recorded errors. The block
 runs at 120 MHz on `clk_core`, holds eight 512x64 SRAMs and is driven over
 AHB-Lite.
 
-![Routed layout of run R08, clock nets drawn](runs/R08/route.png)
+![Routed layout of run R10, clock nets drawn](runs/R10/route.png)
 
 The table below sets the specification's targets against the measured
-results. Sign-off figures come from the whole sign-off run of R08, made by
-`make signoff` on a clean clone at commit `01b983a` ([runs/R08.rst](runs/R08.rst),
+results. Sign-off figures come from the whole sign-off run of R10, made by
+`make signoff` on a clean clone at commit `4520bef` ([runs/R10.rst](runs/R10.rst),
 [runs/signoff.csv](runs/signoff.csv)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, all modes | met | +0.370 ns worst (`clk_core`, func and capture, SRAM read) | R08 sign-off |
-| Hold at slow and fast, all modes | met | +0.071 ns worst (every mode, fast, into an SRAM data input) | R08 sign-off |
-| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 1.853 ns at most (`clk_core`); `clk_dac` 0.883 ns, `clk_adc` 0.964 ns, `hclk` 0.957 ns | R08, [table](runs/R08/clock_table.txt) |
-| Skew in every domain | 0.6 ns or less | 0.446 ns at most (`clk_core`) | R08, [table](runs/R08/clock_table.txt) |
+| Setup at the slow corner, 5% OCV, all modes | met | +0.306 ns worst (`clk_core`, func and capture, SRAM read) | R10 sign-off |
+| Hold at slow and fast, all modes | met | +0.081 ns worst (fast corner; shift, `scan_clk`, into a synchronizer) | R10 sign-off |
+| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 2.006 ns at most (`clk_core`); `clk_dac` 0.950 ns, `clk_adc` 1.067 ns, `hclk` 0.927 ns | R10, [table](runs/R10/clock_table.txt) |
+| Skew in every domain | 0.6 ns or less | 0.572 ns at most (`clk_core`, the SRAM clock pins earliest) | R10, [table](runs/R10/clock_table.txt) |
 | Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | RTL |
-| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | R08 sign-off, bench workload |
-| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | R08 sign-off, bench workload |
-| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | R08 sign-off |
-| Starting utilization | 54% at the freeze | 54.01% of the frozen core | R08 floorplan check |
-| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 297 flops | R08 |
-| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R08 sign-off |
-| Static IR drop per rail | 2.5% or less | 0.11% on VDD, 0.12% on VSS, fed under TopMetal2 straps at 75.6 µm | R08 sign-off |
-| DRC and LVS | clean | no marker (main and extra rules), LVS clean; density rules not met (below) | R08 sign-off |
-| Cells | about 34,000, ceiling 68,000 | 64,783 synthesized | R08 |
-| Power, workload at 120 MHz | no target | 49.0 mW (typical corner) | R08 sign-off |
-| Testbench coverage | 90% of lines and branches | 94.4% of lines, 90.4% of branches | sign-off coverage check on the RTL of R08 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutant check on the RTL of R08 |
+| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | R10 sign-off, bench workload |
+| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | R10 sign-off, bench workload |
+| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | R10 sign-off |
+| Starting utilization | 54% at the freeze | 54.01% of the frozen core | R10 floorplan check |
+| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 297 flops | R10 |
+| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R10 sign-off |
+| Static IR drop per rail | 2.5% or less | 0.11% on VDD, 0.10% on VSS, fed under TopMetal2 straps at 75.6 µm | R10 sign-off |
+| DRC and LVS | clean | no marker (main and extra rules), LVS clean | R10 sign-off |
+| Density rules of the kit | met on the block's own layers | every rule met but TopMetal2's, which belongs to the top (Activ 37.0%, Metal1 to Metal5 35.8% to 42.6%, TopMetal1 28.9%) | R10, sign-off DRC with density on |
+| Spare cells | every register within 250 µm of a spare of each kind | 69 clusters, 759 gates, 156 flops, at most 235.4 µm | R10 floorplan check |
+| Cells | about 34,000, ceiling 68,000 | 64,783 synthesized | R10 |
+| Power, workload at 120 MHz | no target | 51.7 mW (typical corner) | R10 sign-off |
+| Testbench coverage | 90% of lines and branches | 94.4% of lines, 90.4% of branches | sign-off coverage check on the RTL of R10 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutant check on the RTL of R10 |
 | OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified | `make occ-sim` |
 | Control outputs after reset | never unknown | none unknown in 5 reset phases | `make xcheck` |
-| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make scan-sim` on R08 |
-| Hand-off Liberty against the routed design | within 0.015 ns | 0.0059 ns at most | `make handoff` on R08 |
+| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make scan-sim` on R10 |
+| Hand-off Liberty against the routed design | within 0.015 ns | 0.0046 ns at most | `make handoff` on R10 |
 
 Eight cavities were kept although the plan estimated about 34,000 cells. A
 trial synthesis with four cavities gave 60,752 cells against 73,922 with
@@ -57,25 +59,32 @@ notes for the chip top, with the hand-off views in [views/](views), are in
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
 | 1.0 | `7dd46dc` | R08 | first signed-off release, density rules off |
-| 1.1 | not made | R09 | fill to the kit's density rules (TopMetal2 left to the top), spare cells, wider TopMetal1 straps; the whole sign-off of R09 has not been run |
+| 1.1 | not yet made | R10 | the block's own fill: decoupling cells, metal fill and wider TopMetal1 straps, so that every density rule of the kit passes but TopMetal2's, which the top fills; 69 clusters of spare cells for metal-only changes; repairs at the sign-off's RC corners (setup +0.306 ns, against +0.370 ns in 1.0) |
+
+Layout R09 ([runs/R09.rst](runs/R09.rst)) introduced the fill and the spare
+cells, and lost setup margin (+0.079 ns) where the flow's nominal wire
+values hid slow 1x drivers. R10 ([runs/R10.rst](runs/R10.rst)) repairs with
+the sign-off's corners and is the layout of record.
 
 ## Status
+
+The block is **signed off** on R10. `make signoff SIGNOFF_ARGS=--record`, run
+on a clean clone of commit `4520bef` with an empty `build/`, rebuilt the
+layout R10 from the RTL and ended in `SIGNOFF PASS` (30 checks passed, not
+applicable: lock, frozen, levels, record) in 59 minutes, with the project's
+own checks passing ahead of it. That clone had no copy of the
+specification's lock beside it, so the lock check did not apply.
+[signoff/pending](signoff/pending) is empty. The record of the run is
+[runs/R10.rst](runs/R10.rst).
 
 **Release 1.0** is commit `7dd46dc`. On that commit, in the same clean clone
 and on the layout that it had rebuilt, `signoff run
 signoff/field_regulator.toml --release` ended in `SIGNOFF PASS` (32 checks
 passed, not applicable: frozen and levels), with every figure within its
-tolerance of [runs/signoff.csv](runs/signoff.csv) and the committed views in
+tolerance of the sign-off record of that time and the committed views in
 [views/](views) equal to the rebuilt ones. A release of this size runs the
 kit's main DRC rules without the extra ones, which the record run before it
 had passed.
-
-The block is **signed off**. `make signoff SIGNOFF_ARGS=--record`, run on a
-clean clone of commit `01b983a` with an empty `build/`, rebuilt the layout
-R08 from the RTL and ended in `SIGNOFF PASS` (31 checks passed, not
-applicable: frozen, levels, record) in 1 hour 47 minutes, with the project's
-own checks passing ahead of it. [signoff/pending](signoff/pending) is empty.
-The record of the run is [runs/R08.rst](runs/R08.rst).
 
 The RTL is frozen at commit `9480a89`. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, recorded in
@@ -91,21 +100,19 @@ committed hand-off views and the planted faults of the project's own checks.
 
 Open and not checked here:
 
-- The kit's density rules fail on R08, the layout of release 1.0. The next
-  layout, R09 ([runs/R09.rst](runs/R09.rst)), adds decoupling cells in the
-  row gaps, denser metal fill kept clear of the critical and clock nets,
-  wider TopMetal1 straps and 67 clusters of spare cells. It meets every
-  density rule but TopMetal2's, which belongs to the chip top, so the option
-  stays off in the sign-off configuration with that reason. R09 passed the
-  sign-off command's placement, structure, electrical, slack and clock
-  checks, equivalence, the floorplan check and the scan shift simulation,
-  but its whole sign-off (record and release runs) has not been run, so
-  release 1.1 is not made. Its worst setup slack at sign-off is +0.079 ns,
-  0.29 ns less than R08's, on a path of the update engine whose wires the
-  flow's extraction underestimates.
+- The kit's TopMetal2 density rule fails over the block, which leaves
+  TopMetal2 to the chip top, so the density option stays off in the sign-off
+  configuration with that reason. The drc check alone with the option on
+  failed only that rule on R10.
+- The grounded-fill bounds on R10 (0.001 ns of setup, 0.003 ns of hold) are
+  not closed, and no crosstalk analysis was run.
+- The skew of `clk_core` is 0.028 ns inside the 0.6 ns limit.
+- No metal-only change has been tried on the spare cells.
 - No pattern generator has been run, so the fault coverage of the chains is
   not known, and the scan shift simulation holds the functional clocks still.
 - The top's timing with the hand-off views has not been run.
+- An update with no played point reports `UPDATE_CYCLES` 1 in the bench,
+  where the specification's formula gives 5; not investigated.
 
 ## Building and testing
 
