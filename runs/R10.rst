@@ -233,8 +233,53 @@ spare cells and the repair in the difference are not known.
 Line coverage is 94.4% and branch coverage 90.4%, and the mutant check
 caught 30 of 30 and 20 of 20 in control.
 
-The release run on this layout follows the record run, and its lines are
-added here once it has run.
+The release run, ``signoff run signoff/field_regulator.toml --release -j 12
+--out build/signoff/release``, ran in the same clone at commit ``f42a61b``
+(the record above and the documents of R10 committed, no layout input
+changed), with the specification's lock beside it. It ended in ``SIGNOFF
+PASS`` (32 checks passed; not applicable: frozen, levels) in 28 minutes:
+the lock compared, the committed views equal to the rebuilt ones, and all
+19 items of the record within their tolerance. A release of this size runs
+the kit's main DRC rules without the extra ones, which the record run
+passed. This run makes release 1.1. Its lines, notes left out:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      7 of 7 items passed, 5 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  design       14 of 14 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  antenna      1 of 1 items passed, 63 s
+   PASS  placement    3 of 3 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 198 s
+   PASS  crossings    14 of 14 items passed, 244 s
+   PASS  grid         7 of 7 items passed, 263 s
+   PASS  bench        16 of 16 items passed, 336 s
+   PASS  parasitics   3 of 3 items passed, 422 s
+   PASS  electrical   28 of 28 items passed, 428 s
+   PASS  corners      15 of 15 items passed, 433 s
+   PASS  macros       7 of 7 items passed, 436 s
+   PASS  slack        63 of 63 items passed, 436 s
+   PASS  coverage     3 of 3 items passed, 485 s
+   PASS  clocks       30 of 30 items passed, 646 s
+   PASS  constrained  26 of 26 items passed, 646 s
+   PASS  exceptions   3 of 3 items passed, 647 s
+   PASS  sdc          33 of 33 items passed, 647 s
+   PASS  power        7 of 7 items passed, 863 s
+   PASS  lvs          10 of 10 items passed, 1006 s
+   PASS  gatesim      18 of 18 items passed, 1054 s
+   PASS  drc          3 of 3 items passed, 1103 s
+   PASS  mutants      2 of 2 items passed, 1140 s
+   PASS  rtl          7 of 7 items passed, 1229 s
+   PASS  ir           2 of 2 items passed, 1392 s
+   PASS  routing      6 of 6 items passed, 1583 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       6 of 6 items passed, 58 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS field_regulator: 32 passed; not applicable: frozen, levels
 
 
 7 Not checked

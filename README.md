@@ -59,7 +59,7 @@ notes for the chip top, with the hand-off views in [views/](views), are in
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
 | 1.0 | `7dd46dc` | R08 | first signed-off release, density rules off |
-| 1.1 | not yet made | R10 | the block's own fill: decoupling cells, metal fill and wider TopMetal1 straps, so that every density rule of the kit passes but TopMetal2's, which the top fills; 69 clusters of spare cells for metal-only changes; repairs at the sign-off's RC corners (setup +0.306 ns, against +0.370 ns in 1.0) |
+| 1.1 | `f42a61b` | R10 | the block's own fill: decoupling cells, metal fill and wider TopMetal1 straps, so that every density rule of the kit passes but TopMetal2's, which the top fills; 69 clusters of spare cells for metal-only changes; repairs at the sign-off's RC corners (setup +0.306 ns, against +0.370 ns in 1.0) |
 
 Layout R09 ([runs/R09.rst](runs/R09.rst)) introduced the fill and the spare
 cells, and lost setup margin (+0.079 ns) where the flow's nominal wire
@@ -77,8 +77,19 @@ specification's lock beside it, so the lock check did not apply.
 [signoff/pending](signoff/pending) is empty. The record of the run is
 [runs/R10.rst](runs/R10.rst).
 
-**Release 1.0** is commit `7dd46dc`. On that commit, in the same clean clone
-and on the layout that it had rebuilt, `signoff run
+**Release 1.1** is commit `f42a61b`, which adds the record of that run and
+the documents of R10 and changes no input of the layout. On that commit, in
+the same clean clone, with the specification's lock beside it and on the
+layout that the record run had rebuilt, `signoff run
+signoff/field_regulator.toml --release` ended in `SIGNOFF PASS` (32 checks
+passed, not applicable: frozen and levels), with every figure within its
+tolerance of [runs/signoff.csv](runs/signoff.csv) and the committed views in
+[views/](views) equal to the rebuilt ones. A release of this size runs the
+kit's main DRC rules without the extra ones, which the record run before it
+had passed.
+
+**Release 1.0** is commit `7dd46dc`. On that commit, in the clean clone of
+its record run and on the layout that it had rebuilt, `signoff run
 signoff/field_regulator.toml --release` ended in `SIGNOFF PASS` (32 checks
 passed, not applicable: frozen and levels), with every figure within its
 tolerance of the sign-off record of that time and the committed views in
