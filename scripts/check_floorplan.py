@@ -24,6 +24,13 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Spare cells: gates of each cluster, the flop kind and the tie cells
 SPARE_PREFIX = "spare_"
+
+# Spare cells that a metal-only change has taken into the logic
+USED_SPARES = set()
+
+
+def is_spare(name):
+    return name.startswith(SPARE_PREFIX) and name not in USED_SPARES
 SPARE_GATES = {
     "sg13g2_inv_1": 2,
     "sg13g2_nand2_1": 2,
@@ -586,7 +593,7 @@ def centre(component, masters):
 
 def check_spares(design, masters, connections, cell_area):
     components = design["components"]
-    spares = {name: c for name, c in components.items() if name.startswith(SPARE_PREFIX)}
+    spares = {name: c for name, c in components.items() if is_spare(name)}
     if not spares:
         fail("spares: no cell named %s*" % SPARE_PREFIX)
         return
@@ -594,17 +601,24 @@ def check_spares(design, masters, connections, cell_area):
                           if re.match(r"%sc\d+_" % SPARE_PREFIX, name)))
     ties = {SPARE_TIE_LOW[0], SPARE_TIE_HIGH[0]}
 
-    # Kinds and counts
+    # Kinds and counts, less those that a change has taken
     counts = defaultdict(int)
     for component in spares.values():
         counts[component["master"]] += 1
+    taken = defaultdict(int)
+    for name in USED_SPARES:
+        if name not in components:
+            fail("spares: used spare %s is not in the layout" % name)
+            return
+        taken[components[name]["master"]] += 1
     problems = []
     for master, per_cluster in SPARE_GATES.items():
-        if counts[master] != per_cluster * len(clusters):
-            problems.append("%d %s, %d expected" % (counts[master], master, per_cluster * len(clusters)))
-    if counts[SPARE_FLOP] < SPARE_FLOPS_PER_CLUSTER * len(clusters):
-        problems.append("%d %s, at least %d expected" % (counts[SPARE_FLOP], SPARE_FLOP,
-                                                         SPARE_FLOPS_PER_CLUSTER * len(clusters)))
+        expected = per_cluster * len(clusters) - taken[master]
+        if counts[master] != expected:
+            problems.append("%d %s, %d expected" % (counts[master], master, expected))
+    expected = SPARE_FLOPS_PER_CLUSTER * len(clusters) - taken[SPARE_FLOP]
+    if counts[SPARE_FLOP] < expected:
+        problems.append("%d %s, at least %d expected" % (counts[SPARE_FLOP], SPARE_FLOP, expected))
     others = sorted(set(counts) - set(SPARE_GATES) - {SPARE_FLOP} - ties)
     if others:
         problems.append("kinds outside the mix: %s" % ", ".join(others))
@@ -680,7 +694,7 @@ def check_spares(design, masters, connections, cell_area):
             positions[component["master"]].append(centre(component, masters))
     registers = defaultdict(list)
     for name, component in components.items():
-        if (name.startswith(SPARE_PREFIX) or component["x"] is None
+        if (is_spare(name) or component["x"] is None
                 or not re.match(r"sg13g2_s?df", component["master"])):
             continue
         ports = connections.clock_ports(connections.pin_net.get((name, "CLK"), "")) - {SCAN_CLOCK}
@@ -721,7 +735,14 @@ def main():
     parser.add_argument("--config", required=True, help="layout settings")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--stage", choices=["floorplan", "place"], default="place")
+    parser.add_argument("--used-spares", help="file of the spare cells that a change has taken, one name a line")
     args = parser.parse_args()
+
+    if args.used_spares:
+        with open(args.used_spares) as handle:
+            USED_SPARES.update(line.split()[0] for line in handle if line.strip())
+        if not USED_SPARES:
+            fail("spares: %s names no spare cell" % args.used_spares)
 
     masters = read_lef(args.lef)
     design = read_def(args.def_file)
