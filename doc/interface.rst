@@ -323,8 +323,9 @@ the core reset ends makes an event on the second ``clk_core`` edge after the
 release. Each level must last at least one
 ``clk_core`` cycle.
 
-``irq`` is the registered OR of ``STATUS[13:8] & IRQ_ENABLE[13:8]``. It
-follows a change of either register one ``clk_core`` cycle later.
+``irq`` is the registered OR of ``STATUS[14:8] & IRQ_ENABLE[14:8]`` in
+release 1.2, and of bits 13:8 in release 1.1. It follows a change of either
+register one ``clk_core`` cycle later.
 
 3 AHB-Lite slave
 ================
@@ -420,7 +421,7 @@ snapshot values.
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
-     - [13:8] enables of ``STATUS[13:8]``
+     - [14:8] enables of ``STATUS[14:8]``, bit 14 in release 1.2 only
    * - 0x0010
      - ``FILL_HOLD``
      - RW-L
@@ -460,7 +461,8 @@ snapshot values.
    * - 0x0038
      - ``UPDATE_CYCLES``
      - RO
-     - [15:0] core cycles of the last update, saturating at 65,535
+     - [15:0] core cycles in which ``update_busy`` was 1 in the last
+       update, saturating at 65,535
    * - 0x0040
      - ``SNAP_PROBE_I``
      - RO
@@ -494,6 +496,12 @@ snapshot values.
      - RW-L
      - Gain ``L_s[k]`` (``s`` 0 fill, 1 flattop, ``k`` 0 to 7), [31:16]
        I, [15:0] Q
+
+Release 1.2 adds ``STATUS[14]`` (``TRIGGER_IGNORED``) and its enable
+``IRQ_ENABLE[14]``, and changes nothing else at the ports or in the register
+map. In release 1.1 both bits are unused. ``ID`` reads the same in both
+releases, so a host that must tell them apart writes 1 to ``IRQ_ENABLE[14]``
+and reads it back, which gives 1 in release 1.2 only.
 
 4.2 CONTROL
 -----------
@@ -581,6 +589,11 @@ and writing 0 has no effect.
      - ``FRAME_ERROR``
      - W1C
      - An early or late frame marker
+   * - [14]
+     - ``TRIGGER_IGNORED``
+     - W1C
+     - A ``trig_pulse`` event was ignored because ``run_enable`` was 0
+       (section 5.2), release 1.2 only
    * - [31:16]
      - ``PULSE_COUNT``
      - RO
@@ -699,7 +712,8 @@ is the one in which the sequencer takes the event.
      - Outcome
    * - ``trig_pulse``
      - ``run_enable`` 0, any state
-     - Ignored, no flag
+     - Ignored, ``TRIGGER_IGNORED``, ``PULSE_COUNT`` unchanged. Release 1.1
+       sets no flag.
    * - ``trig_pulse``
      - idle, ``run_enable`` 1
      - Pulse pending, starts at the next frame tick
@@ -727,7 +741,8 @@ is the one in which the sequencer takes the event.
        ``TRIGGER_ERROR``.
    * - ``trig_pulse`` and ``start_update`` together
      - idle, ``run_enable`` 0
-     - The update starts. ``trig_pulse`` is ignored, no flag.
+     - The update starts. ``trig_pulse`` is ignored with
+       ``TRIGGER_IGNORED``. Release 1.1 sets no flag.
    * - ``run_enable`` cleared
      - pending
      - The pending pulse is cancelled, no flag, ``PULSE_COUNT`` unchanged.
@@ -748,6 +763,7 @@ with ``TRIGGER_ERROR``. The host cannot choose the cycle, because the write
 crosses from ``hclk``, so it reads ``STATUS`` to learn which of the two won.
 With ``run_enable`` 0 the update starts in that cycle as if alone, and the
 host sees ``update_busy`` 1, ``pulse_active`` 0 and no ``TRIGGER_ERROR``.
+Release 1.2 also sets ``TRIGGER_IGNORED``.
 
 The state changes at frame ticks, at the pulse end, at the input-loss timeout
 and at the cancel of a pending pulse. An event whose pin edge lies within 3
@@ -779,9 +795,9 @@ cavity arrives, ``snapshot_valid`` stays 0.
 
 A flag is set by its event and cleared by writing 1 to it. When an event and
 a clear of its flag meet in the same cycle, the event wins and the flag stays
-set. ``FRAME_ERROR`` and ``OUTPUT_MISSING`` come from other domains and are
-set a few core cycles after their event. ``OUTPUT_MISSING`` is raised at most
-once per 16-cycle round of the schedule.
+set. A core reset clears every flag. ``FRAME_ERROR`` and ``OUTPUT_MISSING``
+come from other domains and are set a few core cycles after their event.
+``OUTPUT_MISSING`` is raised at most once per 16-cycle round of the schedule.
 
 A reset of the ADC side or the DAC side sets neither flag. Such a reset
 returns that side's event toggle to 0, and the core would see this as an
@@ -792,6 +808,13 @@ until its handshake ends. A ``rst_dac_n`` alone thus never sets
 ``OUTPUT_MISSING``, whatever events came before it. A frame error or a missed
 word during a reset handshake is not flagged either. A word that misses its
 slot once the schedule has restarted after the reset is flagged as usual.
+
+``TRIGGER_IGNORED`` is set on the ``clk_core`` edge that ends the cycle in
+which the sequencer takes the ``trig_pulse`` event. This is the second edge
+after the one that first samples ``trig_pulse`` high, and ``irq``, if
+enabled, follows on the next edge. A trigger refused with ``TRIGGER_ERROR``
+sets that flag one edge later, on the third edge after its first high
+sample, because that flag passes one more register.
 
 6 Resets
 ========
@@ -828,7 +851,8 @@ resumes.
      - Transfers get OKAY again within 16 ``hclk`` cycles of the release,
        and the first transfer after the handshake is served. Registers hold
        their reset values, so ``trig_pulse`` is ignored until
-       ``run_enable`` is set. ``dac_data`` stays 0 until the first cavity-0
+       ``run_enable`` is set, and in release 1.2 sets
+       ``TRIGGER_IGNORED``. ``dac_data`` stays 0 until the first cavity-0
        word reaches the DAC side.
    * - ``rst_adc_n``
      - ADC words are ignored. A running pulse ends by the input-loss

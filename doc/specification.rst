@@ -507,7 +507,8 @@ pulse pending, and the pulse starts at the first tick after that access ends.
 If ``start_update`` and a ``trig_pulse`` event arrive in the same idle cycle
 with ``run_enable`` 1, the pulse is taken and the update request sets
 ``TRIGGER_ERROR``. With ``run_enable`` 0 the update starts in that cycle and
-the trigger is ignored without a flag.
+the trigger is ignored, without a flag in release 1.1 and with
+``TRIGGER_IGNORED`` in release 1.2 (section 11).
 
 The value ``ff`` for a word of cavity ``c`` is word ``[point]`` of table
 ``c/2``, half ``c%2`` (lower cavity in bits [31:0] with I in [31:16] and Q in
@@ -544,13 +545,20 @@ played point ``p`` of the segment in ascending order, the engine computes::
     ff_c[p] <= sat16(ff_c[p] + (acc >>> 15))
 
 The engine runs one complex MAC per core cycle at most, built from three real
-multipliers. ``UPDATE_BUSY`` is set while it runs. At the end ``UPDATE_DONE``
-is set, and the 16-bit ``UPDATE_CYCLES`` holds the core cycles from the cycle
-after the start to the last table write, inclusive. The count is
-``64 × (played points) + 5`` and saturates at 65,535, which 1,024 played
-points (65,541 cycles) reach. An update starts
-automatically at the normal end of a pulse when ``auto_update`` is 1, or on a
-``start_update`` command while the block is idle.
+multipliers. ``update_busy`` is 1 from the cycle after the start to the cycle
+in which the update ends, inclusive. At the end ``UPDATE_DONE`` is set, and
+the 16-bit ``UPDATE_CYCLES`` holds the number of cycles in which
+``update_busy`` was 1, saturating at 65,535. An update with played points
+ends with its last table write, and the count is
+``64 × (played points) + 5``, which 1,024 played points (65,541 cycles)
+saturate. An update with no played point reads no record and writes no
+table. It ends in the first cycle after the start, and ``UPDATE_CYCLES``
+reads 1, because no pipeline fill and no table write follow the start. Every
+pulse that starts plays at least fill point 0, so an update has no played
+point only when ``start_update`` comes before the first pulse after a core
+reset. An update starts automatically at the normal end of a pulse when
+``auto_update`` is 1, or on a ``start_update`` command while the block is
+idle.
 
 The two segments share the table and record addresses. If the host programs
 overlapping fill and flattop ranges, the flattop's records overwrite the
@@ -1559,3 +1567,78 @@ and it is recorded in a run record. Two changes followed the freeze: the
 gate of ``dac_data`` by ``rst_dac_n`` (DR-26, run record RESETS) and the drop
 of a frame's words after a gap inside it with the realign of shifted markers
 in the ADC capture (DR-24, run record DR24).
+
+11 Release 1.2
+==============
+
+11.1 Function
+-------------
+
+Release 1.1 ignores a ``trig_pulse`` event while ``run_enable`` is 0 and sets
+no flag, so the host cannot tell a trigger from the timing system that met a
+disabled regulator from no trigger at all. Release 1.2 flags such a trigger.
+Sections 1 to 10 describe release 1.1, and they hold for release 1.2 except
+where this section differs.
+
+The bits that release 1.2 adds are listed below. Both are unused in release
+1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 22 10 44
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Function
+   * - ``STATUS``
+     - [14]
+     - ``TRIGGER_IGNORED``
+     - W1C
+     - Set when the sequencer ignores a ``trig_pulse`` event because
+       ``run_enable`` is 0
+   * - ``IRQ_ENABLE``
+     - [14]
+     - Enable of ``STATUS[14]``
+     - RW
+     - Enables ``TRIGGER_IGNORED`` onto ``irq`` as bits 13:8 enable their
+       flags
+
+The flag is set in every state of the sequencer (idle, pending, pulse and
+update). When a ``trig_pulse`` event and the ``start_update`` of a
+``CONTROL`` write reach the sequencer in the same idle cycle with
+``run_enable`` 0, the update still starts and the flag is set. The flag
+follows the rules of the other flags. An event wins over a clear in the same
+cycle, a core reset clears the flag, and ``PULSE_COUNT`` does not change. The
+ports, the rest of the register map, the ``ID`` register and the meaning of
+``TRIGGER_ERROR`` are those of release 1.1. The outcome of each request and
+the timing of the flag are given in the Field Regulator Interface, sections
+5.2 and 5.4.
+
+The sequencer forms the event from the ``trig_pulse`` event and
+``run_enable`` without a register, in the cycle in which it takes the
+trigger, and the register file holds it as a seventh flag beside the six of
+release 1.1. ``TRIGGER_ERROR`` passes a register in the sequencer first, so
+``TRIGGER_IGNORED`` is set one core cycle earlier than ``TRIGGER_ERROR``
+would be for a refused trigger. The change adds two ``clk_core`` registers
+with the core reset, the flag and its enable, and gates for the event, the
+set and clear of the flag, the load of the enable, the interrupt term and the
+two read paths.
+
+11.2 Metal-only change
+----------------------
+
+Release 1.2 is made in the metal layers only, on the routed R10, with the
+spare cells of section 7.5, so the base layers of R10 are kept. The RTL,
+constraints and flow scripts of release 1.1 stay unchanged, so that the build
+still rebuilds R10, and the layout change is applied to the R10 database. The
+RTL change and the matching testbench change are patches, which the build
+applies to a copy of the sources. Release 1.2 is signed off with a
+configuration of its own against the same limits as release 1.1.
+
+11.3 Implementation
+-------------------
+
+This subsection gives the spare cells, nets and layers that the layout
+change uses.
