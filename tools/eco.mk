@@ -91,7 +91,8 @@ STAGE_RCX_eco := TIMING_EXTRACTION_RULES=$(RCX_RULES) CLOCK_EXTRACTION_RULES=$(R
 $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED), \
 	$(eval $(call mode_timing,eco,$(mode),$(corner)))))
 
-eco-gds: eco-layout $(ECO_RESULTS)/6_final.gds $(ECO_FLOW_WORK)/6_final.def $(ECO_FLOW_WORK)/6_final.png $(call stage_timing,eco)
+eco-gds: eco-layout $(ECO_RESULTS)/6_final.gds $(ECO_FLOW_WORK)/6_final.def $(ECO_FLOW_WORK)/6_final.png \
+		$(ECO_FLOW_WORK)/eco_wires.png $(call stage_timing,eco)
 	$(call print_timing,eco)
 
 # -----------------------------------------------------------------------------
@@ -145,3 +146,10 @@ eco-power-sources-check: eco-gds
 eco-xcheck: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory xcheck BUILD=$(ECO_BUILD) \
 		XCHECK_OTHERS="$(filter-out %/ahb_bridge.v,$(sort $(wildcard $(ECO_SOURCE)/rtl/*.v)))"
+
+# Picture of the change's wires in its fill box
+$(ECO_FLOW_WORK)/eco_wires.png: $(ECO_FLOW_WORK)/6_final.def eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ ECO_REPORT=$(ECO_REPORTS)/eco.txt \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		$(VIEW_EXE) -no_init -no_splash -threads $(THREADS) -exit eco/picture.tcl > $(ECO_FLOW_WORK)/picture_eco.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW_WORK)/picture_eco.log; exit 1; }
