@@ -472,9 +472,14 @@ if {[check_antennas -report_file $::env(ECO_ANTENNA_REPORT)]} {
 }
 
 note "touched nets: [dict size $touched]"
+set total 0
 foreach name [lsort [dict keys $touched]] {
-    note "  $name"
+    set wire [[dict get $touched $name] getWire]
+    set length [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+    set total [expr {$total + $length}]
+    note [format "  %-36s %9.1f um" $name [expr {$length / double($dbu)}]]
 }
+note [format "wire of the touched nets: %.1f um" [expr {$total / double($dbu)}]]
 
 density_fill -rules $::env(ECO_FILL_RULES) -area [list [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
     [expr {$x2 / double($dbu)}] [expr {$y2 / double($dbu)}]]
