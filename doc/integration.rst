@@ -8,7 +8,8 @@ Field Regulator Integration Notes
 The field regulator is a hardened block with a die of 2,559.8 µm by 1,598.9 µm
 (4,093,031 µm²) and a core of 2,544.5 µm by 1,583.8 µm, with its eight SRAMs
 along the north edge. The outline was frozen with the RTL and does not change
-with later netlists. The layout of record is R10. The ADC bus enters at the
+with later netlists. The layout of record is R10 for release 1.1 and R11 for
+release 1.2 (section 10). The ADC bus enters at the
 west edge, the DAC bus leaves at the east edge, and the host, timing and test
 ports are on the south edge. The north edge has no pins. Signals and clocks are routed on
 Metal1 to Metal5, and the block's power grid ends on TopMetal1. TopMetal2
@@ -684,3 +685,52 @@ inputs are tied low through their own tie cells (the flops' reset high) and
 their outputs are open, so a change cuts a tie net and connects the pin.
 The spare flops are clocked at their domain's clock root and stand on no
 scan chain.
+
+10 Release 1.2
+==============
+
+Release 1.2 is layout R11, a metal-only change of R10 that adds the
+``TRIGGER_IGNORED`` flag (``STATUS[14]``) and its interrupt enable
+(``IRQ_ENABLE[14]``), as the Field Regulator Interface gives them. The ports,
+the pins, the outline, every cell and its place, the clock tree and the
+power grid are those of R10, and so are TopMetal1 and TopMetal2. Metal1 to
+Metal5 and their vias change where 35 nets were routed again. Section 11 of
+the Field Regulator Specification gives the spare cells and nets.
+
+The top takes in the items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Release 1.2
+   * - Views
+     - ``make eco-handoff`` builds GDS, LEF, netlist, SPEF, Liberty and SDC
+       views of R11 into ``build/eco/handoff/``, as section 7 describes for
+       R10. The LEF abstract and the Liberty views are committed in
+       ``views/release_1.2/``. Those of release 1.1 stay in ``views/``.
+   * - LEF abstract
+     - The same pins in the same places. Only the obstructions of Metal1 to
+       Metal5 follow the new wires.
+   * - Registers
+     - ``STATUS[14]`` and ``IRQ_ENABLE[14]`` are new, and ``ID`` is
+       unchanged. Software tells the releases apart by writing 1 to
+       ``IRQ_ENABLE[14]`` and reading it back.
+   * - Port timing
+     - Every port's setup, hold and clock-to-output figure of R11 lies
+       within 0.0003 ns of that of R10, in each mode at both corners (the
+       hand-off step's port timing of each layout).
+   * - Scan
+     - The two new registers stand in chain 10 between
+       ``u_register_file.snap_cavity[0]`` and ``snap_cavity[1]``, which now
+       holds 299 flops. Patterns for release 1.1 do not fit release 1.2.
+   * - Spare cells
+     - 12 spare cells of clusters 64 and 61 are used. 747 gates, 154 flops
+       and the tie cells are left, and every register lies within 242.0 µm
+       of a spare of each kind.
+   * - Fill and density
+     - Metal fill was taken out and put back around the change. The
+       density of Metal2 to Metal5 over the die fell by 0.04 to 0.07
+       points (Metal3 35.77%, against the kit's 35%), and Activ, GatPoly,
+       Metal1 and TopMetal1 are unchanged.

@@ -1640,5 +1640,72 @@ configuration of its own against the same limits as release 1.1.
 11.3 Implementation
 -------------------
 
-This subsection gives the spare cells, nets and layers that the layout
-change uses.
+The change is made by ``eco/trigger_ignored.tcl`` on the routed database of
+R10, which make rebuilds from the sources of release 1.1. It connects 12
+spare cells of two clusters, adds no cell and moves none, and reroutes only
+the nets whose pins change. The flag logic takes cluster 64, the cluster
+nearest the centroid of the pins it joins (87.5 µm), which also holds two
+spare flops on the ``clk_core`` leaf of the chain neighbours named below.
+The read-back term takes cluster 61, 333.6 µm from its pins. The four
+clusters nearer the read data register (14, 15, 50 and 12) would leave a
+register beyond the 250 µm of section 7.5 from an ``a22oi`` or ``o21ai`` once
+cluster 64 has given its own, and cluster 61 leaves 242.0 µm at most.
+
+The cells used and their function are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Spare cell
+     - Cell
+     - Function
+   * - ``spare_c64_flop_0``
+     - ``sg13g2_sdfrbpq_1``
+     - ``TRIGGER_IGNORED`` (``STATUS[14]``)
+   * - ``spare_c64_flop_1``
+     - ``sg13g2_sdfrbpq_1``
+     - ``IRQ_ENABLE[14]``
+   * - ``spare_c64_o21ai_1_0``
+     - ``sg13g2_o21ai_1``
+     - Flag kept unless a ``STATUS`` write clears bit 14
+   * - ``spare_c64_nand2_1_0``
+     - ``sg13g2_nand2_1``
+     - Trigger event while ``run_enable`` is 0, inverted
+   * - ``spare_c64_nand2_1_1``
+     - ``sg13g2_nand2_1``
+     - Next state of the flag
+   * - ``spare_c64_a22oi_1_0``, ``spare_c64_inv_1_0``
+     - ``sg13g2_a22oi_1``, ``sg13g2_inv_1``
+     - Load of the enable by an ``IRQ_ENABLE`` write
+   * - ``spare_c64_inv_1_1``, ``spare_c64_a21oi_1_0``
+     - ``sg13g2_inv_1``, ``sg13g2_a21oi_1``
+     - Third input of the ``irq`` NAND, now also low when flag and enable
+       are both set
+   * - ``spare_c61_a22oi_1_0``
+     - ``sg13g2_a22oi_1``
+     - Flag on a ``STATUS`` address, enable on an ``IRQ_ENABLE`` address
+   * - ``spare_c61_inv_1_0``, ``spare_c61_o21ai_1_0``
+     - ``sg13g2_inv_1``, ``sg13g2_o21ai_1``
+     - Next value of ``host_rdata[14]``: the old value, or the new term on a
+       global register read
+
+The script finds each net of R10 that it reads by name and checks the kind
+of cell that drives it: the decoded ``STATUS`` and ``IRQ_ENABLE`` write
+strobes and offsets of the flag 0 and enable 0 logic, the inverted and true
+write data bit 14, the trigger event register, the inverted ``run_enable``,
+the global read strobe and the third AND term of ``irq``. Both flops take the
+core reset and scan enable of ``u_register_file.snap_cavity[1]`` and stand on
+its clock leaf, and they join scan chain 10 between
+``u_register_file.snap_cavity[0]`` and ``snap_cavity[1]``, which then holds
+299 flops. The spare cells keep their names.
+
+Twelve nets are new (``eco1_*``), 15 nets of R10 gain or lose pins and 8 tie
+nets lose pins, 35 nets in all, and the router draws each of them anew. The
+nets that the change joins already reach Metal5 in R10, so Metal1 to Metal5
+and Via1 to Via4 change. TopMetal1, TopMetal2, their vias and everything
+below Metal1 stay as R10 drew them, which the sign-off's frozen check holds
+together with the cells, the fill cells, the clock tree, the pins and the
+outline. The metal fill of Metal1 to Metal5 is taken out of one box around
+the pins of the touched nets before routing and put back into it by the
+block's fill rules after, and the fill clearance of section 7.6 runs again.
