@@ -39,6 +39,10 @@ eco-synth: $(ECO_DESIGN)
 ECO_LAYOUT_INPUTS := $(ECO_START) eco/trigger_ignored.tcl flow/global_route.tcl flow/fill_clearance.tcl \
 	flow/layer_rc.tcl $(FLOW_FILL_CONFIG) $(FLOW_RESULTS)/6_final.sdc $(FLOW_REPORTS)/3_3_scan_chains.rpt
 
+# The chain report is written by the flow's placement step
+$(FLOW_REPORTS)/3_3_scan_chains.rpt: $(FLOW_RESULTS)/3_3_place_gp.odb
+	@test -f $@
+
 $(ECO_BUILD)/layout.sha: $(ECO_LAYOUT_INPUTS) FORCE
 	$(digest)
 
