@@ -107,7 +107,10 @@ signoff-eco: eco-gds eco-power-sources-check eco-handoff eco-check-floorplan eco
 	$(MAKE) --no-print-directory eco-clock-table
 	$(ECO_SIGNOFF) $(SIGNOFF_ARGS)
 
-signoff-base: gds power-sources-check handoff handoff-fails occ-sim occ-sim-fails xcheck xcheck-fails scan-sim scan-sim-fails check-floorplan
+# The scan shift reads the routed database without naming it, so it runs
+# once the layout is made, also under make -j
+signoff-base: gds power-sources-check handoff handoff-fails occ-sim occ-sim-fails xcheck xcheck-fails check-floorplan
+	$(MAKE) --no-print-directory scan-sim scan-sim-fails
 	$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
