@@ -18,10 +18,12 @@ ECO_FLOW = $(MAKE) -j1 --no-print-directory -C $(ECO_FLOW_WORK) -f $(FLOW_HOME)/
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ECO_FLOW_WORK) OPENROAD_EXE=$(PNR_EXE) \
 	SYNTH_NETLIST_FILES=$(abspath $(ECO_BUILD)/synth/$(DESIGN).v) SDC_FILE=$(abspath $(ECO_BUILD)/synth/$(DESIGN).sdc)
 
-# Checks that read a finished layout from BUILD run again in ECO_BUILD, where
-# the change's database is final and no earlier step may be remade
+# Checks that read a finished layout from BUILD run again in ECO_BUILD. The
+# change's database stands in for the flow's fill step there, which make
+# takes as made (-o), so that no earlier step is remade and the views follow
+# the final database.
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SYNTH_RTL="$(ECO_RTL)" \
-	-o $(ECO_RESULTS)/6_final.odb -o $(ECO_RESULTS)/6_1_fill.odb
+	-o $(ECO_RESULTS)/6_1_fill.odb
 
 .PHONY: eco-synth eco-layout eco-gds
 
