@@ -719,8 +719,10 @@ The top takes in the items below.
        ``IRQ_ENABLE[14]`` and reading it back.
    * - Port timing
      - Every port's setup, hold and clock-to-output figure of R11 lies
-       within 0.0003 ns of that of R10, in each mode at both corners (the
-       hand-off step's port timing of each layout).
+       within 0.002 ns of that of R10, in each mode at both corners (the
+       hand-off step's port timing of each layout). The largest change is
+       the setup of ``ahb_addr[7]``, 0.0017 ns, whose decode drives the new
+       read term.
    * - Scan
      - The two new registers stand in chain 10 between
        ``u_register_file.snap_cavity[0]`` and ``snap_cavity[1]``, which now

@@ -76,21 +76,22 @@ set write_data_n     [driven_by net6542 sg13g2_inv_*]
 set write_data       [driven_by net14934 sg13g2_inv_*]
 set write_enable_n   [driven_by _048454_ sg13g2_nand2_1]
 set write_enable     [driven_by _048455_ sg13g2_inv_1]
-set select_status    [driven_by net9443 sg13g2_buf_*]
+set select_status    [driven_by net17784 sg13g2_buf_*]
 set select_enable    [driven_by net23519 sg13g2_buf_*]
 set read_global_n    [driven_by net11106 sg13g2_buf_*]
 set run_enable_n     [driven_by _002288_ sg13g2_inv_1]
 set trigger          [driven_by trig_pulse_event sg13g2_sdfrbpq_*]
 
 # The enable and clear paths of flag 0 and enable 0 must use the same nets.
-# The global read strobe is taken from the copy nearest the read data
-# register, so that the other loads of its driver keep their wire.
+# The global read strobe and the STATUS offset are taken from copies with
+# few loads, so that no driver exceeds the library's fanout of 8 and the
+# other loads keep their wire.
 foreach {inst pin net} [list \
         [find_inst rebuffer11106] A [driven_by _048227_ sg13g2_nand2_1] \
         [find_inst _103938_] A1 $write_status_n \
         [find_inst _103967_] A1 $write_enable_n \
         [find_inst _103967_] B2 $write_enable \
-        [find_inst _073975_] A2 $select_status \
+        [find_inst fanout22270] A $select_status \
         [find_inst _073975_] B2 $select_enable] {
     if {[pin_net $inst $pin] ne $net} {
         error "eco: [$inst getName]/$pin is not on [$net getName]"
@@ -119,7 +120,19 @@ if {[pin_net $chain_to SCD] ne [pin_net $chain_from Q]} {
 }
 set chain_data   [pin_net $chain_from Q]
 set scan_enable  [pin_net $chain_to SCE]
-set core_reset   [pin_net $chain_to RESET_B]
+
+# The core reset one buffer ahead of that of the neighbour, whose own
+# buffer drives 7 loads already
+set neighbour_reset [pin_net $chain_to RESET_B]
+set core_reset ""
+foreach iterm [$neighbour_reset getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set core_reset [pin_net [$iterm getInst] A]
+    }
+}
+if {$core_reset eq ""} {
+    error "eco: the reset of [$chain_to getName] is not driven by a buffer"
+}
 set core_leaf    [pin_net $chain_to CLK]
 
 # -----------------------------------------------------------------------------
@@ -403,6 +416,19 @@ foreach inst [list $ignored_flop $enable_flop $keep_gate $event_gate $next_gate 
 }
 
 close $used_list
+
+# The library allows a fanout of 8
+dict for {name net} $touched {
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr fanout
+        }
+    }
+    if {$fanout > 8} {
+        error "eco: $name drives $fanout inputs, more than 8"
+    }
+}
 
 # A tie net left with no load keeps its cell, without wires
 dict for {name net} $touched {
