@@ -103,7 +103,7 @@ signoff: signoff-base signoff-eco
 
 # Release 1.2 starts from the rebuilt R10, and its sign-off can run beside
 # that of R10 (make -j2 signoff). The OCC RTL is the same in both releases.
-signoff-eco: eco-gds eco-power-sources-check eco-handoff eco-check-floorplan eco-scan-sim eco-xcheck
+signoff-eco: eco-synth eco-gds eco-power-sources-check eco-handoff eco-check-floorplan eco-scan-sim eco-xcheck
 	$(MAKE) --no-print-directory eco-clock-table
 	$(ECO_SIGNOFF) $(SIGNOFF_ARGS)
 
