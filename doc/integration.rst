@@ -733,6 +733,7 @@ The top takes in the items below.
        of a spare of each kind.
    * - Fill and density
      - Metal fill was taken out and put back around the change. The
-       density of Metal2 to Metal5 over the die fell by 0.04 to 0.07
-       points (Metal3 35.77%, against the kit's 35%), and Activ, GatPoly,
-       Metal1 and TopMetal1 are unchanged.
+       density of Metal2 to Metal5 over the die fell by 0.05 to 0.11
+       points (Metal3 35.75%, against the kit's 35%), and Activ, GatPoly,
+       Metal1 and TopMetal1 are unchanged. The sign-off's DRC with the
+       density option on failed only TopMetal2's rule, as for R10.

@@ -1694,9 +1694,10 @@ The script finds each net of R10 that it reads by name and checks the kind
 of cell that drives it: the decoded ``STATUS`` and ``IRQ_ENABLE`` write
 strobes and offsets of the flag 0 and enable 0 logic, the inverted and true
 write data bit 14, the trigger event register, the inverted ``run_enable``,
-the global read strobe and the third AND term of ``irq``. Both flops take the
-core reset and scan enable of ``u_register_file.snap_cavity[1]`` and stand on
-its clock leaf, and they join scan chain 10 between
+the global read strobe and the third AND term of ``irq``, taking copies with
+few loads so that no driver exceeds the library's fanout of 8. Both flops
+take the scan enable of ``u_register_file.snap_cavity[1]``, its core reset one
+buffer earlier, and its clock leaf, and they join scan chain 10 between
 ``u_register_file.snap_cavity[0]`` and ``snap_cavity[1]``, which then holds
 299 flops. The spare cells keep their names.
 

@@ -46,6 +46,10 @@ R10    2026-12-22  GDS and whole sign-off     +0.411        +0.852        0.000 
                    from a clean clone                                                                                   RC corners, setup margin
                    (hold +0.074)                                                                                        0.3 ns; layout of record,
                                                                                                                         release 1.1
+R11    2026-12-22  metal-only ECO on R10,     +0.411        +0.852        0.000       --        0     975,265          release 1.2 on 12 spare
+                   GDS and whole sign-off                                                                               cells of R10, metal only
+                   from a clean clone
+                   (hold +0.074)
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 
 The sign-off command's figures of the last whole run are kept in
