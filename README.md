@@ -10,38 +10,44 @@ update engine learns the feedforward tables from the recorded errors. The block
 runs at 120 MHz on `clk_core`, holds eight 512x64 SRAMs and is driven over
 AHB-Lite.
 
-![Routed layout of run R10, clock nets drawn](runs/R10/route.png)
+![Routed layout of run R11, release 1.2, clock nets drawn](runs/R11/route.png)
 
 The table below sets the specification's targets against the measured
-results. Sign-off figures come from the whole sign-off run of R10, made by
-`make signoff` on a clean clone at commit `4520bef` ([runs/R10.rst](runs/R10.rst),
+results of release 1.2, layout R11, a metal-only change of R10. Sign-off
+figures come from the whole sign-off run of R11, made by `make signoff` on a
+clean clone at commit `26a75fe` ([runs/R11.rst](runs/R11.rst),
 [runs/signoff.csv](runs/signoff.csv)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, all modes | met | +0.306 ns worst (`clk_core`, func and capture, SRAM read) | R10 sign-off |
-| Hold at slow and fast, all modes | met | +0.081 ns worst (fast corner; shift, `scan_clk`, into a synchronizer) | R10 sign-off |
-| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 2.006 ns at most (`clk_core`); `clk_dac` 0.950 ns, `clk_adc` 1.067 ns, `hclk` 0.927 ns | R10, [table](runs/R10/clock_table.txt) |
-| Skew in every domain | 0.6 ns or less | 0.572 ns at most (`clk_core`, the SRAM clock pins earliest) | R10, [table](runs/R10/clock_table.txt) |
+| Setup at the slow corner, 5% OCV, all modes | met | +0.306 ns worst (`clk_core`, func and capture, SRAM read) | R11 sign-off |
+| Hold at slow and fast, all modes | met | +0.081 ns worst (fast corner; shift) | R11 sign-off |
+| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 2.006 ns at most (`clk_core`); `clk_dac` 0.950 ns, `clk_adc` 1.067 ns, `hclk` 0.927 ns | R11, [table](runs/R11/clock_table.txt) |
+| Skew in every domain | 0.6 ns or less | 0.572 ns at most (`clk_core`, the SRAM clock pins earliest) | R11, [table](runs/R11/clock_table.txt) |
 | Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | RTL |
-| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | R10 sign-off, bench workload |
-| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | R10 sign-off, bench workload |
-| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | R10 sign-off |
+| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | R11 sign-off, bench workload |
+| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | R11 sign-off, bench workload |
+| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | R11 sign-off |
 | Starting utilization | 54% at the freeze | 54.01% of the frozen core | R10 floorplan check |
-| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 297 flops | R10 |
-| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R10 sign-off |
-| Static IR drop per rail | 2.5% or less | 0.11% on VDD, 0.10% on VSS, fed under TopMetal2 straps at 75.6 µm | R10 sign-off |
-| DRC and LVS | clean | no marker (main and extra rules), LVS clean | R10 sign-off |
-| Density rules of the kit | met on the block's own layers | every rule met but TopMetal2's, which belongs to the top (Activ 37.0%, Metal1 to Metal5 35.8% to 42.6%, TopMetal1 28.9%) | R10, sign-off DRC with density on |
-| Spare cells | every register within 250 µm of a spare of each kind | 69 clusters, 759 gates, 156 flops, at most 235.4 µm | R10 floorplan check |
-| Cells | about 34,000, ceiling 68,000 | 64,783 synthesized | R10 |
-| Power, workload at 120 MHz | no target | 51.7 mW (typical corner) | R10 sign-off |
-| Testbench coverage | 90% of lines and branches | 94.4% of lines, 90.4% of branches | sign-off coverage check on the RTL of R10 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutant check on the RTL of R10 |
+| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 299 flops | R11 scan shift |
+| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R11 sign-off |
+| Static IR drop per rail | 2.5% or less | 0.11% on VDD, 0.10% on VSS, fed under TopMetal2 straps at 75.6 µm | R11 sign-off |
+| DRC and LVS | clean | no marker (main and extra rules), LVS clean | R11 sign-off |
+| Density rules of the kit | met on the block's own layers | every rule met but TopMetal2's, which belongs to the top (Activ 37.0%, Metal1 to Metal5 35.75% to 42.5%, TopMetal1 28.9%) | R11, sign-off DRC with density on |
+| Metal-only change (ECO goals) | no cell added, removed or moved | 0, 0 and 0; base layers, placement, clock tree, pins and outline of R10 unchanged | R11 sign-off, frozen check |
+| Spare cells | every register within 250 µm of a spare of each kind | 747 gates and 154 flops left, at most 242.0 µm | R11 floorplan check |
+| Cells | about 34,000, ceiling 68,000 | 64,783 synthesized (R10), 12 spare cells of R10 taken into the logic | R11 |
+| Power, workload at 120 MHz | no target | 51.7 mW (typical corner) | R11 sign-off |
+| Testbench coverage | 90% of lines and branches | 94.4% of lines, 90.4% of branches | sign-off coverage check on the patched RTL |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutant check on the patched RTL |
 | OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified | `make occ-sim` |
-| Control outputs after reset | never unknown | none unknown in 5 reset phases | `make xcheck` |
-| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make scan-sim` on R10 |
-| Hand-off Liberty against the routed design | within 0.015 ns | 0.0046 ns at most | `make handoff` on R10 |
+| Control outputs after reset | never unknown | none unknown in 5 reset phases | `make eco-xcheck` on the patched RTL |
+| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make eco-scan-sim` on R11 |
+| Hand-off Liberty against the routed design | within 0.015 ns | 0.0046 ns at most | `make eco-handoff` on R11 |
+
+Release 1.1 (layout R10) is rebuilt unchanged by the same `make signoff` and
+signed off by its own configuration, with the figures of
+[runs/R10.rst](runs/R10.rst).
 
 Eight cavities were kept although the plan estimated about 34,000 cells. A
 trial synthesis with four cavities gave 60,752 cells against 73,922 with
@@ -59,23 +65,42 @@ notes for the chip top, with the hand-off views in [views/](views), are in
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
 | 1.0 | `7dd46dc` | R08 | first signed-off release, density rules off |
+| 1.2 | `562c134` | R11 | metal-only change of R10 on 12 spare cells: `STATUS[14]` `TRIGGER_IGNORED` (W1C) flags a `trig_pulse` ignored while `run_enable` is 0, and `IRQ_ENABLE[14]` enables it onto `irq`; ports, pins, cells, clock tree and TopMetal layers of R10 unchanged; views in [views/release_1.2](views/release_1.2) |
 | 1.1 | `f42a61b` | R10 | the block's own fill: decoupling cells, metal fill and wider TopMetal1 straps, so that every density rule of the kit passes but TopMetal2's, which the top fills; 69 clusters of spare cells for metal-only changes; repairs at the sign-off's RC corners (setup +0.306 ns, against +0.370 ns in 1.0) |
 
 Layout R09 ([runs/R09.rst](runs/R09.rst)) introduced the fill and the spare
 cells, and lost setup margin (+0.079 ns) where the flow's nominal wire
 values hid slow 1x drivers. R10 ([runs/R10.rst](runs/R10.rst)) repairs with
-the sign-off's corners and is the layout of record.
+the sign-off's corners and is the layout of release 1.1. R11
+([runs/R11.rst](runs/R11.rst)) is the metal-only change of release 1.2: its
+RTL and bench are the patches in [eco/](eco), applied by make to a copy, and
+`eco/trigger_ignored.tcl` edits the rebuilt R10 database.
 
 ## Status
 
-The block is **signed off** on R10. `make signoff SIGNOFF_ARGS=--record`, run
-on a clean clone of commit `4520bef` with an empty `build/`, rebuilt the
-layout R10 from the RTL and ended in `SIGNOFF PASS` (30 checks passed, not
-applicable: lock, frozen, levels, record) in 59 minutes, with the project's
-own checks passing ahead of it. That clone had no copy of the
-specification's lock beside it, so the lock check did not apply.
-[signoff/pending](signoff/pending) is empty. The record of the run is
-[runs/R10.rst](runs/R10.rst).
+Release 1.2 is **signed off** on R11, and release 1.1 stays signed off on
+R10. `make -j2 signoff SIGNOFF_ARGS=--record THREADS=8`, run on a clean clone
+of commit `26a75fe` with an empty `build/`, rebuilt R10 from the RTL and
+signed it off with its own configuration (`SIGNOFF PASS`, 30 checks passed;
+not applicable: lock, frozen, levels, record), with figures equal to R10's
+record. The sign-off of release 1.2 in that run was killed for lack of
+memory while a density run shared the machine, and was run again alone in
+the same clone (`make signoff-eco SIGNOFF_ARGS=--record THREADS=8`): it
+ended in `SIGNOFF PASS` (31 checks passed; not applicable: lock, levels,
+record), with the frozen check passing on the base layers, placement, clock
+tree, pins and outline of R10 and the ECO goals at 0. That clone had no copy
+of the specification's lock beside it, so the lock check did not apply.
+[signoff/pending](signoff/pending) is empty. The record is
+[runs/R11.rst](runs/R11.rst).
+
+**Release 1.2** is commit `562c134`, which adds the record of that run. On
+that commit, in the same clean clone, with the specification's lock beside
+it and on the layouts that the record run had rebuilt, `signoff run
+signoff/field_regulator_eco1.toml --release` ended in `SIGNOFF PASS`
+(33 checks passed, not applicable: levels), with the lock check passing on
+the included limits, the record check passing 19 figures against
+[runs/signoff.csv](runs/signoff.csv), and the committed views in
+[views/release_1.2](views/release_1.2) equal to the rebuilt ones.
 
 **Release 1.1** is commit `f42a61b`, which adds the record of that run and
 the documents of R10 and changes no input of the layout. On that commit, in
@@ -103,6 +128,10 @@ reason from a report, a review finding or a failing test, recorded in
 capture (DR-24, [runs/DR24.rst](runs/DR24.rst)) and the gate of `dac_data` by
 `rst_dac_n` (DR-26, [runs/RESETS.rst](runs/RESETS.rst)).
 
+Closed since release 1.1: the metal-only change on the spare cells
+(release 1.2), and `UPDATE_CYCLES` after an update with no played point,
+which reads 1 as the specification now states, and the bench checks.
+
 Closed since R07: idle ADC gaps (DR-24), the DAC output from an arbitrary
 start state, `OUTPUT_MISSING` after a DAC reset (DR-22), `start_update` and
 `trig_pulse` in the same cycle, an access in the first cycle after each
@@ -118,12 +147,19 @@ Open and not checked here:
 - The grounded-fill bounds on R10 (0.001 ns of setup, 0.003 ns of hold) are
   not closed, and no crosstalk analysis was run.
 - The skew of `clk_core` is 0.028 ns inside the 0.6 ns limit.
-- No metal-only change has been tried on the spare cells.
 - No pattern generator has been run, so the fault coverage of the chains is
   not known, and the scan shift simulation holds the functional clocks still.
 - The top's timing with the hand-off views has not been run.
-- An update with no played point reports `UPDATE_CYCLES` 1 in the bench,
-  where the specification's formula gives 5; not investigated.
+- The frozen check's `layers` list holds the layers that stay as in R10
+  (TopMetal1, TopMetal2 and their vias), since the check holds every layer
+  it names; the change redraws Metal1 to Metal5 and Via1 to Via4, because
+  the router draws each touched net anew and those nets reach Metal5 in R10.
+- Metal fill in a 1 µm ring around the ECO's fill box was not put back, so
+  Metal2 to Metal5 lost 0.05 to 0.11 points of density against R10 (Metal3
+  35.75% against the kit's 35%).
+- The floorplan check of R11 reads the placed layout of R10 with the used
+  spares named, so its chain items judge the chains of R10; the scan shift
+  simulation judges those of R11.
 
 ## Building and testing
 
@@ -135,12 +171,18 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement, equivalence of the placed
 netlist with the RTL, the sign-off command's early checks on the placed
 design, the project's floorplan and scan check, the OCC simulation and the
-four-state check, each with its failing variant where it has one. `make
+four-state check, each with its failing variant where it has one, and the
+lock, design, bench, coverage and mutant checks of release 1.2 on the
+patched RTL (`make eco-function`). `make
 help` lists the other targets. `make signoff` runs the flow to GDS, builds
 the hand-off views (`make handoff`), runs the project's own checks (OCC,
 four-state and scan shift simulations, the clock table, the floorplan check)
-and then the whole sign-off; `make signoff SIGNOFF_ARGS=--record` also
-renews [runs/signoff.csv](runs/signoff.csv). The sign-off's faults check
+and then the whole sign-off of release 1.1 (`signoff/field_regulator.toml`);
+it then makes the metal-only change of release 1.2 on that layout
+(`make eco-gds`), runs the same checks on it and signs it off with
+`signoff/field_regulator_eco1.toml`. `make -j2 signoff` runs the two side by
+side. `make signoff SIGNOFF_ARGS=--record` also renews
+[runs/signoff.csv](runs/signoff.csv). The sign-off's faults check
 plants each failing variant of the OCC, four-state, scan shift and floorplan
 checks in a copy of the project and its build, and passes only when that
 check fails there with its stated message. The faults are listed in the
@@ -166,8 +208,9 @@ files.
 | `constraints/` | SDC by mode (func, shift, capture), the synthesis copy and the flow copy |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock and hand-off settings and hooks |
 | `scripts/` | the project's own checks and the fill-rule and chain-tracing scripts |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
-| `views/` | LEF abstract and Liberty views of the routed block, copied by `make handoff-views` |
+| `signoff/` | sign-off configurations of release 1.1 and of release 1.2 (`field_regulator_eco1.toml`), their common part, the specification's limits and the pending list |
+| `views/` | LEF abstract and Liberty views of the routed block, copied by `make handoff-views`; those of release 1.2 in `views/release_1.2`, by `make eco-handoff-views` |
+| `eco/` | release 1.2: RTL and bench patches, the ECO script on the routed R10 and its picture script |
 | `tools/` | tool invocations, versions and log excerpts |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the sign-off record |
