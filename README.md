@@ -65,8 +65,8 @@ notes for the chip top, with the hand-off views in [views/](views), are in
 | Release | Commit | Layout | What changed |
 |---|---|---|---|
 | 1.0 | `7dd46dc` | R08 | first signed-off release, density rules off |
-| 1.2 | `562c134` | R11 | metal-only change of R10 on 12 spare cells: `STATUS[14]` `TRIGGER_IGNORED` (W1C) flags a `trig_pulse` ignored while `run_enable` is 0, and `IRQ_ENABLE[14]` enables it onto `irq`; ports, pins, cells, clock tree and TopMetal layers of R10 unchanged; views in [views/release_1.2](views/release_1.2) |
 | 1.1 | `f42a61b` | R10 | the block's own fill: decoupling cells, metal fill and wider TopMetal1 straps, so that every density rule of the kit passes but TopMetal2's, which the top fills; 69 clusters of spare cells for metal-only changes; repairs at the sign-off's RC corners (setup +0.306 ns, against +0.370 ns in 1.0) |
+| 1.2 | `562c134` | R11 | metal-only change of R10 on 12 spare cells: `STATUS[14]` `TRIGGER_IGNORED` (W1C) flags a `trig_pulse` ignored while `run_enable` is 0, and `IRQ_ENABLE[14]` enables it onto `irq`; ports, pins, cells, clock tree and TopMetal layers of R10 unchanged; views in [views/release_1.2](views/release_1.2) |
 
 Layout R09 ([runs/R09.rst](runs/R09.rst)) introduced the fill and the spare
 cells, and lost setup margin (+0.079 ns) where the flow's nominal wire
@@ -100,11 +100,13 @@ signoff/field_regulator_eco1.toml --release` ended in `SIGNOFF PASS`
 (33 checks passed, not applicable: levels), with the lock check passing on
 the included limits, the record check passing 19 figures against
 [runs/signoff.csv](runs/signoff.csv), and the committed views in
-[views/release_1.2](views/release_1.2) equal to the rebuilt ones.
+[views/release_1.2](views/release_1.2) equal to the rebuilt ones. A release
+of this size runs the kit's main DRC rules without the extra ones, which the
+record run before it had passed.
 
-**Release 1.1** is commit `f42a61b`, which adds the record of that run and
-the documents of R10 and changes no input of the layout. On that commit, in
-the same clean clone, with the specification's lock beside it and on the
+**Release 1.1** is commit `f42a61b`, which adds the record of R10's sign-off
+run and the documents of R10 and changes no input of the layout. On that
+commit, in the clean clone of that run, with the specification's lock beside it and on the
 layout that the record run had rebuilt, `signoff run
 signoff/field_regulator.toml --release` ended in `SIGNOFF PASS` (32 checks
 passed, not applicable: frozen and levels), with every figure within its
