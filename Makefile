@@ -28,7 +28,7 @@ include tools/scan.mk
 # Function checks
 # -----------------------------------------------------------------------------
 
-.PHONY: help bench mutants coverage function lock ci signoff signoff-base signoff-eco clean power-sources power-sources-check
+.PHONY: help bench mutants coverage function lock ci signoff clean power-sources power-sources-check
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -51,9 +51,6 @@ help:
 	@echo "make handoff-views  copy the LEF and Liberty views just built into views/"
 	@echo "make power-sources  feed points of the IR check under the top's straps"
 	@echo "make signoff   the whole flow and the whole sign-off"
-	@echo "make eco-bench testbench on the RTL of release 1.2"
-	@echo "make eco-function  testbench, coverage and mutants on the RTL of release 1.2"
-	@echo "make eco-layout    the metal-only change of release 1.2 on the routed R10"
 
 lock:
 	signoff run $(CONFIG) --only lock --out $(BUILD)/signoff/lock
@@ -75,7 +72,7 @@ function:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: function eco-function occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-floorplan
+ci: function occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-floorplan
 	@cat $(BUILD)/stage_times.txt 2>/dev/null || true
 
 # -----------------------------------------------------------------------------
@@ -99,64 +96,12 @@ power-sources-check: gds
 # renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-signoff: signoff-base signoff-eco
-
-# Release 1.2 starts from the rebuilt R10, and its sign-off can run beside
-# that of R10 (make -j2 signoff). The OCC RTL is the same in both releases.
-signoff-eco: eco-synth eco-gds eco-power-sources-check eco-handoff eco-check-floorplan eco-scan-sim eco-xcheck
-	$(MAKE) --no-print-directory eco-clock-table
-	$(ECO_SIGNOFF) $(SIGNOFF_ARGS)
-
 # The scan shift reads the routed database without naming it, so it runs
 # once the layout is made, also under make -j
-signoff-base: gds power-sources-check handoff handoff-fails occ-sim occ-sim-fails xcheck xcheck-fails check-floorplan
+signoff: gds power-sources-check handoff handoff-fails occ-sim occ-sim-fails xcheck xcheck-fails check-floorplan
 	$(MAKE) --no-print-directory scan-sim scan-sim-fails
 	$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
-
-# -----------------------------------------------------------------------------
-# Release 1.2 sources
-# -----------------------------------------------------------------------------
-
-# Release 1.2 is a metal-only change of the routed R10, so rtl/ and tb/ stay
-# those of release 1.1. Its RTL and bench are the patches of eco/, applied
-# to a copy under ECO_BUILD with a design description of its own.
-ECO_CONFIG  := signoff/$(DESIGN)_eco1.toml
-ECO_BUILD   ?= $(BUILD)/eco
-ECO_SOURCE  := $(ECO_BUILD)/source
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_DESIGN  := $(ECO_SOURCE)/design.json
-ECO_INPUTS  := design.json $(sort $(wildcard rtl/*.v tb/*.sv tb/*.svh tb/cells/*.v)) $(ECO_PATCHES) scripts/eco_design.py
-
-.PHONY: eco-source eco-bench eco-mutants eco-coverage eco-function
-
-eco-source: $(ECO_DESIGN)
-
-$(ECO_SOURCE).sha: $(ECO_INPUTS) FORCE
-	$(digest)
-
-$(ECO_DESIGN): $(ECO_SOURCE).sha
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl tb $(ECO_SOURCE)/
-	for file in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$file; done
-	$(PYTHON) scripts/eco_design.py --design design.json --source $(ECO_SOURCE) --out $@
-
-ECO_SIGNOFF = signoff run $(ECO_CONFIG) -D eco=$(ECO_BUILD) -j $(THREADS)
-
-eco-bench: $(ECO_DESIGN)
-	$(ECO_SIGNOFF) --only lock,design,bench --out $(ECO_BUILD)/signoff/bench
-
-eco-mutants: $(ECO_DESIGN)
-	$(ECO_SIGNOFF) --only lock,design,bench,mutants --out $(ECO_BUILD)/signoff/mutants
-
-eco-coverage: $(ECO_DESIGN)
-	$(ECO_SIGNOFF) --only lock,design,bench,coverage --out $(ECO_BUILD)/signoff/coverage
-
-eco-function: $(ECO_DESIGN)
-	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(ECO_BUILD)/signoff/function
-
-include tools/eco.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -57,6 +57,7 @@ module ff_sequencer (
     output wire         pulse_done,
     output wire         input_lost,
     output wire         trigger_error,
+    output wire         trigger_ignored,
 
     // played points
     output reg          played_fill,
@@ -741,5 +742,9 @@ module ff_sequencer (
     assign trigger_error = trigger_error_q;
     assign pulse_active  = mode != MODE_IDLE;
     assign flattop       = mode == MODE_FLATTOP;
+
+    // Unregistered, so that the flag is set by the edge that takes the
+    // trigger event. An update requested in the same cycle still starts.
+    assign trigger_ignored = trig_pulse & ~run_enable;
 
 endmodule

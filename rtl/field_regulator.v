@@ -147,6 +147,7 @@ module field_regulator #(
     wire                     pulse_done;
     wire                     input_lost;
     wire                     trigger_error;
+    wire                     trigger_ignored;
     wire                     played_fill;
     wire [8:0]               played_fill_last;
     wire                     played_flattop;
@@ -411,6 +412,7 @@ module field_regulator #(
         .pulse_done           (pulse_done),
         .input_lost           (input_lost),
         .trigger_error        (trigger_error),
+        .trigger_ignored      (trigger_ignored),
         .played_fill          (played_fill),
         .played_fill_last     (played_fill_last),
         .played_flattop       (played_flattop),
@@ -603,6 +605,7 @@ module field_regulator #(
         .pulse_done           (pulse_done),
         .update_done          (update_done),
         .trigger_error        (trigger_error),
+        .trigger_ignored      (trigger_ignored),
         .input_lost           (input_lost),
         .output_missing       (output_missing_event),
         .frame_error          (frame_error_event),

@@ -418,16 +418,17 @@ module field_regulator_tb;
   localparam int MEM_TABLE          = 16'h4000;
   localparam int MEM_RECORD         = 16'h8000;
 
-  localparam int STATUS_PULSE_ACTIVE   = 0;
-  localparam int STATUS_FLATTOP        = 1;
-  localparam int STATUS_UPDATE_BUSY    = 2;
-  localparam int STATUS_SNAPSHOT_VALID = 3;
-  localparam int STATUS_PULSE_DONE     = 8;
-  localparam int STATUS_UPDATE_DONE    = 9;
-  localparam int STATUS_TRIGGER_ERROR  = 10;
-  localparam int STATUS_INPUT_LOST     = 11;
-  localparam int STATUS_OUTPUT_MISSING = 12;
-  localparam int STATUS_FRAME_ERROR    = 13;
+  localparam int STATUS_PULSE_ACTIVE    = 0;
+  localparam int STATUS_FLATTOP         = 1;
+  localparam int STATUS_UPDATE_BUSY     = 2;
+  localparam int STATUS_SNAPSHOT_VALID  = 3;
+  localparam int STATUS_PULSE_DONE      = 8;
+  localparam int STATUS_UPDATE_DONE     = 9;
+  localparam int STATUS_TRIGGER_ERROR   = 10;
+  localparam int STATUS_INPUT_LOST      = 11;
+  localparam int STATUS_OUTPUT_MISSING  = 12;
+  localparam int STATUS_FRAME_ERROR     = 13;
+  localparam int STATUS_TRIGGER_IGNORED = 14;
 
   function automatic int table_address(int c, int p);
     return MEM_TABLE + 16'h800 * c + 4 * p;
@@ -606,7 +607,7 @@ module field_regulator_tb;
     int value, expected, mask;
     read_status(value);
     expected = model.status_word();
-    mask = 32'hFFFF_3F07 & ~ignore_mask;
+    mask = 32'hFFFF_FFF7 & ~ignore_mask;
     check((value & mask) == (expected & mask),
           $sformatf("%s: STATUS 0x%08h, expected 0x%08h (mask 0x%08h)", what, value, expected, mask));
   endtask

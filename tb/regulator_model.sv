@@ -125,6 +125,7 @@ package regulator_model_pkg;
     int  snapshot_cavity;
     int  irq_enable;
     bit  pulse_done, update_done, trigger_error, input_lost, output_missing, frame_error;
+    bit  trigger_ignored;
     int  pulse_count;
     bit  update_busy;
     int  update_count;
@@ -220,6 +221,7 @@ package regulator_model_pkg;
       input_lost = 0;
       output_missing = 0;
       frame_error = 0;
+      trigger_ignored = 0;
       pulse_count = 0;
       update_busy = 0;
       fill_hold = 1;
@@ -346,7 +348,10 @@ package regulator_model_pkg;
     endfunction
 
     function void trig_pulse();
-      if (!run_enable) return;
+      if (!run_enable) begin
+        trigger_ignored = 1;
+        return;
+      end
       if (!idle()) begin
         trigger_error = 1;
         return;
@@ -706,6 +711,7 @@ package regulator_model_pkg;
       value[11] = input_lost;
       value[12] = output_missing;
       value[13] = frame_error;
+      value[14] = trigger_ignored;
       value[31:16] = pulse_count[15:0];
       return value;
     endfunction
@@ -713,7 +719,7 @@ package regulator_model_pkg;
     function bit irq_level();
       int flags;
       flags = status_word();
-      return |(flags[13:8] & irq_enable[13:8]);
+      return |(flags[14:8] & irq_enable[14:8]);
     endfunction
 
     // Address decode
@@ -823,8 +829,9 @@ package regulator_model_pkg;
           if (data[11]) input_lost = 0;
           if (data[12]) output_missing = 0;
           if (data[13]) frame_error = 0;
+          if (data[14]) trigger_ignored = 0;
         end
-        16'h000C: irq_enable = data & 32'h3F00;
+        16'h000C: irq_enable = data & 32'h7F00;
         16'h0010: fill_hold = (data & 63) + 1;
         16'h0014: fill_last = data & 511;
         16'h0018: fill_rate = data & 16'hFFFF;
