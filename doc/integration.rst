@@ -634,7 +634,8 @@ to later work.
 ======================
 
 The layout of record, R10, carries the block's own fill and spare cells,
-which layout R09 introduced. The views in views/ are built from it.
+which layout R09 introduced. The views of release 1.1 are built from it
+(section 10).
 
 The row gaps hold decoupling cells (``sg13g2_decap_8`` and ``_4``, 107,614
 cells), which bring Activ to 37.0%. Metal1 to Metal5 carry square fill in
@@ -686,54 +687,50 @@ their outputs are open, so a change cuts a tie net and connects the pin.
 The spare flops are clocked at their domain's clock root and stand on no
 scan chain.
 
-10 Release 1.2
-==============
+10 Releases
+===========
 
-Release 1.2 is layout R11, a metal-only change of R10 that adds the
-``TRIGGER_IGNORED`` flag (``STATUS[14]``) and its interrupt enable
-(``IRQ_ENABLE[14]``), as the Field Regulator Interface gives them. The ports,
-the pins, the outline, every cell and its place, the clock tree and the
-power grid are those of R10, and so are TopMetal1 and TopMetal2. Metal1 to
-Metal5 and their vias change where 35 nets were routed again. Section 11 of
-the Field Regulator Specification gives the spare cells and nets.
-
-The top takes in the items below.
+Each release hands off the views of its own commit. The LEF abstract and
+the Liberty views are committed there in the folder listed below, and that
+commit's ``make signoff`` builds the other views of section 7. The views in
+``views/`` of the current sources follow the layout that these sources
+build (R12 at present), which is not a release, and ``make handoff-views``
+renews them after each new layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 10 14 22 54
 
-   * - Item
-     - Release 1.2
-   * - Views
-     - ``make eco-handoff`` builds GDS, LEF, netlist, SPEF, Liberty and SDC
-       views of R11 into ``build/eco/handoff/``, as section 7 describes for
-       R10. The LEF abstract and the Liberty views are committed in
-       ``views/release_1.2/``. Those of release 1.1 stay in ``views/``.
-   * - LEF abstract
-     - The same pins in the same places. Only the obstructions of Metal1 to
-       Metal5 follow the new wires.
-   * - Registers
-     - ``STATUS[14]`` and ``IRQ_ENABLE[14]`` are new, and ``ID`` is
-       unchanged. Software tells the releases apart by writing 1 to
-       ``IRQ_ENABLE[14]`` and reading it back.
-   * - Port timing
-     - Every port's setup, hold and clock-to-output figure of R11 lies
-       within 0.002 ns of that of R10, in each mode at both corners (the
-       hand-off step's port timing of each layout). The largest change is
-       the setup of ``ahb_addr[7]``, 0.0017 ns, whose decode drives the new
-       read term.
-   * - Scan
-     - The two new registers stand in chain 10 between
-       ``u_register_file.snap_cavity[0]`` and ``snap_cavity[1]``, which now
-       holds 299 flops. Patterns for release 1.1 do not fit release 1.2.
-   * - Spare cells
-     - 12 spare cells of clusters 64 and 61 are used. 747 gates, 154 flops
-       and the tie cells are left, and every register lies within 242.0 µm
-       of a spare of each kind.
-   * - Fill and density
-     - Metal fill was taken out and put back around the change. The
-       density of Metal2 to Metal5 over the die fell by 0.05 to 0.11
-       points (Metal3 35.75%, against the kit's 35%), and Activ, GatPoly,
-       Metal1 and TopMetal1 are unchanged. The sign-off's DRC with the
-       density option on failed only TopMetal2's rule, as for R10.
+   * - Release
+     - Commit, layout
+     - Views
+     - What the top takes in
+   * - 1.0
+     - ``7dd46dc``, R08
+     - ``views/`` at that commit
+     - The block without fill or spare cells, signed off with the kit's
+       density rules off.
+   * - 1.1
+     - ``f42a61b``, R10
+     - ``views/`` at that commit
+     - The block's own fill and spare cells (section 9) and the TopMetal1
+       straps of 4.40 µm on unchanged centres. Pins, outline and ports are
+       those of release 1.0.
+   * - 1.2
+     - ``562c134``, R11
+     - ``views/release_1.2`` at that commit
+     - R10 changed in the metal layers only. It adds ``STATUS[14]`` and
+       ``IRQ_ENABLE[14]`` (Field Regulator Interface, section 4.6) on 12
+       spare cells of clusters 64 and 61.
+
+Release 1.2 keeps the ports, the pins, the outline, every cell and its
+place, the clock tree, the power grid, TopMetal1 and TopMetal2 of R10. The
+LEF abstract differs only in the obstructions of Metal1 to Metal5, which
+follow the 35 nets that were routed again. Every port's setup, hold and
+clock-to-output figure lies within 0.002 ns of that of R10, in each mode at
+both corners. The two new registers stand in scan chain 10 between
+``u_register_file.snap_cavity[0]`` and ``snap_cavity[1]``, which then holds
+299 flops, so patterns for release 1.1 do not fit release 1.2. The metal
+fill around the change lowered the density of Metal2 to Metal5 over the die
+by 0.05 to 0.11 points (Metal3 35.75%, against the kit's 35%). The change is
+recorded in run record R11.

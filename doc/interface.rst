@@ -323,9 +323,8 @@ the core reset ends makes an event on the second ``clk_core`` edge after the
 release. Each level must last at least one
 ``clk_core`` cycle.
 
-``irq`` is the registered OR of ``STATUS[14:8] & IRQ_ENABLE[14:8]`` in
-release 1.2, and of bits 13:8 in release 1.1. It follows a change of either
-register one ``clk_core`` cycle later.
+``irq`` is the registered OR of ``STATUS[14:8] & IRQ_ENABLE[14:8]``. It
+follows a change of either register one ``clk_core`` cycle later.
 
 3 AHB-Lite slave
 ================
@@ -421,7 +420,7 @@ snapshot values.
    * - 0x000C
      - ``IRQ_ENABLE``
      - RW
-     - [14:8] enables of ``STATUS[14:8]``, bit 14 in release 1.2 only
+     - [14:8] enables of ``STATUS[14:8]``
    * - 0x0010
      - ``FILL_HOLD``
      - RW-L
@@ -496,12 +495,6 @@ snapshot values.
      - RW-L
      - Gain ``L_s[k]`` (``s`` 0 fill, 1 flattop, ``k`` 0 to 7), [31:16]
        I, [15:0] Q
-
-Release 1.2 adds ``STATUS[14]`` (``TRIGGER_IGNORED``) and its enable
-``IRQ_ENABLE[14]``, and changes nothing else at the ports or in the register
-map. In release 1.1 both bits are unused. ``ID`` reads the same in both
-releases, so a host that must tell them apart writes 1 to ``IRQ_ENABLE[14]``
-and reads it back, which gives 1 in release 1.2 only.
 
 4.2 CONTROL
 -----------
@@ -593,7 +586,7 @@ and writing 0 has no effect.
      - ``TRIGGER_IGNORED``
      - W1C
      - A ``trig_pulse`` event was ignored because ``run_enable`` was 0
-       (section 5.2), release 1.2 only
+       (section 5.2)
    * - [31:16]
      - ``PULSE_COUNT``
      - RO
@@ -662,6 +655,29 @@ and writes.
 The unmapped ranges are 0x002C, 0x003C, 0x005C to 0x007C, 0x00C0 to 0x00FC,
 offset 0x1C of each cavity block, 0x0200 to 0x3FFC and 0xC000 to 0xFFFC.
 
+4.6 Changes by release
+----------------------
+
+The changes of the register map from one release to the next are listed
+below. The ports are the same in every release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Release
+     - Register map
+   * - 1.0, 1.1
+     - As above without ``STATUS[14]`` and ``IRQ_ENABLE[14]``, which read 0
+       and ignore writes
+   * - 1.2
+     - Adds ``STATUS[14]`` (``TRIGGER_IGNORED``) and its enable
+       ``IRQ_ENABLE[14]``
+
+``ID`` reads the same in every release. A host that must tell release 1.1
+from release 1.2 writes 1 to ``IRQ_ENABLE[14]`` and reads it back, which
+gives 1 from release 1.2 on.
+
 5 Requests that meet
 ====================
 
@@ -712,8 +728,7 @@ is the one in which the sequencer takes the event.
      - Outcome
    * - ``trig_pulse``
      - ``run_enable`` 0, any state
-     - Ignored, ``TRIGGER_IGNORED``, ``PULSE_COUNT`` unchanged. Release 1.1
-       sets no flag.
+     - Ignored, ``TRIGGER_IGNORED``, ``PULSE_COUNT`` unchanged
    * - ``trig_pulse``
      - idle, ``run_enable`` 1
      - Pulse pending, starts at the next frame tick
@@ -742,7 +757,7 @@ is the one in which the sequencer takes the event.
    * - ``trig_pulse`` and ``start_update`` together
      - idle, ``run_enable`` 0
      - The update starts. ``trig_pulse`` is ignored with
-       ``TRIGGER_IGNORED``. Release 1.1 sets no flag.
+       ``TRIGGER_IGNORED``.
    * - ``run_enable`` cleared
      - pending
      - The pending pulse is cancelled, no flag, ``PULSE_COUNT`` unchanged.
@@ -762,8 +777,8 @@ write comes one cycle earlier, the update starts, and the trigger is ignored
 with ``TRIGGER_ERROR``. The host cannot choose the cycle, because the write
 crosses from ``hclk``, so it reads ``STATUS`` to learn which of the two won.
 With ``run_enable`` 0 the update starts in that cycle as if alone, and the
-host sees ``update_busy`` 1, ``pulse_active`` 0 and no ``TRIGGER_ERROR``.
-Release 1.2 also sets ``TRIGGER_IGNORED``.
+host sees ``update_busy`` 1, ``pulse_active`` 0, ``TRIGGER_IGNORED`` set and
+no ``TRIGGER_ERROR``.
 
 The state changes at frame ticks, at the pulse end, at the input-loss timeout
 and at the cancel of a pending pulse. An event whose pin edge lies within 3
@@ -850,10 +865,9 @@ resumes.
        and transfers get ERROR.
      - Transfers get OKAY again within 16 ``hclk`` cycles of the release,
        and the first transfer after the handshake is served. Registers hold
-       their reset values, so ``trig_pulse`` is ignored until
-       ``run_enable`` is set, and in release 1.2 sets
-       ``TRIGGER_IGNORED``. ``dac_data`` stays 0 until the first cavity-0
-       word reaches the DAC side.
+       their reset values, so ``trig_pulse`` is ignored with
+       ``TRIGGER_IGNORED`` until ``run_enable`` is set. ``dac_data`` stays
+       0 until the first cavity-0 word reaches the DAC side.
    * - ``rst_adc_n``
      - ADC words are ignored. A running pulse ends by the input-loss
        timeout, 64 core cycles after the last cavity-0 word, and a pending

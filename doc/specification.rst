@@ -481,6 +481,18 @@ becomes the fill's last played point, and the flattop starts at ``PS``
 (DR-08). The outcome of triggers at other times is given in the Field
 Regulator Interface, section 5.2.
 
+A ``trig_pulse`` event while ``run_enable`` is 0 is ignored in every state of
+the sequencer (idle, pending, pulse and update). It sets the flag
+``TRIGGER_IGNORED`` (``STATUS[14]``), so that the host can tell a trigger
+that met a disabled regulator from no trigger at all, and ``PULSE_COUNT``
+does not change. The sequencer forms this event from the ``trig_pulse`` event
+and ``run_enable`` without a register, in the cycle in which it takes the
+trigger. ``TRIGGER_ERROR`` passes a register in the sequencer first, so
+``TRIGGER_IGNORED`` is set one core cycle earlier than ``TRIGGER_ERROR`` would
+be for a refused trigger. The register file holds the flag beside the six
+of bits 13:8 and clears it as it clears them, and ``IRQ_ENABLE[14]`` enables
+it onto ``irq`` (Field Regulator Interface, sections 4.3 and 5.4).
+
 Input loss ends a pulse. If a pulse is running and no cavity-0 word has been
 accepted for 64 core cycles (about 6.3 frames), the pulse ends at once. A gap
 of 64 cycles between cavity-0 words keeps the pulse, and 65 ends it. The
@@ -507,8 +519,7 @@ pulse pending, and the pulse starts at the first tick after that access ends.
 If ``start_update`` and a ``trig_pulse`` event arrive in the same idle cycle
 with ``run_enable`` 1, the pulse is taken and the update request sets
 ``TRIGGER_ERROR``. With ``run_enable`` 0 the update starts in that cycle and
-the trigger is ignored, without a flag in release 1.1 and with
-``TRIGGER_IGNORED`` in release 1.2 (section 11).
+the trigger is ignored with ``TRIGGER_IGNORED``.
 
 The value ``ff`` for a word of cavity ``c`` is word ``[point]`` of table
 ``c/2``, half ``c%2`` (lower cavity in bits [31:0] with I in [31:16] and Q in
@@ -1032,7 +1043,10 @@ the metal fill on TopMetal1 and times the ADC and host pins against
 ``scan_clk`` in the layout. R08 places the RTL with the frame-gap capture and
 the reset gate of ``dac_data`` in the frozen die. R09 adds decoupling cells,
 density fill, spare cells and wider TopMetal1 straps. R10 repairs timing at
-the sign-off's corners (section 7.7), and is the layout of record.
+the sign-off's corners (section 7.7), and is the layout of record. R11 added
+``TRIGGER_IGNORED`` (section 4.3) to R10 in the metal layers only, on its
+spare cells (run record R11). R12 builds the RTL with that flag through the
+whole flow with the settings of R10 (run record R12).
 
 9.1 Outline
 -----------
@@ -1368,7 +1382,8 @@ its clock.
        lanes' first changes after its release, and no ``OUTPUT_MISSING``
        from a DAC reset that follows a missed round, with a real miss
        flagged after it. A core reset while the ADC bus is silent after a
-       short frame, then a pulse triggered in the silence.
+       short frame, then a pulse triggered in the silence. A core reset in
+       an update clears ``TRIGGER_IGNORED``.
      - DR-04, DR-05, DR-18, DR-20, DR-21, DR-22, DR-26
    * - ``resets``, random start
      - The same run from a random start state of every flop and memory
@@ -1401,6 +1416,9 @@ its clock.
        cycle apart with ``run_enable`` 1, placed by the ``irq`` edge of each
        refusal, and in the same cycle with ``run_enable`` 0, placed by the
        ``UPDATE_DONE`` edge of ``irq`` less ``UPDATE_CYCLES``.
+       ``TRIGGER_IGNORED`` while idle, pending, in a pulse and in an update,
+       the edge on which it is set, its enable, and its clear in the cycle
+       of its event.
      - DR-08, DR-11, DR-12, DR-15
    * - ``limits``
      - Holds of 64 and 1 up to point 511, every value of the delay field,
@@ -1441,7 +1459,7 @@ The cases of the ``resets`` run that do this are listed below.
      - Case
    * - ``rst_core_n``
      - A host read and a ``trig_pulse`` edge, the read answered ERROR and
-       the trigger ignored without a flag, as ``run_enable`` is 0
+       the trigger ignored with ``TRIGGER_IGNORED``, as ``run_enable`` is 0
      - Core reset in a drive ramp
    * - ``rst_adc_n``
      - A frame marker at the first ``clk_adc`` edge out of reset, which the
@@ -1566,147 +1584,6 @@ needs a reason from a sign-off report, a review finding or a failing test,
 and it is recorded in a run record. Two changes followed the freeze: the
 gate of ``dac_data`` by ``rst_dac_n`` (DR-26, run record RESETS) and the drop
 of a frame's words after a gap inside it with the realign of shifted markers
-in the ADC capture (DR-24, run record DR24).
-
-11 Release 1.2
-==============
-
-11.1 Function
--------------
-
-Release 1.1 ignores a ``trig_pulse`` event while ``run_enable`` is 0 and sets
-no flag, so the host cannot tell a trigger from the timing system that met a
-disabled regulator from no trigger at all. Release 1.2 flags such a trigger.
-Sections 1 to 10 describe release 1.1, and they hold for release 1.2 except
-where this section differs.
-
-The bits that release 1.2 adds are listed below. Both are unused in release
-1.1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 8 22 10 44
-
-   * - Register
-     - Bits
-     - Field
-     - Access
-     - Function
-   * - ``STATUS``
-     - [14]
-     - ``TRIGGER_IGNORED``
-     - W1C
-     - Set when the sequencer ignores a ``trig_pulse`` event because
-       ``run_enable`` is 0
-   * - ``IRQ_ENABLE``
-     - [14]
-     - Enable of ``STATUS[14]``
-     - RW
-     - Enables ``TRIGGER_IGNORED`` onto ``irq`` as bits 13:8 enable their
-       flags
-
-The flag is set in every state of the sequencer (idle, pending, pulse and
-update). When a ``trig_pulse`` event and the ``start_update`` of a
-``CONTROL`` write reach the sequencer in the same idle cycle with
-``run_enable`` 0, the update still starts and the flag is set. The flag
-follows the rules of the other flags. An event wins over a clear in the same
-cycle, a core reset clears the flag, and ``PULSE_COUNT`` does not change. The
-ports, the rest of the register map, the ``ID`` register and the meaning of
-``TRIGGER_ERROR`` are those of release 1.1. The outcome of each request and
-the timing of the flag are given in the Field Regulator Interface, sections
-5.2 and 5.4.
-
-The sequencer forms the event from the ``trig_pulse`` event and
-``run_enable`` without a register, in the cycle in which it takes the
-trigger, and the register file holds it as a seventh flag beside the six of
-release 1.1. ``TRIGGER_ERROR`` passes a register in the sequencer first, so
-``TRIGGER_IGNORED`` is set one core cycle earlier than ``TRIGGER_ERROR``
-would be for a refused trigger. The change adds two ``clk_core`` registers
-with the core reset, the flag and its enable, and gates for the event, the
-set and clear of the flag, the load of the enable, the interrupt term and the
-two read paths.
-
-11.2 Metal-only change
-----------------------
-
-Release 1.2 is made in the metal layers only, on the routed R10, with the
-spare cells of section 7.5, so the base layers of R10 are kept. The RTL,
-constraints and flow scripts of release 1.1 stay unchanged, so that the build
-still rebuilds R10, and the layout change is applied to the R10 database. The
-RTL change and the matching testbench change are patches, which the build
-applies to a copy of the sources. Release 1.2 is signed off with a
-configuration of its own against the same limits as release 1.1.
-
-11.3 Implementation
--------------------
-
-The change is made by ``eco/trigger_ignored.tcl`` on the routed database of
-R10, which make rebuilds from the sources of release 1.1. It connects 12
-spare cells of two clusters, adds no cell and moves none, and reroutes only
-the nets whose pins change. The flag logic takes cluster 64, the cluster
-nearest the centroid of the pins it joins (87.5 µm), which also holds two
-spare flops on the ``clk_core`` leaf of the chain neighbours named below.
-The read-back term takes cluster 61, 333.6 µm from its pins. The four
-clusters nearer the read data register (14, 15, 50 and 12) would leave a
-register beyond the 250 µm of section 7.5 from an ``a22oi`` or ``o21ai`` once
-cluster 64 has given its own, and cluster 61 leaves 242.0 µm at most.
-
-The cells used and their function are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 18 52
-
-   * - Spare cell
-     - Cell
-     - Function
-   * - ``spare_c64_flop_0``
-     - ``sg13g2_sdfrbpq_1``
-     - ``TRIGGER_IGNORED`` (``STATUS[14]``)
-   * - ``spare_c64_flop_1``
-     - ``sg13g2_sdfrbpq_1``
-     - ``IRQ_ENABLE[14]``
-   * - ``spare_c64_o21ai_1_0``
-     - ``sg13g2_o21ai_1``
-     - Flag kept unless a ``STATUS`` write clears bit 14
-   * - ``spare_c64_nand2_1_0``
-     - ``sg13g2_nand2_1``
-     - Trigger event while ``run_enable`` is 0, inverted
-   * - ``spare_c64_nand2_1_1``
-     - ``sg13g2_nand2_1``
-     - Next state of the flag
-   * - ``spare_c64_a22oi_1_0``, ``spare_c64_inv_1_0``
-     - ``sg13g2_a22oi_1``, ``sg13g2_inv_1``
-     - Load of the enable by an ``IRQ_ENABLE`` write
-   * - ``spare_c64_inv_1_1``, ``spare_c64_a21oi_1_0``
-     - ``sg13g2_inv_1``, ``sg13g2_a21oi_1``
-     - Third input of the ``irq`` NAND, now also low when flag and enable
-       are both set
-   * - ``spare_c61_a22oi_1_0``
-     - ``sg13g2_a22oi_1``
-     - Flag on a ``STATUS`` address, enable on an ``IRQ_ENABLE`` address
-   * - ``spare_c61_inv_1_0``, ``spare_c61_o21ai_1_0``
-     - ``sg13g2_inv_1``, ``sg13g2_o21ai_1``
-     - Next value of ``host_rdata[14]``: the old value, or the new term on a
-       global register read
-
-The script finds each net of R10 that it reads by name and checks the kind
-of cell that drives it: the decoded ``STATUS`` and ``IRQ_ENABLE`` write
-strobes and offsets of the flag 0 and enable 0 logic, the inverted and true
-write data bit 14, the trigger event register, the inverted ``run_enable``,
-the global read strobe and the third AND term of ``irq``, taking copies with
-few loads so that no driver exceeds the library's fanout of 8. Both flops
-take the scan enable of ``u_register_file.snap_cavity[1]``, its core reset one
-buffer earlier, and its clock leaf, and they join scan chain 10 between
-``u_register_file.snap_cavity[0]`` and ``snap_cavity[1]``, which then holds
-299 flops. The spare cells keep their names.
-
-Twelve nets are new (``eco1_*``), 15 nets of R10 gain or lose pins and 8 tie
-nets lose pins, 35 nets in all, and the router draws each of them anew. The
-nets that the change joins already reach Metal5 in R10, so Metal1 to Metal5
-and Via1 to Via4 change. TopMetal1, TopMetal2, their vias and everything
-below Metal1 stay as R10 drew them, which the sign-off's frozen check holds
-together with the cells, the fill cells, the clock tree, the pins and the
-outline. The metal fill of Metal1 to Metal5 is taken out of one box around
-the pins of the touched nets before routing and put back into it by the
-block's fill rules after, and the fill clearance of section 7.6 runs again.
+in the ADC capture (DR-24, run record DR24). The flag ``TRIGGER_IGNORED``
+and its enable were added later, first in the metal layers of R10 (run
+record R11) and then in the RTL.

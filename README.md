@@ -12,11 +12,13 @@ AHB-Lite.
 
 ![Routed layout of run R11, release 1.2, clock nets drawn](runs/R11/route.png)
 
-The table below sets the specification's targets against the measured
-results of release 1.2, layout R11, a metal-only change of R10. Sign-off
-figures come from the whole sign-off run of R11, made by `make signoff` on a
-clean clone at commit `26a75fe` ([runs/R11.rst](runs/R11.rst),
-[runs/signoff.csv](runs/signoff.csv)).
+The table below sets the specification's targets against the signed-off
+figures of release 1.2, layout R11, a metal-only change of R10. They are not
+figures of the main branch. Sign-off figures come from the whole sign-off
+run of R11, made by `make signoff` on a clean clone at commit `26a75fe`
+([runs/R11.rst](runs/R11.rst), [runs/signoff.csv](runs/signoff.csv)). The
+last three rows name targets of commit `562c134`, which the main branch no
+longer has.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,13 +43,11 @@ clean clone at commit `26a75fe` ([runs/R11.rst](runs/R11.rst),
 | Testbench coverage | 90% of lines and branches | 94.4% of lines, 90.4% of branches | sign-off coverage check on the patched RTL |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutant check on the patched RTL |
 | OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified | `make occ-sim` |
-| Control outputs after reset | never unknown | none unknown in 5 reset phases | `make eco-xcheck` on the patched RTL |
-| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make eco-scan-sim` on R11 |
-| Hand-off Liberty against the routed design | within 0.015 ns | 0.0046 ns at most | `make eco-handoff` on R11 |
+| Control outputs after reset | never unknown | none unknown in 5 reset phases | `make eco-xcheck` of commit `562c134` on the patched RTL |
+| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make eco-scan-sim` of commit `562c134` on R11 |
+| Hand-off Liberty against the routed design | within 0.015 ns | 0.0046 ns at most | `make eco-handoff` of commit `562c134` on R11 |
 
-Release 1.1 (layout R10) is rebuilt unchanged by the same `make signoff` and
-signed off by its own configuration, with the figures of
-[runs/R10.rst](runs/R10.rst).
+The figures of release 1.1 on R10 are in [runs/R10.rst](runs/R10.rst).
 
 Eight cavities were kept although the plan estimated about 34,000 cells. A
 trial synthesis with four cavities gave 60,752 cells against 73,922 with
@@ -62,73 +62,83 @@ notes for the chip top, with the hand-off views in [views/](views), are in
 
 ## Releases
 
-| Release | Commit | Layout | What changed |
-|---|---|---|---|
-| 1.0 | `7dd46dc` | R08 | first signed-off release, density rules off |
-| 1.1 | `f42a61b` | R10 | the block's own fill: decoupling cells, metal fill and wider TopMetal1 straps, so that every density rule of the kit passes but TopMetal2's, which the top fills; 69 clusters of spare cells for metal-only changes; repairs at the sign-off's RC corners (setup +0.306 ns, against +0.370 ns in 1.0) |
-| 1.2 | `562c134` | R11 | metal-only change of R10 on 12 spare cells: `STATUS[14]` `TRIGGER_IGNORED` (W1C) flags a `trig_pulse` ignored while `run_enable` is 0, and `IRQ_ENABLE[14]` enables it onto `irq`; ports, pins, cells, clock tree and TopMetal layers of R10 unchanged; views in [views/release_1.2](views/release_1.2) |
+Each release is rebuilt and signed off from its own commit. A clean clone is
+checked out at the commit, its rebuild is run with an empty `build/`, and
+then its release run, with the specification's lock beside the clone. Both
+commands are listed below. For release 1.2 the rebuild makes R10 again, makes
+the metal-only change on it and signs off both.
+
+| Release | Commit | Layout | What changed | Rebuild | Release run |
+|---|---|---|---|---|---|
+| 1.0 | `7dd46dc` | R08 | first signed-off release, density rules off | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
+| 1.1 | `f42a61b` | R10 | the block's own fill: decoupling cells, metal fill and wider TopMetal1 straps, so that every density rule of the kit passes but TopMetal2's, which the top fills; 69 clusters of spare cells for metal-only changes; repairs at the sign-off's RC corners (setup +0.306 ns, against +0.370 ns in 1.0) | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
+| 1.2 | `562c134` | R11 | metal-only change of R10 on 12 spare cells: `STATUS[14]` `TRIGGER_IGNORED` (W1C) flags a `trig_pulse` ignored while `run_enable` is 0, and `IRQ_ENABLE[14]` enables it onto `irq`; ports, pins, cells, clock tree and TopMetal layers of R10 unchanged | `make -j2 signoff` | `signoff run signoff/field_regulator_eco1.toml --release` |
 
 Layout R09 ([runs/R09.rst](runs/R09.rst)) introduced the fill and the spare
 cells, and lost setup margin (+0.079 ns) where the flow's nominal wire
 values hid slow 1x drivers. R10 ([runs/R10.rst](runs/R10.rst)) repairs with
 the sign-off's corners and is the layout of release 1.1. R11
-([runs/R11.rst](runs/R11.rst)) is the metal-only change of release 1.2: its
-RTL and bench are the patches in [eco/](eco), applied by make to a copy, and
-`eco/trigger_ignored.tcl` edits the rebuilt R10 database.
+([runs/R11.rst](runs/R11.rst)) is the metal-only change of release 1.2. At
+commit `562c134` its RTL and bench were patches that make applied to a copy,
+and a script edited the rebuilt R10 database, with a sign-off configuration
+and views of its own. The main branch holds that change in `rtl/` and
+`tb/`, and make builds them through the whole flow, with the settings of
+release 1.1, as layout R12 ([runs/R12.rst](runs/R12.rst)).
 
 ## Status
 
-Release 1.2 is **signed off** on R11, and release 1.1 stays signed off on
-R10. `make -j2 signoff SIGNOFF_ARGS=--record THREADS=8`, run on a clean clone
-of commit `26a75fe` with an empty `build/`, rebuilt R10 from the RTL and
-signed it off with its own configuration (`SIGNOFF PASS`, 30 checks passed;
-not applicable: lock, frozen, levels, record), with figures equal to R10's
-record. The sign-off of release 1.2 in that run was killed for lack of
-memory while a density run shared the machine, and was run again alone in
-the same clone (`make signoff-eco SIGNOFF_ARGS=--record THREADS=8`): it
-ended in `SIGNOFF PASS` (31 checks passed; not applicable: lock, levels,
-record), with the frozen check passing on the base layers, placement, clock
-tree, pins and outline of R10 and the ECO goals at 0. That clone had no copy
-of the specification's lock beside it, so the lock check did not apply.
-[signoff/pending](signoff/pending) is empty. The record is
-[runs/R11.rst](runs/R11.rst).
+Release 1.2 (commit `562c134`) is the **signed-off** release. The main
+branch holds work toward release 2.0, a power-recovery revision, which is
+**not signed off**. Its RTL takes in the change of release 1.2, and its
+testbench is that of release 1.2, held unchanged. The list of open items is
+[tb/pending](tb/pending). Its one row, `*`, lets any item stand open while
+the power work runs.
 
-**Release 1.2** is commit `562c134`, which adds the record of that run. On
-that commit, in the same clean clone, with the specification's lock beside
-it and on the layouts that the record run had rebuilt, `signoff run
-signoff/field_regulator_eco1.toml --release` ended in `SIGNOFF PASS`
-(33 checks passed, not applicable: levels), with the lock check passing on
-the included limits, the record check passing 19 figures against
-[runs/signoff.csv](runs/signoff.csv), and the committed views in
-[views/release_1.2](views/release_1.2) equal to the rebuilt ones. A release
-of this size runs the kit's main DRC rules without the extra ones, which the
-record run before it had passed.
+**Release 1.2** was signed off on R11 in a clean clone of commit `26a75fe`.
+`make -j2 signoff SIGNOFF_ARGS=--record THREADS=8` with an empty `build/`
+rebuilt R10 from the RTL and signed it off with its own configuration
+(`SIGNOFF PASS`, 30 checks passed; not applicable: lock, frozen, levels,
+record), with figures equal to R10's record. The sign-off of release 1.2 in
+that run was killed for lack of memory while a density run shared the
+machine, and was run again alone in the same clone (`make signoff-eco
+SIGNOFF_ARGS=--record THREADS=8`). It ended in `SIGNOFF PASS` (31 checks
+passed; not applicable: lock, levels, record), with the frozen check passing
+on the base layers, placement, clock tree, pins and outline of R10 and the
+ECO goals at 0. The pending list of that commit was empty. Commit `562c134`
+adds the record of that run. On it, in the same clone, with the
+specification's lock beside it and on the layouts that the record run had
+rebuilt, `signoff run signoff/field_regulator_eco1.toml --release` ended in
+`SIGNOFF PASS` (33 checks passed, not applicable: levels), with the lock
+check passing on the included limits, the record check passing 19 figures
+against [runs/signoff.csv](runs/signoff.csv), and the views committed in
+`views/release_1.2` equal to the rebuilt ones. The record is
+[runs/R11.rst](runs/R11.rst).
 
 **Release 1.1** is commit `f42a61b`, which adds the record of R10's sign-off
 run and the documents of R10 and changes no input of the layout. On that
-commit, in the clean clone of that run, with the specification's lock beside it and on the
-layout that the record run had rebuilt, `signoff run
+commit, in the clean clone of that run, with the specification's lock beside
+it and on the layout that the record run had rebuilt, `signoff run
 signoff/field_regulator.toml --release` ended in `SIGNOFF PASS` (32 checks
 passed, not applicable: frozen and levels), with every figure within its
 tolerance of [runs/signoff.csv](runs/signoff.csv) and the committed views in
-[views/](views) equal to the rebuilt ones. A release of this size runs the
-kit's main DRC rules without the extra ones, which the record run before it
-had passed.
+`views/` equal to the rebuilt ones.
 
 **Release 1.0** is commit `7dd46dc`. On that commit, in the clean clone of
 its record run and on the layout that it had rebuilt, `signoff run
 signoff/field_regulator.toml --release` ended in `SIGNOFF PASS` (32 checks
 passed, not applicable: frozen and levels), with every figure within its
 tolerance of the sign-off record of that time and the committed views in
-[views/](views) equal to the rebuilt ones. A release of this size runs the
-kit's main DRC rules without the extra ones, which the record run before it
-had passed.
+`views/` equal to the rebuilt ones.
+
+A release run of this size runs the kit's main DRC rules without the extra
+ones, which the record run before it had passed.
 
 The RTL is frozen at commit `9480a89`. From there on an RTL change needs a
 reason from a report, a review finding or a failing test, recorded in
 [runs/](runs/README.rst). Two followed: the frame-gap handling of the ADC
 capture (DR-24, [runs/DR24.rst](runs/DR24.rst)) and the gate of `dac_data` by
-`rst_dac_n` (DR-26, [runs/RESETS.rst](runs/RESETS.rst)).
+`rst_dac_n` (DR-26, [runs/RESETS.rst](runs/RESETS.rst)). The flag of
+release 1.2 was then taken into the RTL from its metal-only change.
 
 Closed since release 1.1: the metal-only change on the spare cells
 (release 1.2), and `UPDATE_CYCLES` after an update with no played point,
@@ -152,16 +162,16 @@ Open and not checked here:
 - No pattern generator has been run, so the fault coverage of the chains is
   not known, and the scan shift simulation holds the functional clocks still.
 - The top's timing with the hand-off views has not been run.
-- The frozen check's `layers` list holds the layers that stay as in R10
-  (TopMetal1, TopMetal2 and their vias), since the check holds every layer
-  it names; the change redraws Metal1 to Metal5 and Via1 to Via4, because
-  the router draws each touched net anew and those nets reach Metal5 in R10.
-- Metal fill in a 1 µm ring around the ECO's fill box was not put back, so
-  Metal2 to Metal5 lost 0.05 to 0.11 points of density against R10 (Metal3
-  35.75% against the kit's 35%).
-- The floorplan check of R11 reads the placed layout of R10 with the used
-  spares named, so its chain items judge the chains of R10; the scan shift
-  simulation judges those of R11.
+
+Three further items concern release 1.2 only. The frozen check's `layers`
+list holds only the layers that stay as in R10 (TopMetal1, TopMetal2 and
+their vias), because the change redraws Metal1 to Metal5 and Via1 to Via4
+where the router drew each touched net anew. Metal fill in a 1 µm ring
+around the change's fill box was not put back, so Metal2 to Metal5 lost 0.05
+to 0.11 points of density against R10 (Metal3 35.75% against the kit's 35%).
+The floorplan check of R11 reads the placed layout of R10 with the used
+spares named, so its chain items judge the chains of R10, and the scan shift
+simulation judges those of R11.
 
 ## Building and testing
 
@@ -173,18 +183,13 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the flow through detailed placement, equivalence of the placed
 netlist with the RTL, the sign-off command's early checks on the placed
 design, the project's floorplan and scan check, the OCC simulation and the
-four-state check, each with its failing variant where it has one, and the
-lock, design, bench, coverage and mutant checks of release 1.2 on the
-patched RTL (`make eco-function`). `make
+four-state check, each with its failing variant where it has one. `make
 help` lists the other targets. `make signoff` runs the flow to GDS, builds
 the hand-off views (`make handoff`), runs the project's own checks (OCC,
 four-state and scan shift simulations, the clock table, the floorplan check)
-and then the whole sign-off of release 1.1 (`signoff/field_regulator.toml`);
-it then makes the metal-only change of release 1.2 on that layout
-(`make eco-gds`), runs the same checks on it and signs it off with
-`signoff/field_regulator_eco1.toml`. `make -j2 signoff` runs the two side by
-side. `make signoff SIGNOFF_ARGS=--record` also renews
-[runs/signoff.csv](runs/signoff.csv). The sign-off's faults check
+and then the whole sign-off with the block's one configuration,
+`signoff/field_regulator.toml`. `make signoff SIGNOFF_ARGS=--record` also
+renews [runs/signoff.csv](runs/signoff.csv). The sign-off's faults check
 plants each failing variant of the OCC, four-state, scan shift and floorplan
 checks in a copy of the project and its build, and passes only when that
 check fails there with its stated message. The faults are listed in the
@@ -206,13 +211,12 @@ files.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | top-level testbench, reference model, cavity model, cell models for simulation |
+| `tb/` | top-level testbench, reference model, cavity model, cell models for simulation, and the list of open items (`pending`) |
 | `constraints/` | SDC by mode (func, shift, capture), the synthesis copy and the flow copy |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock and hand-off settings and hooks |
 | `scripts/` | the project's own checks and the fill-rule and chain-tracing scripts |
-| `signoff/` | sign-off configurations of release 1.1 and of release 1.2 (`field_regulator_eco1.toml`), their common part, the specification's limits and the pending list |
-| `views/` | LEF abstract and Liberty views of the routed block, copied by `make handoff-views`; those of release 1.2 in `views/release_1.2`, by `make eco-handoff-views` |
-| `eco/` | release 1.2: RTL and bench patches, the ECO script on the routed R10 and its picture script |
+| `signoff/` | sign-off configuration, its common part, the specification's limits and the feed points of the IR check |
+| `views/` | LEF abstract and Liberty views of the layout that the main branch builds, copied by `make handoff-views` |
 | `tools/` | tool invocations, versions and log excerpts |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the sign-off record |
