@@ -101,3 +101,28 @@ xcheck-fails: sim-tools-present
 	patch -s -p1 -d $(SIM_DIR)/xcheck-variant < tests/xcheck/rdata_no_reset.patch
 	$(call sim_run,$(SIM_DIR)/xcheck-fails,xcheck_tb,-DFUNCTIONAL $(SIM_DIR)/xcheck-variant/rtl/ahb_bridge.v $(XCHECK_OTHERS) $(SIM_CELLS) $(SRAM_MODELS) tests/xcheck/xcheck_tb.sv)
 	$(call sim_expect_caught,$(SIM_DIR)/xcheck-fails,read data without reset)
+
+# -----------------------------------------------------------------------------
+# SRAM accesses of the workload
+# -----------------------------------------------------------------------------
+
+SRAM_ACCESS_DIR   := $(SIM_DIR)/sram_access
+SRAM_ACCESS_BENCH := tb/regulator_model.sv tb/cavity_model.sv tb/field_regulator_tb.sv
+SRAM_ACCESS_BIND  := tests/power/sram_access.sv
+
+.PHONY: sram-access
+
+# The bench imports CAVITIES from two packages, which the four-state run
+# refuses as ambiguous, so the bench is verilated as the sign-off runs it.
+sram-access: sim-tools-present
+	rm -rf $(SRAM_ACCESS_DIR)
+	mkdir -p $(SRAM_ACCESS_DIR)
+	$(SIM_EXE) verilate --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps \
+		--top-module field_regulator_tb -DFUNCTIONAL -Wno-fatal +incdir+tb \
+		--Mdir $(SRAM_ACCESS_DIR)/obj \
+		$(sort $(wildcard rtl/*.v)) $(SIM_CELLS) $(SRAM_MODELS) $(SRAM_ACCESS_BENCH) $(SRAM_ACCESS_BIND) \
+		> $(SRAM_ACCESS_DIR)/build.log 2>&1 || { tail -20 $(SRAM_ACCESS_DIR)/build.log; exit 1; }
+	$(SRAM_ACCESS_DIR)/obj/Vfield_regulator_tb +test=workload > $(SRAM_ACCESS_DIR)/run.log
+	@grep -q '^BENCH PASS' $(SRAM_ACCESS_DIR)/run.log && grep -q '^SRAM window' $(SRAM_ACCESS_DIR)/run.log || \
+		{ tail -20 $(SRAM_ACCESS_DIR)/run.log; echo "workload with SRAM counts failed"; exit 1; }
+	@grep '^SRAM' $(SRAM_ACCESS_DIR)/run.log
