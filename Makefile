@@ -103,5 +103,38 @@ signoff: gds power-sources-check handoff handoff-fails occ-sim occ-sim-fails xch
 	$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
+# -----------------------------------------------------------------------------
+# Power breakdown of a layout
+# -----------------------------------------------------------------------------
+
+# The sign-off's power table and activity of the workload, with the routed
+# and the synthesized netlist that it was made from
+POWER_RUN      ?= $(BUILD)/signoff/$(DESIGN)
+POWER_TABLE    ?= $(POWER_RUN)/power/instances.tsv
+POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+POWER_NETLIST  ?= $(FLOW_RESULTS)/6_final.v
+POWER_SYNTH    ?= $(BUILD)/synth/$(DESIGN).v
+POWER_OUT      ?= $(BUILD)/power/breakdown
+
+.PHONY: power-breakdown power-breakdown-fails
+
+power-breakdown: sram-access
+	$(PYTHON) scripts/power_breakdown.py --instances $(POWER_TABLE) --netlist $(POWER_NETLIST) \
+		--synth $(POWER_SYNTH) --activity $(POWER_ACTIVITY) \
+		--accesses $(SRAM_ACCESS_DIR)/run.log --out $(POWER_OUT)
+
+# A power table without its switching column is refused
+power-breakdown-fails:
+	mkdir -p $(POWER_OUT)-fails
+	@status=0; $(PYTHON) scripts/power_breakdown.py --instances tests/cases/power_no_switching.tsv \
+		--netlist $(POWER_NETLIST) --synth $(POWER_SYNTH) --out $(POWER_OUT)-fails \
+		2> $(POWER_OUT)-fails/error.txt || status=$$?; \
+	if [ $$status != 0 ] && grep -q 'has no column switching_w' $(POWER_OUT)-fails/error.txt; then \
+		echo "refused as it should be: $$(cat $(POWER_OUT)-fails/error.txt)"; \
+	else \
+		cat $(POWER_OUT)-fails/error.txt; \
+		echo "power breakdown did not refuse a table without switching power (exit $$status)"; exit 1; \
+	fi
+
 clean:
 	rm -rf $(BUILD)/*
