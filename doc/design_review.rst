@@ -13,7 +13,10 @@ case. Findings DR-01 to DR-15 come from that review. Findings DR-16 to DR-21
 come from a second review of the same kind, of the plan with the first fixes
 in it. The plan was fixed after each review, and the Field Regulator
 Specification holds the result. DR-22 to DR-26 are weaknesses of the RTL
-that were found after the reviews.
+that were found after the reviews. DR-27 to DR-31 come from the review of the
+plan for release 2.0 (power recovery), and DR-32 to DR-37 from the review of
+the design of its power changes, made before their RTL by a reviewer who had
+no part in it, with the requirements and the plan.
 
 2 Findings
 ==========
@@ -279,6 +282,127 @@ synthesis margin and the placement of record).
      - Fixed. ``rst_dac_n`` gates every bit of ``dac_data``, so the bus is 0
        from the fall of the pin on. 288 AND gates, not yet synthesized.
      - ``resets``, ``resets`` from a random start
+
+   * - DR-27
+     - Observer gated outside a pulse
+     - The plan gated the observer outside a pulse. Words outside a pulse are
+       processed as inactive updates, so pulse 2 would start with ``y1`` at
+       pulse 1's flattop probe, the lanes would repeat their last sample and
+       ``OUTPUT_MISSING`` would rise, an ADC reset while idle would lose the
+       realign mark, and an idle snapshot would never become valid.
+     - serious
+     - Fixed in the plan. The observer is not gated, and only its operand
+       registers hold in empty slots (section 11.2).
+     - ``workload`` (drive from the first word of each pulse), ``resets``,
+       ``host`` (idle snapshot), ``frames``
+
+   * - DR-28
+     - Update engine gate closes before ``done`` clears
+     - A gate that closes after the last table write passes the edge that
+       sets ``done`` but not the one that clears it, so ``UPDATE_DONE`` is
+       set again after every clear and ``irq`` stays high at pulse 2's flag
+       check.
+     - serious
+     - Enable must be start or ``busy`` or ``done``. The coarse gate is not
+       taken (DR-34), so the finding does not arise.
+     - ``workload`` (flags cleared after each update)
+
+   * - DR-29
+     - Host writes in every phase
+     - The plan's rule that every host register is writable in every phase
+       contradicts the register locks, so a ``K1`` write in a pulse would
+       succeed.
+     - minor
+     - A host write opens its unit's gate and the locks are unchanged. With
+       no coarse gate, the register file's fine gates open on the write
+       strobe itself.
+     - ``host`` (refused writes), ``limits``
+
+   * - DR-30
+     - Savings costed at the write energy
+     - The plan's savings used the SRAM's write energy and the wrong order of
+       changes.
+     - minor
+     - Redone from the breakdown of R12, which also shows that the check
+       counts SRAM reads at a fraction of their energy (DR-35).
+     - Run record R13 (breakdown)
+
+   * - DR-31
+     - Coarse gate on a shared trunk
+     - A coarse gate adds 0.2 to 0.3 ns on its branch against 28 ps of
+       ``clk_core`` skew margin, and at a shared trunk tap it would delay
+       units that stay clocked.
+     - serious
+     - No coarse gate is taken (DR-33, DR-34). The new fine gates are
+       measured in the clock table.
+     - Clock table per domain and mode on every layout of release 2.0
+
+   * - DR-32
+     - First CIC integrator still ungated
+     - The first integrator's proposed enable (its lane's load) reads
+       ``slot_active``, which contains the realign mark of the output FIFO's
+       entry, a register of ``clk_core``, so its 272 bits would stay clocked
+       at ``clk_dac``.
+     - serious
+     - The enable is the lane's slot from the scheduler's slot register or a
+       nonzero integrator, and load, hold and clear are data.
+     - Synthesis summary (bits behind gates in ``u_output_scheduler``),
+       ``frames``, ``phases``, ``resets``, sign-off power
+
+   * - DR-33
+     - No mechanism to balance a gated branch
+     - ``clk_core`` skew in R11 is 0.572 ns with the SRAM clock pins
+       earliest, so every sink must arrive within 29 ps of the latest today.
+       A coarse gate would move its branch by 0.2 to 0.3 ns, and the flow has
+       no trunk tap. The new fine gates of the register file and observer
+       join the same tree.
+     - serious
+     - The coarse gate is dropped. The clock table is taken from the clock-
+       tree database of each layout before routing.
+     - Clock table of R14 onward, sign-off clocks and slack
+
+   * - DR-34
+     - Coarse gate saves 0.16 mW
+     - Outside an update the enables of the engine's gated registers are
+       already 0, so a coarse gate stops only 33 registers and about 40 gate
+       clock pins over the 58% of the run that the engine is idle, about 0.16
+       mW. Its enable ``update_start`` is also combinational.
+     - minor
+     - Not taken. The tag registers get enables from the engine's own
+       registers instead.
+     - Synthesis summary of ``u_update_engine``, sign-off power
+
+   * - DR-35
+     - SRAM energy that the check does not see
+     - The check weighs the SRAM read energy by independent pin probabilities
+       and counts the macros at 2.11 mW, where the counted accesses give
+       about 8 mW. Table reads once per point and the record window would
+       save about 5 mW in silicon and about 0.6 mW in the check.
+     - minor
+     - Both figures are reported. The record window is left open as a silicon
+       saving.
+     - Run record R13 (SRAM accesses), sign-off power
+
+   * - DR-36
+     - Estimates of the observer and register file
+     - The operand holds save about 0.7 mW, not 1 to 2, and the register file
+       about 7.9 mW, so the first design's changes summed to about 11.3 mW
+       against 10.36 mW needed.
+     - minor
+     - Each change is measured on a layout before it is routed, and the
+       estimates are replaced by the measured figures.
+     - Run records R13 onward
+
+   * - DR-37
+     - Own power estimate
+     - The design named a power estimate that the project did not have, and
+       one that reproduced the sign-off's check would copy it.
+     - minor
+     - The project's own estimate simulates the workload on the placed
+       netlist and runs the router's power analysis with placement
+       parasitics, for decisions before routing. The judged figure is the
+       sign-off's check on the routed layout.
+     - Run record R13 (estimate against the check on R12)
 
 3 Architecture changes
 ======================

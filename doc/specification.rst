@@ -703,12 +703,15 @@ after its synchronizer and dropped while the FIFO between the same two
 domains is closed, which covers every such reset (DR-22). A frame error or a
 missed word in that window is not flagged.
 
-The core side of the bridge reads the address, write flag and write data
-straight from the ``hclk`` registers of the slave, which are stable while the
-request is open and have no reset. A request that the core issued just before
-it saw ``hresetn`` can still run for up to 58 ns, so ``hresetn`` must stay low
-for at least three ``hclk`` cycles before the next address phase replaces
-those registers. A core reset clears the register file's read data at once,
+The core side of the bridge copies the address and write flag from the
+``hclk`` registers of the slave into ``clk_core`` registers in the cycle in
+which it issues the request, and reads the write data straight from the slave,
+whose registers are stable while the request is open and have no reset. The
+copy holds until the next request, so every write enable of the register file
+reads only ``clk_core`` registers (section 11.2). A request that the core
+issued just before it saw ``hresetn`` can still run for up to 58 ns, so
+``hresetn`` must stay low for at least three ``hclk`` cycles before the next
+address phase replaces the write data. A core reset clears the register file's read data at once,
 but the slave sees it two ``hclk`` cycles later. The slave therefore holds an
 answer that it has taken until a core reset would have reached it, so that an
 access whose read data was cleared ends with ERROR. This costs one wait state
@@ -1587,3 +1590,199 @@ of a frame's words after a gap inside it with the realign of shifted markers
 in the ADC capture (DR-24, run record DR24). The flag ``TRIGGER_IGNORED``
 and its enable were added later, first in the metal layers of R10 (run
 record R11) and then in the RTL.
+
+11 Power
+========
+
+11.1 Power at the workload
+--------------------------
+
+Power is judged by the sign-off's power check at the typical corner: the
+final netlist with extracted parasitics, annotated pin by pin from a
+zero-delay simulation of the bench's ``workload`` run on that netlist. The
+run lasts 1,941.3 µs, of which the core reset takes the first 146 ns. It
+plays three pulses of 512 points, each followed by an automatic update, and
+the window splits into 6.8% pulse, 42.2% update and 51.0% idle
+(232,943 ``clk_core`` cycles). Every clock pin counts, so a register whose
+clock toggles draws its clock-pin power in every cycle, whether its data
+changes or not.
+
+Layout R12, which builds the RTL of release 1.2 with the flow of release 1.1,
+draws 52.09 mW. Its breakdown is recorded in run record R13, and the figures
+below are taken from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Internal, mW
+     - Switching, mW
+     - Leakage, mW
+     - Total, mW
+   * - Clock network (tree buffers and clock gates)
+     - 7.43
+     - 8.29
+     - 0.00
+     - 15.72
+   * - Registers
+     - 25.81
+     - 0.92
+     - 0.01
+     - 26.74
+   * - Logic
+     - 2.02
+     - 5.41
+     - 0.01
+     - 7.44
+   * - SRAMs
+     - 2.10
+     - 0.01
+     - 0.00
+     - 2.11
+   * - Fill, decoupling and antenna cells
+     - 0.00
+     - 0.00
+     - 0.08
+     - 0.08
+
+The registers dominate, and among them those whose clock toggles in every
+cycle. A clocked register draws about 5.4 µW at ``clk_core`` and 8.1 µW at
+``clk_dac``, and one behind a clock gate 0.8 µW on average. Synthesis turns an
+enable into a clock gate only if every term of the enable is timed within
+one clock. Every path between two clocks carries the set_max_delay of its
+crossing, so an enable that reads a register of another clock keeps its
+multiplexer. In R12 this leaves the configuration registers of the register
+file (their write strobes decode the host address, an ``hclk`` register), the
+per-cavity probe state of the observer (its write enable reads the cavity
+field of the input FIFO's entry) and both integrators of every CIC lane (the
+clear reads the realign mark of the output FIFO's entry) clocked in every
+cycle. The observer's pipeline registers and the CIC second integrators have
+no enable at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Unit
+     - Register bits
+     - Behind a gate
+     - Enable multiplexer
+     - Always clocked
+     - Clock at full rate
+   * - ``u_register_file``
+     - 1,670
+     - 16
+     - 1,642
+     - 12
+     - 1,654
+   * - ``u_observer_engine``
+     - 3,550
+     - 2,531
+     - 362
+     - 657
+     - 1,019
+   * - ``u_output_scheduler``
+     - 617
+     - 0
+     - 295
+     - 322
+     - 617
+   * - ``u_ff_sequencer``
+     - 778
+     - 639
+     - 11
+     - 128
+     - 139
+   * - ``u_update_engine``
+     - 356
+     - 323
+     - 9
+     - 24
+     - 33
+
+The SRAMs are a small share in the check. It weighs each macro's read energy
+(68.9 pJ at typical) by the product of the probabilities of its enable, read
+and write pins, as if they were independent, so a read at 10% of the cycles
+counts about a tenth of its energy. The eight macros come to 2.11 mW in the
+check, while their counted accesses at the Liberty energies come to about
+8 mW. A change that only removes SRAM reads saves little in the judged
+figure, and the record window of the plan, which would remove 72,720 of the
+97,920 record reads, is not taken for that reason (section 11.3).
+
+11.2 Changes
+------------
+
+Each change keeps every cycle of the function and every register that the
+host can read. None changes a port, a clock, a mode, a cycle count or a lock.
+
+**Host request in clk_core.** The bridge copies the request's address and
+write flag into 17 ``clk_core`` registers when it issues the request, on the
+same edge that raises ``host_req``, and the register file and the memory
+arbiter read the copy. Every write strobe of the register file then reads
+only ``clk_core`` registers, and synthesis gates its configuration registers
+by their strobes. The copy is a qualified capture of the existing crossing of
+the request fields, taken after the synchronized request toggle.
+
+**Operand holds in the observer.** The data registers of each pipeline stage
+load only when the previous stage holds a word, and those of the first stage
+when the input FIFO has a word at its head. In the empty slots of a frame the
+multipliers and adders then see held operands and their registers are not
+clocked. Valid bits, cavity numbers and the flags that later stages read keep
+loading in every cycle, and every held value is read only under its stage's
+valid. The observer still processes every word, active or inactive (DR-27),
+and is not gated as a unit.
+
+**CIC lanes at rest.** The first integrator of a lane is clocked in the
+lane's own slot (from the scheduler's slot register) or while it is not
+zero, and the second while either integrator is not zero. Load, hold and
+clear are applied as data. When an integrator is zero outside its slot its
+next state is zero for every value of the clear, so holding it is the same
+function. A lane at rest, after its return to zero, is clocked once in 16
+DAC cycles.
+
+**Earlier enables in the update engine.** The pipeline's tag registers load
+only while the engine issues or the stage ahead holds a step, so outside an
+update their clocks stop. The engine keeps its fine gates and gets no coarse
+gate (section 11.3).
+
+**Table reads once per played point.** The sequencer reads the four tables
+only when its target address differs from the last read, or when the last
+read is no longer valid because another access reached a table. The SRAM's
+output holds between the read and the tick that captures it.
+
+11.3 Changes not taken
+----------------------
+
+The coarse gate of the update engine (enable ``update_start`` or ``busy`` or
+``done``, DR-28) is not taken. Outside an update the enables of its 323
+gated register bits are already 0, so the coarse gate would stop only the 33
+registers that load in every cycle and the clock pins of about 40 fine
+gates, about 0.16 mW (DR-34). It would add 0.2 to 0.3 ns of insertion on its
+branch against 28 ps of ``clk_core`` skew margin, and the tree builder has no
+trunk tap to balance the other branches to it (DR-33). The earlier enables of
+section 11.2 stop the same registers without a new branch.
+
+The record window of the update engine is not taken. In the check the record
+SRAMs draw 0.26 mW each, and the window's 256 flops and their gates would cost
+about as much as the reads they save in the judged figure, although in
+silicon the window would save about 5 mW of SRAM read energy (DR-35).
+
+Gates over whole words (more than eight register bits behind one gate) are a
+synthesis setting, not an RTL change, and need a tree behind each gate, which
+moves skew. They are judged by a measured layout (run record R13).
+
+11.4 Rules
+----------
+
+The input FIFO is read at its full rate in every phase, and every word reaches
+the observer. Every clock gate is a cell of the library with a test enable,
+inferred by synthesis from a register enable that reads only registers of
+its own clock. Its latch holds the enable through the high phase of the clock,
+and the gating check at its enable pin is timed like a register in func and
+capture at both corners. In shift every gate is open through ``scan_en``, and
+in capture the functional enables apply. New storage is 17 ``clk_core``
+registers and the sequencer's last-read address and flag, within the 379
+registers that the scan budget leaves (24 ``clk_core`` chains of 300 at
+most). Spare cells, fill and density are those of release 1.1, and every
+register stays within 250 µm of a spare of each kind.
