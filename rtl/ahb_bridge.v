@@ -73,6 +73,8 @@ module ahb_bridge (
     reg         abandon;
     reg         acknowledge_toggle;
     reg         error_hold;
+    reg  [15:0] request_address;
+    reg         request_write;
     wire        request_sync;
     wire        request_change;
     wire        core_clear;
@@ -189,8 +191,9 @@ module ahb_bridge (
         end
     end
 
-    // Address, write flag and write data have no reset. The core reads them
-    // until its request is done, and hresetn must not move them under it.
+    // Address, write flag and write data have no reset. The core copies the
+    // address and write flag when it issues the request and reads the write
+    // data until the request is done, and hresetn must not move them under it.
     // A request that the core issued just before it saw hresetn still runs
     // for up to 58 ns after hresetn falls, so hresetn must stay low for three
     // hclk cycles before the next address phase can replace them.
@@ -311,6 +314,19 @@ module ahb_bridge (
         end
     end
 
+    // The request's address and write flag are copied into the core clock
+    // when it is issued, so that the register file's write enables read only
+    // core registers and become clock gates. They stay until the next issue.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_address <= 16'd0;
+            request_write   <= 1'b0;
+        end else if (issue) begin
+            request_address <= address;
+            request_write   <= write;
+        end
+    end
+
     // answer and acknowledge toggle
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -328,11 +344,11 @@ module ahb_bridge (
         end
     end
 
-    // The request's fields stay on the host side, stable from the request
-    // toggle until the acknowledge has been seen there.
+    // The write data stays on the host side, stable from the request toggle
+    // until the acknowledge has been seen there.
     assign host_req   = request_pulse;
-    assign host_addr  = address;
-    assign host_write = write;
+    assign host_addr  = request_address;
+    assign host_write = request_write;
     assign host_wdata = write_data;
 
 endmodule
