@@ -47,6 +47,7 @@ module output_scheduler #(
     wire                 drop_late;
     wire                 drop_waiting;
     wire                 miss;
+    wire [CAVITIES-1:0]  lane_slot;
     wire [CAVITIES-1:0]  lane_load;
     wire [CAVITIES-1:0]  lane_take;
     wire [CAVITIES-1:0]  lane_hold;
@@ -161,7 +162,8 @@ module output_scheduler #(
             wire [15:0] sample_i;
             wire [15:0] sample_q;
 
-            assign lane_load[c] = slot_active & (slot == LANE_SLOT);
+            assign lane_slot[c] = (slot == LANE_SLOT);
+            assign lane_load[c] = slot_active & lane_slot[c];
             assign lane_take[c] = lane_load[c] & head_match;
 
             // consecutive misses: repeat three times, then zero
@@ -184,6 +186,7 @@ module output_scheduler #(
                 .rst_n      (rst_n),
                 .clear      (lanes_clear),
                 .load       (lane_load[c]),
+                .own_slot   (lane_slot[c]),
                 .hold       (lane_hold[c]),
                 .sample_in  (sample_i),
                 .sample_out (dac_data[36*c+18 +: 18])
@@ -194,6 +197,7 @@ module output_scheduler #(
                 .rst_n      (rst_n),
                 .clear      (lanes_clear),
                 .load       (lane_load[c]),
+                .own_slot   (lane_slot[c]),
                 .hold       (lane_hold[c]),
                 .sample_in  (sample_q),
                 .sample_out (dac_data[36*c +: 18])
