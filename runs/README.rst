@@ -50,6 +50,10 @@ R11    2026-12-22  metal-only ECO on R10,     +0.411        +0.852        0.000 
                    GDS and whole sign-off                                                                               cells of R10, metal only
                    from a clean clone
                    (hold +0.074)
+R12    2026-12-23  GDS and whole sign-off     +0.407        +1.085        0.000       3 tracks  0     971,056          RTL of release 1.2 with
+                   (hold +0.084); sign-off                                                                              the flow of release 1.1;
+                   fails parasitics on one                                                                              baseline of release 2.0
+                   spare tie net
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 
 The sign-off command's figures of the last whole run are kept in
