@@ -63,7 +63,9 @@ module observer_engine #(
 
     // Stage n holds a word n cycles after its FIFO read. Every multiplier
     // takes its operands from these registers, never from a per-cavity
-    // multiplexer or a sequencer input.
+    // multiplexer or a sequencer input. Only the valid and snapshot bits load
+    // in every cycle. The rest load with a valid word in the stage before
+    // and are read only while their own stage is valid.
 
     // stage 1: probe step, previous probe and model coefficients
     reg                     stage1_valid;
@@ -199,6 +201,7 @@ module observer_engine #(
     reg  [CAVITIES-1:0]     busy;
     wire [2:0]              head_cavity;
     wire                    accept;
+    wire [CAVITIES-1:0]     head_select;
 
     reg                     snap_armed;
     reg  [2:0]              snap_target;
@@ -211,18 +214,20 @@ module observer_engine #(
     assign accept = in_valid & in_ready;
     assign word_accept = accept;
     assign word_cavity = head_cavity;
+    assign head_select = {{(CAVITIES-1){1'b0}}, accept} << head_cavity;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= {CAVITIES{1'b0}};
         end else begin
-            busy <= (busy & ~drive_write) | probe_write;
+            busy <= (busy & ~drive_write) | head_select;
         end
     end
 
-    // The previous probe is read and replaced in the same cycle. Later stages
-    // read the new probe back from the state, which stays until the cavity's
-    // next word, because that word waits for the busy bit.
+    // The previous probe is read here and replaced one cycle later, from the
+    // stage 1 registers, so that the write enable reads no FIFO entry. The
+    // cavity's next word waits for the busy bit, so it never sees the old
+    // probe, and later stages read the new probe back from the state.
     wire [35:0]             head_previous;
     wire signed [17:0]      head_probe_i;
     wire signed [17:0]      head_probe_q;
@@ -235,28 +240,33 @@ module observer_engine #(
     assign head_previous_i = head_previous[35:18];
     assign head_previous_q = head_previous[17:0];
 
-    assign probe_value = in_data[71:36];
-    assign probe_write = {{(CAVITIES-1){1'b0}}, accept} << head_cavity;
-
     assign snap_capture = accept & snap_armed & ~snap_request & (head_cavity == snap_target);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_valid <= 1'b0;
+            stage1_snap <= 1'b0;
+        end else begin
+            stage1_valid <= accept;
+            stage1_snap <= snap_capture;
+        end
+    end
+
+    // The operands load whenever a word waits at the FIFO head, accepted or
+    // not, because an enable that reads the FIFO entry keeps its multiplexer.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage1_cavity <= 3'd0;
             stage1_realign <= 1'b0;
-            stage1_snap <= 1'b0;
             stage1_step_i <= 19'sd0;
             stage1_step_q <= 19'sd0;
             stage1_previous_i <= 18'sd0;
             stage1_previous_q <= 18'sd0;
             stage1_step_gain <= 24'd0;
             stage1_previous_gain <= 24'd0;
-        end else begin
-            stage1_valid <= accept;
+        end else if (in_valid) begin
             stage1_cavity <= head_cavity;
             stage1_realign <= in_data[75];
-            stage1_snap <= snap_capture;
             stage1_step_i <= head_probe_i - head_previous_i;
             stage1_step_q <= head_probe_q - head_previous_q;
             stage1_previous_i <= head_previous_i;
@@ -270,6 +280,17 @@ module observer_engine #(
     // Stage 1: inverse model products
     // -------------------------------------------------------------------------
 
+    // The step is exact in 19 bits, so the previous probe plus its step
+    // gives back the probe of this word.
+    wire [17:0]             stored_probe_i;
+    wire [17:0]             stored_probe_q;
+
+    assign stored_probe_i = stage1_previous_i + stage1_step_i[17:0];
+    assign stored_probe_q = stage1_previous_q + stage1_step_q[17:0];
+    assign probe_value = {stored_probe_i, stored_probe_q};
+    assign probe_write = {{(CAVITIES-1){1'b0}}, stage1_valid} << stage1_cavity;
+
+    // products
     wire [31:0]             step_product_i;
     wire [31:0]             step_product_q;
     wire [30:0]             previous_product_i;
@@ -302,18 +323,24 @@ module observer_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage2_valid <= 1'b0;
+            stage2_snap <= 1'b0;
+        end else begin
+            stage2_valid <= stage1_valid;
+            stage2_snap <= stage1_snap & ~snap_request;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage2_cavity <= 3'd0;
             stage2_realign <= 1'b0;
-            stage2_snap <= 1'b0;
             stage2_step_product_i <= 32'sd0;
             stage2_step_product_q <= 32'sd0;
             stage2_previous_product_i <= 31'sd0;
             stage2_previous_product_q <= 31'sd0;
-        end else begin
-            stage2_valid <= stage1_valid;
+        end else if (stage1_valid) begin
             stage2_cavity <= stage1_cavity;
             stage2_realign <= stage1_realign;
-            stage2_snap <= stage1_snap & ~snap_request;
             stage2_step_product_i <= step_product_i;
             stage2_step_product_q <= step_product_q;
             stage2_previous_product_i <= previous_product_i;
@@ -370,9 +397,17 @@ module observer_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage3_valid <= 1'b0;
+            stage3_snap <= 1'b0;
+        end else begin
+            stage3_valid <= stage2_valid;
+            stage3_snap <= stage2_snap & ~snap_request;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage3_cavity <= 3'd0;
             stage3_realign <= 1'b0;
-            stage3_snap <= 1'b0;
             stage3_active <= 1'b0;
             stage3_first <= 1'b0;
             stage3_model_i <= 16'sd0;
@@ -382,11 +417,9 @@ module observer_engine #(
             stage3_ramp <= 17'd0;
             stage3_target_i <= 16'sd0;
             stage3_target_q <= 16'sd0;
-        end else begin
-            stage3_valid <= stage2_valid;
+        end else if (stage2_valid) begin
             stage3_cavity <= stage2_cavity;
             stage3_realign <= stage2_realign;
-            stage3_snap <= stage2_snap & ~snap_request;
             stage3_active <= seq_active;
             stage3_first <= seq_first;
             stage3_model_i <= model_i;
@@ -457,9 +490,17 @@ module observer_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage4_valid <= 1'b0;
+            stage4_snap <= 1'b0;
+        end else begin
+            stage4_valid <= stage3_valid;
+            stage4_snap <= stage3_snap & ~snap_request;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage4_cavity <= 3'd0;
             stage4_realign <= 1'b0;
-            stage4_snap <= 1'b0;
             stage4_active <= 1'b0;
             stage4_first <= 1'b0;
             stage4_difference_i <= 16'sd0;
@@ -469,11 +510,9 @@ module observer_engine #(
             stage4_feedforward_i <= 16'sd0;
             stage4_feedforward_q <= 16'sd0;
             stage4_filter_gain <= 12'd0;
-        end else begin
-            stage4_valid <= stage3_valid;
+        end else if (stage3_valid) begin
             stage4_cavity <= stage3_cavity;
             stage4_realign <= stage3_realign;
-            stage4_snap <= stage3_snap & ~snap_request;
             stage4_active <= stage3_active;
             stage4_first <= stage3_first;
             stage4_difference_i <= difference_i;
@@ -538,9 +577,17 @@ module observer_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage5_valid <= 1'b0;
+            stage5_snap <= 1'b0;
+        end else begin
+            stage5_valid <= stage4_valid;
+            stage5_snap <= stage4_snap & ~snap_request;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage5_cavity <= 3'd0;
             stage5_realign <= 1'b0;
-            stage5_snap <= 1'b0;
             stage5_active <= 1'b0;
             stage5_first <= 1'b0;
             stage5_error_i <= 17'sd0;
@@ -549,11 +596,9 @@ module observer_engine #(
             stage5_feedforward_q <= 16'sd0;
             stage5_proportional_gain <= 12'sd0;
             stage5_integral_gain <= 12'sd0;
-        end else begin
-            stage5_valid <= stage4_valid;
+        end else if (stage4_valid) begin
             stage5_cavity <= stage4_cavity;
             stage5_realign <= stage4_realign;
-            stage5_snap <= stage4_snap & ~snap_request;
             stage5_active <= stage4_active;
             stage5_first <= stage4_first;
             stage5_error_i <= stage4_setpoint_i - probe_scaled_i;
@@ -648,17 +693,23 @@ module observer_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage6_valid <= 1'b0;
+            stage6_snap <= 1'b0;
+        end else begin
+            stage6_valid <= stage5_valid;
+            stage6_snap <= stage5_snap & ~snap_request;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             stage6_cavity <= 3'd0;
             stage6_realign <= 1'b0;
-            stage6_snap <= 1'b0;
             stage6_active <= 1'b0;
             stage6_drive_base_i <= 21'sd0;
             stage6_drive_base_q <= 21'sd0;
-        end else begin
-            stage6_valid <= stage5_valid;
+        end else if (stage5_valid) begin
             stage6_cavity <= stage5_cavity;
             stage6_realign <= stage5_realign;
-            stage6_snap <= stage5_snap & ~snap_request;
             stage6_active <= stage5_active;
             stage6_drive_base_i <= drive_base_sum_i[28:8];
             stage6_drive_base_q <= drive_base_sum_q[28:8];
@@ -709,10 +760,16 @@ module observer_engine #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage7_valid <= 1'b0;
-            stage7_cavity <= 3'd0;
-            stage7_realign <= 1'b0;
         end else begin
             stage7_valid <= stage6_valid;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage7_cavity <= 3'd0;
+            stage7_realign <= 1'b0;
+        end else if (stage6_valid) begin
             stage7_cavity <= stage6_cavity;
             stage7_realign <= stage6_realign;
         end
