@@ -410,7 +410,7 @@ read.
    * - 0
      - Accept, busy check, ``y1`` select, ``dy``
    * - 1
-     - Both complex products
+     - Both complex products, ``y`` written as the cavity's ``y1``
    * - 2
      - Shifts, ``uhat``, sequencer inputs registered
    * - 3
@@ -1728,10 +1728,14 @@ the request fields, taken after the synchronized request toggle.
 load only when the previous stage holds a word, and those of the first stage
 when the input FIFO has a word at its head. In the empty slots of a frame the
 multipliers and adders then see held operands and their registers are not
-clocked. Valid bits, cavity numbers and the flags that later stages read keep
-loading in every cycle, and every held value is read only under its stage's
-valid. The observer still processes every word, active or inactive (DR-27),
-and is not gated as a unit.
+clocked. Only the valid and snapshot bits load in every cycle, and every held
+value is read only under its stage's valid. Each cavity's ``y1`` is written
+one cycle after the accept, from the first stage's registers
+(``y1 + dy``, exact in 19 bits), so its enable reads only ``clk_core``
+registers. The one read of ``y1`` in that cycle is that of a word of the same
+cavity stalled at the FIFO head by the busy bit, which enters the first stage
+as invalid. The observer still processes every word, active or inactive
+(DR-27), and is not gated as a unit.
 
 **CIC lanes at rest.** The first integrator of a lane is clocked in the
 lane's own slot (from the scheduler's slot register) or while it is not
