@@ -24,6 +24,15 @@ def   = "build/flow/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/field_regulator/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Goals of release 2.0
+# -----------------------------------------------------------------------------
+
+# Power at the workload, 20% below the 51.66 mW of release 1.2
+[[goal]]
+figure = "power_mw"
+max    = 41.3
+
+# -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
 
