@@ -129,6 +129,13 @@ module update_engine (
     reg       tag4_first;
     reg [5:1] last_pipe;
 
+    // The tags load while a step is issued or in flight, so every valid bit
+    // and last_pipe follow as before and then their clocks stop. The other
+    // tags are read only under their own valid bit.
+    wire pipe_load;
+
+    assign pipe_load = issuing | tag1_valid | tag2_valid | tag3_valid | tag4_valid | (|last_pipe);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tag1_valid   <= 1'b0;
@@ -146,7 +153,7 @@ module update_engine (
             tag4_valid   <= 1'b0;
             tag4_first   <= 1'b0;
             last_pipe    <= 5'd0;
-        end else begin
+        end else if (pipe_load) begin
             tag1_valid   <= issuing;
             tag1_zero    <= error_zero;
             tag1_first   <= step == 3'd0;
