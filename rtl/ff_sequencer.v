@@ -179,9 +179,9 @@ module ff_sequencer (
     // -------------------------------------------------------------------------
 
     // The tables are read at the point that the next frame tick would start,
-    // in every cycle in which a tick would change the point. A tick captures
-    // that read, so the new point's words are in the capture registers two
-    // cycles after the cavity-0 word, as the engine expects them.
+    // in a cycle in which a tick would change the point. A tick captures the
+    // word of its target, so the new point's words are in the capture
+    // registers two cycles after the cavity-0 word, as the engine expects.
     wire [5:0] hold_field;
     wire       hold_done;
     wire       fill_at_end;
@@ -200,7 +200,37 @@ module ff_sequencer (
     assign target_end     = (mode == MODE_FLATTOP) & flattop_at_end;
     assign target_point   = pending ? 9'd0 : (target_flattop ? flattop_start : point + 9'd1);
 
-    assign table_read    = change_ready;
+    // The macro outputs hold the last word read until the next access, so a
+    // read of the address last read is left out. The flag falls while an
+    // update or a host access owns the tables, since either may use them.
+    // Where a cycle of change_ready makes no read, read_address already holds
+    // its target.
+    reg       read_valid;
+    reg [8:0] read_address;
+
+    wire read_needed;
+
+    assign read_needed = ~read_valid | (target_point != read_address);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+        end else if (update_busy | host_busy) begin
+            read_valid <= 1'b0;
+        end else if (change_ready) begin
+            read_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_address <= 9'd0;
+        end else if (change_ready) begin
+            read_address <= target_point;
+        end
+    end
+
+    assign table_read    = change_ready & read_needed;
     assign table_address = target_point;
 
     // -------------------------------------------------------------------------
