@@ -18,6 +18,46 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# -----------------------------------------------------------------------------
+# Input port buffers
+# -----------------------------------------------------------------------------
+
+# Repair may take out the buffer behind an input port together with the slew
+# buffers behind it, which left rst_adc_n on the reset synchronizer's flops in
+# one layout. A reset input that meets flops directly gets a buffer again,
+# held from later repairs. The other inputs keep what the flow gave them.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+foreach name {rst_core_n rst_dac_n rst_adc_n hresetn} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set loads [$net getITerms]
+    set unbuffered 0
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            set unbuffered 1
+        }
+    }
+    if {!$unbuffered} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    utl::info FLW 942 "Reset input $name drove [llength $loads] loads without a buffer, port_buffer_$name added"
+}
+global_connect
+
 detailed_placement
 check_placement -verbose
 
