@@ -104,6 +104,23 @@ signoff: gds power-sources-check handoff handoff-fails occ-sim occ-sim-fails xch
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
 # -----------------------------------------------------------------------------
+# Density run
+# -----------------------------------------------------------------------------
+
+# The sign-off keeps the kit's density rules off, because TopMetal2 belongs to
+# the chip top. This run is the drc check alone with them on, from a copy of
+# the configuration in the build folder. The verdict is read from its report.
+DENSITY_DIR := $(BUILD)/density
+
+.PHONY: density
+
+density: gds
+	@mkdir -p $(DENSITY_DIR)
+	sed -e 's/^density = false/density = true/' signoff/$(DESIGN)_common.toml > $(DENSITY_DIR)/common.toml
+	sed -e 's|"signoff/$(DESIGN)_common.toml"|"$(DENSITY_DIR)/common.toml"|' $(CONFIG) > $(DENSITY_DIR)/$(DESIGN).toml
+	signoff run $(DENSITY_DIR)/$(DESIGN).toml --only drc -j $(THREADS) --out $(DENSITY_DIR)/run
+
+# -----------------------------------------------------------------------------
 # Power breakdown of a layout
 # -----------------------------------------------------------------------------
 
