@@ -23,6 +23,7 @@ include tools/pnr.mk
 include tools/handoff.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/power.mk
 
 # -----------------------------------------------------------------------------
 # Function checks
