@@ -52,6 +52,10 @@ help:
 	@echo "make handoff-views  copy the LEF and Liberty views just built into views/"
 	@echo "make power-sources  feed points of the IR check under the top's straps"
 	@echo "make signoff   the whole flow and the whole sign-off"
+	@echo "make density   the sign-off's DRC alone with the kit's density rules on"
+	@echo "make power-breakdown  power by unit, group and gating from the sign-off's power table"
+	@echo "make power-estimate POWER_STAGE=place|grt|final  own power estimate of a layout stage"
+	@echo "make idle-power POWER_STAGE=...  idle power from the project's idle bench"
 
 lock:
 	signoff run $(CONFIG) --only lock --out $(BUILD)/signoff/lock
