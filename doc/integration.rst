@@ -406,8 +406,11 @@ The block's static IR figure assumes TopMetal2 straps running east-west at a
 pitch of 75.6 µm for each rail, ``VDD`` centred 13.6 µm and ``VSS`` 51.4 µm
 above the block's south edge, each joined to every TopMetal1 strap of its rail
 that it crosses (1,764 feed points a rail). With these feeds the sign-off IR
-check of R10 gives 0.11% on ``VDD`` and 0.10% on ``VSS`` at the workload's
-51.7 mW (typical corner), which is about 4% of the chip's 2.5% budget. A
+check of R15 (release 2.0) gives 0.106% on ``VDD`` and 0.076% on ``VSS`` at
+the workload's 35.99 mW (typical corner), which is about 4% of the chip's 2.5%
+budget. Release 1.2 drew 51.66 mW there. In idle (ADC frames arriving, no
+pulse, no update, host idle) the project's own estimate gives 28.69 mW for
+release 2.0 and 46.30 mW for the RTL of release 1.2 (run record R15). A
 wider strap pitch raises this share. The top must keep its own grid and the
 package within the 2.5% less the block's share.
 
@@ -694,8 +697,8 @@ Each release hands off the views of its own commit. The LEF abstract and
 the Liberty views are committed there in the folder listed below, and that
 commit's ``make signoff`` builds the other views of section 7. The views in
 ``views/`` of the current sources follow the layout that these sources
-build (R12 at present), which is not a release, and ``make handoff-views``
-renews them after each new layout.
+build, and ``make handoff-views`` renews them after each new layout. Those of
+release 2.0 are the views of R15.
 
 .. list-table::
    :header-rows: 1
@@ -722,6 +725,13 @@ renews them after each new layout.
      - R10 changed in the metal layers only. It adds ``STATUS[14]`` and
        ``IRQ_ENABLE[14]`` (Field Regulator Interface, section 4.6) on 12
        spare cells of clusters 64 and 61.
+   * - 2.0
+     - ``4f26e9b``, R15
+     - ``views/`` at that commit
+     - A new layout of the same ports, pins, outline, grid and macro places,
+       with the power changes of the Field Regulator Specification, section
+       11. The function at the ports and registers is that of release 1.2.
+       Power at the workload 35.99 mW, in idle 28.69 mW (estimate).
 
 Release 1.2 keeps the ports, the pins, the outline, every cell and its
 place, the clock tree, the power grid, TopMetal1 and TopMetal2 of R10. The
@@ -734,3 +744,33 @@ both corners. The two new registers stand in scan chain 10 between
 fill around the change lowered the density of Metal2 to Metal5 over the die
 by 0.05 to 0.11 points (Metal3 35.75%, against the kit's 35%). The change is
 recorded in run record R11.
+
+Release 2.0 is a new layout, so its port timing differs from that of release
+1.2 although no port changed. ``scripts/compare_views.py`` compares the
+largest table value of every arc in the Liberty views of two releases, and
+the largest changes of the functional ports between release 1.2 and release
+2.0 are listed below (positive is later or larger).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Largest changes
+   * - func, slow
+     - ``dac_data`` clock to output +0.760 ns, ``adc_data`` setup −0.507 ns,
+       ``test_domain`` setup −0.385 ns
+   * - func, fast
+     - ``adc_data`` setup −0.260 ns, ``dac_data`` clock to output +0.252 ns
+   * - shift, slow
+     - ``dac_data`` clock to output +0.591 ns, ``adc_data`` setup −0.578 ns,
+       ``ahb_addr`` setup −0.521 ns
+   * - capture, slow
+     - ``dac_data`` clock to output +0.760 ns, ``adc_data`` setup −0.578 ns
+
+The ``clk_dac`` tree is 0.375 ns longer (func, slow), because the 592 bits of
+the CIC lanes are now behind clock gates, and ``dac_data`` follows it. The top
+must time ``dac_data`` against its DAC interface with the views of release
+2.0. The scan chains were stitched again, so patterns of release 1.2 do not
+fit release 2.0, and the scan ports' figures changed by up to 1.1 ns.
+

@@ -1503,8 +1503,10 @@ IR drop) are part of sign-off.
 10.4 Results to date
 --------------------
 
-The flow has run from synthesis to GDS, and R10 is the layout of record. It
-carries the decoupling cells, the fill and 69 clusters of spare cells (759
+R15 is the layout of record of release 2.0, and its sign-off figures are
+given in section 11.5 and run record R15. The rest of this section gives the
+results of R10, the layout of release 1.1, from which R15 keeps the floorplan,
+the grid, the fill rules and the spare cells. R10 carries the decoupling cells, the fill and 69 clusters of spare cells (759
 gates, 156 flops and 346 tie cells, 18,803 µm², 1.93% of the synthesized
 cell area) that R09 introduced, with the timing repair of section 7.7. The
 results of R10, with those of the OCC and four-state simulations on the RTL,
@@ -1790,3 +1792,70 @@ registers and the sequencer's last-read address and flag, within the 379
 registers that the scan budget leaves (24 ``clk_core`` chains of 300 at
 most). Spare cells, fill and density are those of release 1.1, and every
 register stays within 250 µm of a spare of each kind.
+
+11.5 Results
+------------
+
+The changes were measured one at a time on the placed design with the
+project's own estimate and on routed trial layouts with the sign-off's power
+check (run record R14), and the layout of record R15 was signed off with a
+goal of 41.3 mW (run record R15). The table gives the sign-off's figures at
+the typical corner over the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Layout
+     - Power
+     - Registers
+     - Clock network
+   * - R12, RTL of release 1.2
+     - 52.09 mW
+     - 26.74 mW
+     - 15.72 mW
+   * - R14a, host request in ``clk_core`` and CIC lanes at rest
+     - 37.65 mW
+     - 13.90 mW
+     - 13.99 mW
+   * - R15, all changes of section 11.2
+     - 35.99 mW
+     - 12.84 mW
+     - 13.78 mW
+
+Against R11, release 1.2 at 51.66 mW, R15 draws 15.67 mW (30.3%) less. The
+register file falls from 8.56 mW to 0.15 mW and the output scheduler from
+5.76 mW to 1.31 mW. Of the 8,622 register bits, 8,100 are behind 1,093 clock
+gates and 530 are clocked at the full rate, against 4,893 bits behind 641
+gates and 3,708 at the full rate in R11. The table reads fall from 62,800 to
+6,156 in the three pulses. Setup improves to +0.449 ns and hold to
++0.090 ns, and ``clk_core`` skew to 0.504 ns (func, slow).
+
+11.6 Idle power
+---------------
+
+Idle power is the block with ADC frames arriving, no pulse, no update and the
+host idle. It is measured by the project's own bench and estimate over 80 µs,
+on the routed netlist, and has no target.
+The estimate reports the power of the cells' states, as the router's analysis
+counts it, and that power with the default internal power of the registers'
+clock pins, which the sign-off adds (run record R13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layout
+     - Cell states
+     - With the clock pins
+   * - R12, RTL of release 1.2
+     - 34.45 mW
+     - 46.30 mW
+   * - R15, release 2.0
+     - 24.54 mW
+     - 28.69 mW
+
+In idle the observer, the input FIFO and the register file's gates still run,
+and the clock network draws 13.29 mW of the 24.54 mW. The CIC lanes are at
+rest, and the register file's configuration registers are no longer clocked.
+

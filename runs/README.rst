@@ -54,6 +54,15 @@ R12    2026-12-23  GDS and whole sign-off     +0.407        +1.085        0.000 
                    (hold +0.084); sign-off                                                                              the flow of release 1.1;
                    fails parasitics on one                                                                              baseline of release 2.0
                    spare tie net
+R13    2026-12-23  power breakdown of R12     --            --            --          --        --    --               register file, observer
+                   and own estimate                                                                                     and CIC lanes clocked in
+                                                                                                                        every cycle
+R14    2026-12-23  three trial layouts,       +0.491        +1.082        0.000       --        0     948,075          power changes taken;
+                   partial sign-off                                                                                     reset input port buffer
+                   (hold +0.090)                                                                                        fixed
+R15    2026-12-23  GDS and whole sign-off     +0.491        +1.082        0.000       4 tracks  0     948,075          layout of record,
+                   from a clean clone                                                                                   release 2.0, 35.99 mW
+                   (hold +0.090)
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 
 The sign-off command's figures of the last whole run are kept in

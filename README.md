@@ -10,44 +10,47 @@ update engine learns the feedforward tables from the recorded errors. The block
 runs at 120 MHz on `clk_core`, holds eight 512x64 SRAMs and is driven over
 AHB-Lite.
 
-![Routed layout of run R11, release 1.2, clock nets drawn](runs/R11/route.png)
+![Routed layout of run R15, release 2.0, clock nets drawn](runs/R15/route.png)
 
-The table below sets the specification's targets against the signed-off
-figures of release 1.2, layout R11, a metal-only change of R10. They are not
-figures of the main branch. Sign-off figures come from the whole sign-off
-run of R11, made by `make signoff` on a clean clone at commit `26a75fe`
-([runs/R11.rst](runs/R11.rst), [runs/signoff.csv](runs/signoff.csv)). The
-last three rows name targets of commit `562c134`, which the main branch no
-longer has.
+The table below sets the specification's targets against the measured
+results of release 2.0, layout R15. Sign-off figures come from the whole
+sign-off run of R15, made by `make signoff SIGNOFF_ARGS=--record THREADS=8`
+on a clean clone of commit `0b2afb5` with an empty `build/`
+([runs/R15.rst](runs/R15.rst), [runs/signoff.csv](runs/signoff.csv)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at the slow corner, 5% OCV, all modes | met | +0.306 ns worst (`clk_core`, func and capture, SRAM read) | R11 sign-off |
-| Hold at slow and fast, all modes | met | +0.081 ns worst (fast corner; shift) | R11 sign-off |
-| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 2.006 ns at most (`clk_core`); `clk_dac` 0.950 ns, `clk_adc` 1.067 ns, `hclk` 0.927 ns | R11, [table](runs/R11/clock_table.txt) |
-| Skew in every domain | 0.6 ns or less | 0.572 ns at most (`clk_core`, the SRAM clock pins earliest) | R11, [table](runs/R11/clock_table.txt) |
+| Power, workload at 120 MHz, typical corner | 41.3 mW or less (release 2.0 goal) | 35.99 mW (release 1.2: 51.66 mW) | R15 sign-off |
+| Idle power (frames arriving, no pulse, no update) | no target | 28.69 mW (release 1.2's RTL: 46.30 mW), project's estimate | `make idle-power` on R15 and R12 |
+| Setup at the slow corner, 5% OCV, all modes | met | +0.449 ns worst (`clk_core`, func and capture) | R15 sign-off |
+| Hold at slow and fast, all modes | met | +0.090 ns worst (fast corner, shift) | R15 sign-off |
+| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 1.954 ns at most (`clk_core`, shift); `clk_dac` 1.325 ns, `clk_adc` 1.062 ns, `hclk` 0.796 ns (func) | R15, [table](runs/R15/clock_table.txt) |
+| Skew in every domain, gated branches and SRAM clock pins included | 0.6 ns or less | 0.504 ns at most (`clk_core`, the SRAM clock pins earliest) | R15, [table](runs/R15/clock_table.txt) |
 | Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | RTL |
-| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | R11 sign-off, bench workload |
-| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | R11 sign-off, bench workload |
-| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | R11 sign-off |
-| Starting utilization | 54% at the freeze | 54.01% of the frozen core | R10 floorplan check |
-| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 299 flops | R11 scan shift |
-| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R11 sign-off |
-| Static IR drop per rail | 2.5% or less | 0.11% on VDD, 0.10% on VSS, fed under TopMetal2 straps at 75.6 µm | R11 sign-off |
-| DRC and LVS | clean | no marker (main and extra rules), LVS clean | R11 sign-off |
-| Density rules of the kit | met on the block's own layers | every rule met but TopMetal2's, which belongs to the top (Activ 37.0%, Metal1 to Metal5 35.75% to 42.5%, TopMetal1 28.9%) | R11, sign-off DRC with density on |
-| Metal-only change (ECO goals) | no cell added, removed or moved | 0, 0 and 0; base layers, placement, clock tree, pins and outline of R10 unchanged | R11 sign-off, frozen check |
-| Spare cells | every register within 250 µm of a spare of each kind | 747 gates and 154 flops left, at most 242.0 µm | R11 floorplan check |
-| Cells | about 34,000, ceiling 68,000 | 64,783 synthesized (R10), 12 spare cells of R10 taken into the logic | R11 |
-| Power, workload at 120 MHz | no target | 51.7 mW (typical corner) | R11 sign-off |
-| Testbench coverage | 90% of lines and branches | 94.4% of lines, 90.4% of branches | sign-off coverage check on the patched RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | sign-off mutant check on the patched RTL |
+| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | R15 sign-off, bench workload |
+| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | R15 sign-off, bench workload |
+| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | R15 sign-off |
+| Starting utilization | 54% at the freeze | 54.00% of the frozen core | R15 floorplan check |
+| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 298 flops | R15 scan shift |
+| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R15 sign-off |
+| Static IR drop per rail | 2.5% or less | 0.106% on VDD, 0.076% on VSS, fed under TopMetal2 straps at 75.6 µm | R15 sign-off |
+| DRC and LVS | clean | no marker (main and extra rules), LVS clean | R15 sign-off |
+| Density rules of the kit | met on the block's own layers | every rule met but TopMetal2's, which belongs to the top (Activ 37.03%, Metal1 to Metal5 35.85% to 44.56%, TopMetal1 28.88%) | R15, sign-off DRC with density on (`make density`) |
+| Spare cells | every register within 250 µm of a spare of each kind | 69 clusters, 151 flops, at most 241.6 µm | R15 floorplan check |
+| Cells | about 34,000, ceiling 68,000 | 60,468 synthesized, 1,093 clock gates | R15 |
+| Testbench coverage | 90% of lines and branches | 94.5% of lines, 90.9% of branches | R15 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors listed in [runs/R15.rst](runs/R15.rst)) | R15 sign-off |
 | OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified | `make occ-sim` |
-| Control outputs after reset | never unknown | none unknown in 5 reset phases | `make eco-xcheck` of commit `562c134` on the patched RTL |
-| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make eco-scan-sim` of commit `562c134` on R11 |
-| Hand-off Liberty against the routed design | within 0.015 ns | 0.0046 ns at most | `make eco-handoff` of commit `562c134` on R11 |
+| Control outputs after reset | never unknown | none unknown in 5 reset phases | `make xcheck` |
+| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make scan-sim` on R15 |
+| Hand-off Liberty against the routed design | within 0.015 ns | 0.0019 ns at most | `make handoff` on R15 |
 
-The figures of release 1.1 on R10 are in [runs/R10.rst](runs/R10.rst).
+The figures of release 1.2 on R11 are in [runs/R11.rst](runs/R11.rst), and
+those of release 1.1 on R10 in [runs/R10.rst](runs/R10.rst). The power
+changes are described in the specification, section 11, and measured in
+[runs/R13.rst](runs/R13.rst) (breakdown of the baseline R12),
+[runs/R14.rst](runs/R14.rst) (trial layouts) and
+[runs/R15.rst](runs/R15.rst) (before and after against R11).
 
 Eight cavities were kept although the plan estimated about 34,000 cells. A
 trial synthesis with four cavities gave 60,752 cells against 73,922 with
@@ -73,6 +76,7 @@ the metal-only change on it and signs off both.
 | 1.0 | `7dd46dc` | R08 | first signed-off release, density rules off | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
 | 1.1 | `f42a61b` | R10 | the block's own fill: decoupling cells, metal fill and wider TopMetal1 straps, so that every density rule of the kit passes but TopMetal2's, which the top fills; 69 clusters of spare cells for metal-only changes; repairs at the sign-off's RC corners (setup +0.306 ns, against +0.370 ns in 1.0) | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
 | 1.2 | `562c134` | R11 | metal-only change of R10 on 12 spare cells: `STATUS[14]` `TRIGGER_IGNORED` (W1C) flags a `trig_pulse` ignored while `run_enable` is 0, and `IRQ_ENABLE[14]` enables it onto `irq`; ports, pins, cells, clock tree and TopMetal layers of R10 unchanged | `make -j2 signoff` | `signoff run signoff/field_regulator_eco1.toml --release` |
+| 2.0 | `4f26e9b` | R15 | power recovery without a change of function: the host request in `clk_core`, operand holds in the observer, CIC lanes at rest, earlier enables in the update engine and table reads once per played point, so that 8,100 of 8,622 register bits are behind clock gates; 35.99 mW at the workload against 51.66 mW; ports, pins, outline, grid and macro places of release 1.1 | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
 
 Layout R09 ([runs/R09.rst](runs/R09.rst)) introduced the fill and the spare
 cells, and lost setup margin (+0.079 ns) where the flow's nominal wire
@@ -81,18 +85,36 @@ the sign-off's corners and is the layout of release 1.1. R11
 ([runs/R11.rst](runs/R11.rst)) is the metal-only change of release 1.2. At
 commit `562c134` its RTL and bench were patches that make applied to a copy,
 and a script edited the rebuilt R10 database, with a sign-off configuration
-and views of its own. The main branch holds that change in `rtl/` and
-`tb/`, and make builds them through the whole flow, with the settings of
-release 1.1, as layout R12 ([runs/R12.rst](runs/R12.rst)).
+and views of its own. From release 2.0 on, `rtl/` and `tb/` hold that change,
+and make builds them through the whole flow. R12
+([runs/R12.rst](runs/R12.rst)) is that build with the settings of release 1.1,
+the baseline of release 2.0, and R15 ([runs/R15.rst](runs/R15.rst)) the
+layout of release 2.0.
 
 ## Status
 
-Release 1.2 (commit `562c134`) is the **signed-off** release. The main
-branch holds work toward release 2.0, a power-recovery revision, which is
-**not signed off**. Its RTL takes in the change of release 1.2, and its
-testbench is that of release 1.2, held unchanged. The list of open items is
-[tb/pending](tb/pending). Its one row, `*`, lets any item stand open while
-the power work runs.
+Release 2.0 (commit `4f26e9b`, layout R15) is **signed off**. Its RTL takes
+in the change of release 1.2 and recovers power without a change of function,
+ports, clocks, outline or any target of the specification, and its testbench
+is that of release 1.2, held unchanged. The list of open items,
+[tb/pending](tb/pending), is empty.
+
+**Release 2.0** was signed off on R15 in a clean clone of commit `0b2afb5`,
+with the specification's lock beside it. `make signoff SIGNOFF_ARGS=--record
+THREADS=8` with an empty `build/` rebuilt the layout from the RTL, ran the
+project's own checks and the whole sign-off, which ended in `SIGNOFF PASS`
+(31 checks passed; not applicable: frozen, levels, record), with the goal of
+41.3 mW met at 35.99 mW. Commit `40379f6` adds the record of that run, and
+commit `4f26e9b` the scan result that the same run wrote. On commit
+`4f26e9b`, in the same clone and on the layout that the record run had
+rebuilt, `signoff run signoff/field_regulator.toml --release` ended in
+`SIGNOFF PASS` (32 checks passed; not applicable: frozen, levels), with the
+lock check passing on the held testbench and the included limits, the record
+check passing 19 figures against [runs/signoff.csv](runs/signoff.csv), the
+goal of 41.3 mW met, and the committed views in [views/](views) equal to the
+rebuilt ones. A density run with the kit's density rules on failed only
+TopMetal2's rule, which the chip top fills. The record is
+[runs/R15.rst](runs/R15.rst). Release 1.2 stays signed off on its own commit.
 
 **Release 1.2** was signed off on R11 in a clean clone of commit `26a75fe`.
 `make -j2 signoff SIGNOFF_ARGS=--record THREADS=8` with an empty `build/`
@@ -140,6 +162,10 @@ capture (DR-24, [runs/DR24.rst](runs/DR24.rst)) and the gate of `dac_data` by
 `rst_dac_n` (DR-26, [runs/RESETS.rst](runs/RESETS.rst)). The flag of
 release 1.2 was then taken into the RTL from its metal-only change.
 
+Closed since release 1.2: power at the workload, from 51.66 mW to 35.99 mW
+(release 2.0), and the reset input that one trial layout left without a port
+buffer (run record R14).
+
 Closed since release 1.1: the metal-only change on the spare cells
 (release 1.2), and `UPDATE_CYCLES` after an update with no played point,
 which reads 1 as the specification now states, and the bench checks.
@@ -155,13 +181,28 @@ Open and not checked here:
 - The kit's TopMetal2 density rule fails over the block, which leaves
   TopMetal2 to the chip top, so the density option stays off in the sign-off
   configuration with that reason. The drc check alone with the option on
-  failed only that rule on R10.
+  (`make density`)
+  failed only that rule on R15, in a run of its own on the record run's GDS.
 - The grounded-fill bounds on R10 (0.001 ns of setup, 0.003 ns of hold) are
   not closed, and no crosstalk analysis was run.
-- The skew of `clk_core` is 0.028 ns inside the 0.6 ns limit.
+- The skew of `clk_core` is 0.096 ns inside the 0.6 ns limit (R15).
 - No pattern generator has been run, so the fault coverage of the chains is
   not known, and the scan shift simulation holds the functional clocks still.
-- The top's timing with the hand-off views has not been run.
+- The top's timing with the hand-off views has not been run. Release 2.0
+  moves `dac_data`'s clock to output by up to +0.760 ns against release 1.2
+  (integration notes, section 10).
+- Two mutants survive the held bench (`slot_active` stuck at 1 in the lanes'
+  load, and a lane's second-integrator gate enable stuck at 1, which changes
+  no function), and no bench run has a host or update access to the tables
+  between two pulses whose first target equals the sequencer's last read
+  ([runs/R15.rst](runs/R15.rst)). The bench is held until the release.
+- The own power estimate simulates the workload on a netlist in 84 to 104
+  minutes and has no clock tree before it is built, so the RTL changes were
+  also judged on routed trial layouts with the sign-off's check
+  ([runs/R14.rst](runs/R14.rst)).
+- The record window of the update engine is not built. It would save about
+  5 mW of SRAM read energy in silicon but little in the sign-off's figure,
+  which counts the SRAMs' reads at about a tenth of their energy (DR-35).
 
 Three further items concern release 1.2 only. The frozen check's `layers`
 list holds only the layers that stay as in R10 (TopMetal1, TopMetal2 and
