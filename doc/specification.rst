@@ -1797,8 +1797,9 @@ register stays within 250 µm of a spare of each kind.
 ------------
 
 The changes were measured one at a time on the placed design with the
-project's own estimate and on routed trial layouts with the sign-off's power
-check (run record R14), and the layout of record R15 was signed off with a
+project's own estimate (host request 8.78 mW, operand holds 1.68 mW, CIC
+lanes 4.45 mW, update engine and table reads 0.35 mW) and together on routed
+trial layouts with the sign-off's power check (run record R14), and the layout of record R15 was signed off with a
 goal of 41.3 mW (run record R15). The table gives the sign-off's figures at
 the typical corner over the workload.
 

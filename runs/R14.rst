@@ -69,5 +69,32 @@ flop directly a buffer after that repair and holds it from later repairs.
 Rebuilt from the clock tree on, R14c passed the electrical, parasitics,
 slack, clocks and power checks (setup +0.449 ns, hold +0.090 ns).
 
+4 Each change at placement
+==========================
+
+Each change was also built alone on R12's RTL, placed with ``make place
+THREADS=2`` in its own checkout, and measured with the project's own
+estimate (``make power-estimate POWER_STAGE=place``), which simulates the
+workload on the placed netlist and uses placement parasitics. The placed
+design has no clock tree, so the figures leave out the tree's buffers and
+serve to compare the changes on the same floorplan. The figures include the
+registers' clock-pin power (run record R13), in mW.
+
+==================================================  ======  =========  =====  ======
+Placed design                                       Power   Registers  Logic  Saving
+==================================================  ======  =========  =====  ======
+R12, RTL of release 1.2                             41.71   27.81      7.29   --
+Host request in ``clk_core`` (register file)        32.93   19.02      7.53   8.78
+Operand holds in the observer                       40.03   25.66      7.40   1.68
+CIC lanes at rest                                   37.26   23.19      7.45   4.45
+Update engine enables and table reads once a point  41.36   27.63      7.41   0.35
+==================================================  ======  =========  =====  ======
+
+The registers column is the sequential power with the clock-pin defaults. The
+last change saves 0.29 mW of SRAM power in the estimate, as in the sign-off's
+reading. The four savings add up to 15.26 mW, against 16.10 mW between R12
+and R15 at sign-off, where the smaller clock tree adds to them. Each
+simulation took 95 to 105 minutes with four side by side.
+
 Not run on the trials: DRC, LVS, IR, the bench on netlists, equivalence and
 the rest of the sign-off, which the layout of record (run record R15) ran.
