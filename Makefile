@@ -24,6 +24,7 @@ include tools/handoff.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/power.mk
+include tools/breakdown.mk
 
 # -----------------------------------------------------------------------------
 # Function checks
@@ -56,6 +57,9 @@ help:
 	@echo "make power-breakdown  power by unit, group and gating from the sign-off's power table"
 	@echo "make power-estimate POWER_STAGE=place|grt|final  own power estimate of a layout stage"
 	@echo "make idle-power POWER_STAGE=...  idle power from the project's idle bench"
+	@echo "make area-breakdown  cell area by unit and group of the routed layout"
+	@echo "make path-breakdown  ten worst path groups of each domain, slow corner"
+	@echo "make sram-power  SRAM power of R15 at the counted accesses and typical Liberty energies"
 
 lock:
 	signoff run $(CONFIG) --only lock --out $(BUILD)/signoff/lock
@@ -124,6 +128,36 @@ density: gds
 	sed -e 's/^density = false/density = true/' signoff/$(DESIGN)_common.toml > $(DENSITY_DIR)/common.toml
 	sed -e 's|"signoff/$(DESIGN)_common.toml"|"$(DENSITY_DIR)/common.toml"|' $(CONFIG) > $(DENSITY_DIR)/$(DESIGN).toml
 	signoff run $(DENSITY_DIR)/$(DESIGN).toml --only drc -j $(THREADS) --out $(DENSITY_DIR)/run
+
+# -----------------------------------------------------------------------------
+# SRAM power at the counted accesses
+# -----------------------------------------------------------------------------
+
+# The macros' reads and writes of R15's workload priced at the typical
+# Liberty energies, beside the sign-off's SRAM figure (an estimate)
+SRAM_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+SRAM_POWER   := $(PYTHON) scripts/sram_power.py --breakdown runs/R15/breakdown.csv \
+	--record runs/R15/breakdown.rst --signoff runs/signoff.csv
+
+.PHONY: sram-power sram-power-fails
+
+sram-power:
+	$(SRAM_POWER) --liberty $(SRAM_LIBERTY) --remove-record-reads 72720 --remove-record-reads 84672
+
+# A clock pin without its read energy and a table short of values are refused
+sram-power-fails:
+	@mkdir -p $(BUILD)/power
+	@for case in sram_no_read_power:'no internal power for A_MEN & !A_WEN & A_REN' \
+	             sram_unparsed_table:'2 values on 3 slew points'; do \
+		status=0; $(SRAM_POWER) --liberty tests/cases/$${case%%:*}.lib \
+			> /dev/null 2> $(BUILD)/power/$${case%%:*}.txt || status=$$?; \
+		if [ $$status != 0 ] && grep -qF "$${case#*:}" $(BUILD)/power/$${case%%:*}.txt; then \
+			echo "refused as it should be: $$(cat $(BUILD)/power/$${case%%:*}.txt)"; \
+		else \
+			cat $(BUILD)/power/$${case%%:*}.txt; \
+			echo "sram_power did not refuse tests/cases/$${case%%:*}.lib (exit $$status)"; exit 1; \
+		fi; \
+	done
 
 # -----------------------------------------------------------------------------
 # Power breakdown of a layout
