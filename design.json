@@ -95,7 +95,8 @@
       "+test=limits",
       "+test=phases",
       "+test=loop",
-      "+test=scan"
+      "+test=scan",
+      "+test=tables"
     ]
   },
   "spec": "doc/specification.rst",

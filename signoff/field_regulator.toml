@@ -106,3 +106,25 @@ needs   = [
     "build/flow/3_place.def",
     "build/flow/results/ihp-sg13g2/field_regulator/base/1_2_yosys.v",
 ]
+
+# Faults in the registers of release 2.0, each caught by the bench run that
+# was written for it
+[[fault]]
+name  = "table_flag_host"
+patch = "tests/faults/table_flag_host.patch"
+fails = "bench:run/test=tables"
+
+[[fault]]
+name  = "table_flag_update"
+patch = "tests/faults/table_flag_update.patch"
+fails = "bench:run/test=tables"
+
+[[fault]]
+name  = "table_flag_reset"
+patch = "tests/faults/table_flag_reset.patch"
+fails = "bench:run/test=tables"
+
+[[fault]]
+name  = "lane_load_stopped"
+patch = "tests/faults/lane_load_stopped.patch"
+fails = "bench:run/test=resets"

@@ -450,11 +450,33 @@ task automatic output_missing_clear(string what);
   check(!status[STATUS_OUTPUT_MISSING], $sformatf("OUTPUT_MISSING set %s", what));
 endtask
 
+// DAC resets released at each word position of a frame in a flattop, so that
+// words of every cavity reach the output FIFO's head while the schedule is
+// stopped. No lane may load before the schedule starts again.
+task automatic schedule_restarts();
+  configure_pattern(4, 5, 8, 8, 15, 0);
+  clear_flags(32'h7F00);
+  start_pulse();
+  wait_model_point(1, 8, 1);
+  for (int k = 0; k < 8; k++) begin
+    wait_frame_slot_start();
+    #(1.3 + 10.606 * k);
+    rst_dac_n = 0;
+    #60;
+    dac_release_check($sformatf("DAC reset released at word %0d of a frame", k));
+  end
+  wait_pulse_end();
+  wait_lanes_locked("after DAC resets at every word of a frame");
+  compare_records(0, 15, 1, "records after DAC resets at every word of a frame");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after DAC resets at every word of a frame");
+endtask
+
 task automatic test_resets();
   delay_offset = 2;
   bench_start();
-  configure_pattern(4, 5, 2, 8, 15, 0);
   load_tables(0, 15);
+  schedule_restarts();
+  configure_pattern(4, 5, 2, 8, 15, 0);
 
   // DAC reset in a pulse. The empty slot of the trigger has set OUTPUT_MISSING.
   clear_flags(32'h7F00);
@@ -1999,6 +2021,92 @@ task automatic test_scan();
 endtask
 
 // =============================================================================
+// Table reads between pulses
+// =============================================================================
+
+// A short pulse whose flattop ends at point 511, so that the point after its
+// last one is point 0 again, the first point of the next pulse
+task automatic wrap_pulse(string what, bit read_records = 1);
+  clear_flags(32'h7F00);
+  start_pulse();
+  wait_pulse_end();
+  check_lanes_locked(what);
+  if (read_records) begin
+    compare_records(0, 3, 1, {"records of ", what});
+    compare_records(509, 511, 1, {"records of ", what});
+  end
+endtask
+
+// Every table access between two pulses, then the next pulse's first point,
+// which the lanes compare with the model
+task automatic test_tables();
+  int attempts;
+  delay_offset = 3;
+  bench_start();
+  configure_pattern(2, 3, 2, 509, 511, 0);
+  load_tables(0, 15);
+  load_tables(509, 511);
+  wrap_pulse("the first pulse");
+  wait_lanes_locked("the first pulse");
+
+  // Host read of another word of a table, in two tables
+  reg_check(table_address(0, 5));
+  reg_check(table_address(5, 9));
+  wrap_pulse("the pulse after host reads of other points");
+
+  // Host read of the first point itself
+  reg_check(table_address(2, 0));
+  wrap_pulse("the pulse after a host read of point 0");
+
+  // Host write of the first point, in one half and then in both halves of a word
+  load_table_value(4, 0, 1234, -2345);
+  wrap_pulse("the pulse after a host write of point 0, one half");
+  load_table_value(0, 0, -777, 888);
+  load_table_value(1, 0, 999, -111);
+  wrap_pulse("the pulse after a host write of point 0, both halves");
+
+  // Host write of another point of the same tables
+  load_table_value(6, 7, 4321, 1111);
+  load_table_value(3, 12, -4321, -1111);
+  wrap_pulse("the pulse after host writes of other points");
+
+  // Update started by the host, which reads and writes every table. No host
+  // memory access may come between the pulses, so the records and tables are
+  // compared after the second one.
+  wrap_pulse("the pulse before an update", 0);
+  reg_write(REG_CONTROL, 32'h5);
+  wait_update_done();
+  wrap_pulse("the pulse after an update");
+  compare_tables(0, 3, 1, "tables after the update");
+  compare_tables(509, 511, 1, "tables after the update");
+
+  // Host read of a record only, which reaches no table
+  reg_check(record_address(0, 2));
+  wrap_pulse("the pulse after a record read");
+
+  // Core reset alone after a pulse whose last read was not point 0
+  configure_pattern(2, 3, 2, 8, 15, 0);
+  clear_flags(32'h7F00);
+  start_pulse();
+  wait_pulse_end();
+  check_lanes_locked("the pulse before the core reset");
+  wait_ns(500.0);
+  @(posedge hclk);
+  #3;
+  rst_core_n = 0;
+  #100;
+  rst_core_n = 1;
+  wait_host_ready(attempts);
+  configure_pattern(2, 3, 2, 8, 15, 0);
+  clear_flags(32'h7F00);
+  start_pulse();
+  wait_pulse_end();
+  wait_lanes_locked("the pulse after a core reset alone");
+  compare_records(0, 15, 1, "records of the pulse after a core reset alone");
+  check_status(1 << STATUS_OUTPUT_MISSING, "after a core reset between two pulses");
+endtask
+
+// =============================================================================
 // Dispatch
 // =============================================================================
 
@@ -2012,6 +2120,7 @@ task automatic run_test();
     "phases":   test_phases();
     "loop":     test_loop();
     "scan":     test_scan();
+    "tables":   test_tables();
     default:    fail($sformatf("unknown test %s", test_name));
   endcase
   wait_ns(500.0);
