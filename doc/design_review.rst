@@ -347,7 +347,8 @@ synthesis margin and the placement of record).
      - The enable is the lane's slot from the scheduler's slot register or a
        nonzero integrator, and load, hold and clear are data.
      - Synthesis summary (bits behind gates in ``u_output_scheduler``),
-       ``frames``, ``phases``, ``resets``, sign-off power
+       ``frames``, ``phases``, ``resets`` (DAC resets released at every word
+       of a frame, planted fault ``lane_load_stopped``), sign-off power
 
    * - DR-33
      - No mechanism to balance a gated branch
@@ -380,8 +381,12 @@ synthesis margin and the placement of record).
        save about 5 mW in silicon and about 0.6 mW in the check.
      - minor
      - Both figures are reported. The record window is left open as a silicon
-       saving.
-     - Run record R13 (SRAM accesses), sign-off power
+       saving of about 2.6 mW, and the table reads once per point save about
+       2.0 mW.
+     - Run record R13 (SRAM accesses), run record R15 (SRAM power),
+       sign-off power, ``tables`` (every table access between two pulses,
+       planted faults ``table_flag_host``, ``table_flag_update`` and
+       ``table_flag_reset``)
 
    * - DR-36
      - Estimates of the observer and register file

@@ -1386,8 +1386,11 @@ its clock.
        from a DAC reset that follows a missed round, with a real miss
        flagged after it. A core reset while the ADC bus is silent after a
        short frame, then a pulse triggered in the silence. A core reset in
-       an update clears ``TRIGGER_IGNORED``.
-     - DR-04, DR-05, DR-18, DR-20, DR-21, DR-22, DR-26
+       an update clears ``TRIGGER_IGNORED``. Eight DAC resets in a flattop,
+       released at each word position of a frame, so that words of every
+       cavity reach the output FIFO's head while the schedule is stopped,
+       each followed by the order of the lanes' first changes.
+     - DR-04, DR-05, DR-18, DR-20, DR-21, DR-22, DR-26, DR-32
    * - ``resets``, random start
      - The same run from a random start state of every flop and memory
        (Verilator's ``+verilator+rand+reset+2 +verilator+seed+2``). On the
@@ -1449,6 +1452,17 @@ its clock.
        cycles for ``clk_dac`` and not otherwise. A pulse after the test
        modes.
      - none
+   * - ``tables``
+     - Pulses whose flattop ends at point 511, so that the point after the
+       last is the next pulse's first. Between two such pulses a host read
+       of other points of two tables, a host read of point 0, host writes
+       of point 0 in one half and in both halves of a word, host writes of
+       other points, an update started by the host with no other memory
+       access between the pulses, and a record read. Then a core reset
+       alone between a pulse and the next. The lanes compare the first
+       point of every pulse with the model, and records and tables are read
+       back.
+     - DR-35
 
 Each reset is followed by an access in the first cycle after its release.
 The cases of the ``resets`` run that do this are listed below.
@@ -1708,7 +1722,7 @@ The SRAMs are a small share in the check. It weighs each macro's read energy
 and write pins, as if they were independent, so a read at 10% of the cycles
 counts about a tenth of its energy. The eight macros come to 2.11 mW in the
 check, while their counted accesses at the Liberty energies come to about
-8 mW. A change that only removes SRAM reads saves little in the judged
+7.3 mW. A change that only removes SRAM reads saves little in the judged
 figure, and the record window of the plan, which would remove 72,720 of the
 97,920 record reads, is not taken for that reason (section 11.3).
 
@@ -1771,8 +1785,10 @@ section 11.2 stop the same registers without a new branch.
 
 The record window of the update engine is not taken. In the check the record
 SRAMs draw 0.26 mW each, and the window's 256 flops and their gates would cost
-about as much as the reads they save in the judged figure, although in
-silicon the window would save about 5 mW of SRAM read energy (DR-35).
+about as much as the reads they save in the judged figure (0.42 mW). In
+silicon the window would remove 72,720 record reads of the workload, about
+2.6 mW at the macro's typical read energy of 68.9 pJ (DR-35, run record
+R15, SRAM power).
 
 Gates over whole words (more than eight register bits behind one gate) are a
 synthesis setting, not an RTL change, and need a tree behind each gate, which
@@ -1831,6 +1847,15 @@ gates and 530 are clocked at the full rate, against 4,893 bits behind 641
 gates and 3,708 at the full rate in R11. The table reads fall from 62,800 to
 6,156 in the three pulses. Setup improves to +0.449 ns and hold to
 +0.090 ns, and ``clk_core`` skew to 0.504 ns (func, slow).
+
+The check counts the eight macros of R15 at 1.83 mW. Their 116,148 reads and
+28,672 writes over the workload at the macro's typical Liberty energies
+(68.9 pJ a read, 80.0 pJ a write) come to 5.31 mW. Of the check's figure,
+about 0.54 mW is the macros' clock pins and 1.29 mW the other pins and the
+output nets. With the clock pins' share replaced by the counted accesses the
+workload draws about 40.8 mW, and 39.5 mW with the whole SRAM figure replaced.
+Both are estimates resting on the macro's typical Liberty data (run record
+R15, SRAM power), and the goal is judged on the check's 35.99 mW.
 
 11.6 Idle power
 ---------------
