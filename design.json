@@ -96,7 +96,8 @@
       "+test=phases",
       "+test=loop",
       "+test=scan",
-      "+test=tables"
+      "+test=tables",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/specification.rst",

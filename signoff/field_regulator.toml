@@ -128,3 +128,23 @@ fails = "bench:run/test=tables"
 name  = "lane_load_stopped"
 patch = "tests/faults/lane_load_stopped.patch"
 fails = "bench:run/test=resets"
+
+[[fault]]
+name  = "bridge_answer_without_settle"
+patch = "tests/faults/bridge_answer_without_settle.patch"
+fails = "bench:run/test=reset_edges"
+
+[[fault]]
+name  = "bridge_copy_cleared_by_handshake"
+patch = "tests/faults/bridge_copy_cleared_by_handshake.patch"
+fails = "bench:run/test=reset_edges"
+
+[[fault]]
+name  = "cic_output_without_reset"
+patch = "tests/faults/cic_output_without_reset.patch"
+fails = "bench:run/test=reset_edges"
+
+[[fault]]
+name  = "observer_probe_without_reset"
+patch = "tests/faults/observer_probe_without_reset.patch"
+fails = "bench:run/test=reset_edges"

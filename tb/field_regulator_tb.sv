@@ -1738,6 +1738,7 @@ module field_regulator_tb;
   endtask
 
   `include "field_regulator_tb_tests.svh"
+  `include "field_regulator_tb_resets.svh"
 
   // ===========================================================================
   // Run control and watchdog
@@ -1766,6 +1767,7 @@ module field_regulator_tb;
     core_period_ns = core_period_ps / 1000.0;
     case (test_name)
       "workload": watchdog_us = 3000.0;
+      "reset_edges": watchdog_us = 2500.0;
       default:    watchdog_us = 1000.0;
     endcase
     if ($value$plusargs("watchdog_us=%f", period)) watchdog_us = period;

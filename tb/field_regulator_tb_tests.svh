@@ -2121,6 +2121,7 @@ task automatic run_test();
     "loop":     test_loop();
     "scan":     test_scan();
     "tables":   test_tables();
+    "reset_edges": test_reset_edges();
     default:    fail($sformatf("unknown test %s", test_name));
   endcase
   wait_ns(500.0);
