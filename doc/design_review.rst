@@ -294,7 +294,9 @@ synthesis margin and the placement of record).
      - Fixed in the plan. The observer is not gated, and only its operand
        registers hold in empty slots (section 11.2).
      - ``workload`` (drive from the first word of each pulse), ``resets``,
-       ``host`` (idle snapshot), ``frames``
+       ``host`` (idle snapshot), ``frames``, ``reset_edges`` (core resets
+       with the operands held, planted fault
+       ``observer_probe_without_reset``)
 
    * - DR-28
      - Update engine gate closes before ``done`` clears
@@ -316,7 +318,10 @@ synthesis margin and the placement of record).
      - A host write opens its unit's gate and the locks are unchanged. With
        no coarse gate, the register file's fine gates open on the write
        strobe itself.
-     - ``host`` (refused writes), ``limits``
+     - ``host`` (refused writes), ``limits``, ``reset_edges`` (resets over
+       the copy of a request into ``clk_core``, planted faults
+       ``bridge_copy_cleared_by_handshake`` and
+       ``bridge_answer_without_settle``)
 
    * - DR-30
      - Savings costed at the write energy
@@ -348,7 +353,9 @@ synthesis margin and the placement of record).
        nonzero integrator, and load, hold and clear are data.
      - Synthesis summary (bits behind gates in ``u_output_scheduler``),
        ``frames``, ``phases``, ``resets`` (DAC resets released at every word
-       of a frame, planted fault ``lane_load_stopped``), sign-off power
+       of a frame, planted fault ``lane_load_stopped``), ``reset_edges``
+       (DAC resets in the return to zero, planted fault
+       ``cic_output_without_reset``), sign-off power
 
    * - DR-33
      - No mechanism to balance a gated branch

@@ -1463,6 +1463,20 @@ its clock.
        point of every pulse with the model, and records and tables are read
        back.
      - DR-35
+   * - ``reset_edges``
+     - ``hresetn`` and ``rst_core_n`` stepped in 1.9 ns steps over the first
+       100 ns after the address phase of a register or table write and read,
+       then in 11.3 ns steps to the end of the transfer, so that the edge
+       that copies the request into ``clk_core`` and the cycle after it are
+       both met. A cut write is done or not, never on another word, a cut
+       read writes nothing, and the access in the first cycle after each
+       reset gets the answer of section 5.2. ``rst_dac_n`` while lanes 0,
+       2, 4 and 7 return to zero after a pulse, one of them shorter than a
+       DAC period, and with every lane at rest. ``rst_core_n`` inside a
+       frame, between frames and with the ADC bus silent, with the
+       observer's operands held, then a snapshot and a pulse against the
+       model.
+     - DR-27, DR-29, DR-32
 
 Each reset is followed by an access in the first cycle after its release.
 The cases of the ``resets`` run that do this are listed below.
@@ -1489,6 +1503,13 @@ The cases of the ``resets`` run that do this are listed below.
    * - ``hresetn``
      - A write, served after wait states and read back
      - ``hresetn`` in a transfer while a pulse runs
+
+The ``reset_edges`` run repeats each of these for the registers of release
+2.0. Every swept ``hresetn`` is followed by a write or read in the first cycle
+after it, and every swept ``rst_core_n`` by a write or read that is answered
+ERROR, then by an ID read 16 ``hclk`` cycles later. Each DAC reset is followed
+by the first DAC samples, and each core reset with the operands held by a
+``STATUS`` read that is answered ERROR.
 
 10.3 Other checks
 -----------------
