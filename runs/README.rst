@@ -63,6 +63,9 @@ R14    2026-12-23  three trial layouts,       +0.491        +1.082        0.000 
 R15    2026-12-23  GDS and whole sign-off     +0.491        +1.082        0.000       4 tracks  0     948,075          layout of record,
                    from a clean clone                                                                                   release 2.0, 35.99 mW
                    (hold +0.090)
+R16    2026-12-23  GDS and whole sign-off     +0.491        +1.082        0.000       4 tracks  0     948,075          R15 rebuilt unchanged with
+                   from a clean clone                                                                                   the tests of release 2.1;
+                   (hold +0.090)                                                                                        record of release 2.1
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 
 The sign-off command's figures of the last whole run are kept in

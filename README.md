@@ -13,33 +13,35 @@ AHB-Lite.
 ![Routed layout of run R15, release 2.0, clock nets drawn](runs/R15/route.png)
 
 The table below sets the specification's targets against the measured
-results of release 2.0, layout R15. Sign-off figures come from the whole
-sign-off run of R15, made by `make signoff SIGNOFF_ARGS=--record THREADS=8`
-on a clean clone of commit `0b2afb5` with an empty `build/`
-([runs/R15.rst](runs/R15.rst), [runs/signoff.csv](runs/signoff.csv)).
+results of release 2.1, layout R15. Sign-off figures come from run R16, the
+whole sign-off of the release 2.1 testbench on layout R15, made by `make
+signoff SIGNOFF_ARGS=--record THREADS=8` on a clean clone of commit
+`6853b3f` with an empty `build/` ([runs/R16.rst](runs/R16.rst),
+[runs/signoff.csv](runs/signoff.csv)). It rebuilt R15 with every layout
+figure unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Power, workload at 120 MHz, typical corner | 41.3 mW or less (release 2.0 goal) | 35.99 mW (release 1.2: 51.66 mW) | R15 sign-off |
+| Power, workload at 120 MHz, typical corner | 41.3 mW or less (release 2.0 goal) | 35.99 mW in the sign-off's check, against which the goal is judged (release 1.2: 51.66 mW); about 40.8 mW with the SRAMs at their counted accesses, an estimate on the macro's typical Liberty data (39.5 mW with the check's whole SRAM figure replaced) | R16 sign-off; [SRAM power](runs/R15/sram_power.rst) |
 | Idle power (frames arriving, no pulse, no update) | no target | 28.69 mW (release 1.2's RTL: 46.30 mW), project's estimate | `make idle-power` on R15 and R12 |
-| Setup at the slow corner, 5% OCV, all modes | met | +0.449 ns worst (`clk_core`, func and capture) | R15 sign-off |
-| Hold at slow and fast, all modes | met | +0.090 ns worst (fast corner, shift) | R15 sign-off |
+| Setup at the slow corner, 5% OCV, all modes | met | +0.449 ns worst (`clk_core`, func and capture) | R16 sign-off |
+| Hold at slow and fast, all modes | met | +0.090 ns worst (fast corner, shift) | R16 sign-off |
 | Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 1.954 ns at most (`clk_core`, shift); `clk_dac` 1.325 ns, `clk_adc` 1.062 ns, `hclk` 0.796 ns (func) | R15, [table](runs/R15/clock_table.txt) |
 | Skew in every domain, gated branches and SRAM clock pins included | 0.6 ns or less | 0.504 ns at most (`clk_core`, the SRAM clock pins earliest) | R15, [table](runs/R15/clock_table.txt) |
 | Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | RTL |
-| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | R15 sign-off, bench workload |
-| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | R15 sign-off, bench workload |
-| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | R15 sign-off |
+| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | R16 sign-off, bench workload |
+| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | R16 sign-off, bench workload |
+| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | R16 sign-off |
 | Starting utilization | 54% at the freeze | 54.00% of the frozen core | R15 floorplan check |
 | Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 298 flops | R15 scan shift |
-| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R15 sign-off |
-| Static IR drop per rail | 2.5% or less | 0.106% on VDD, 0.076% on VSS, fed under TopMetal2 straps at 75.6 µm | R15 sign-off |
-| DRC and LVS | clean | no marker (main and extra rules), LVS clean | R15 sign-off |
+| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R16 sign-off |
+| Static IR drop per rail | 2.5% or less | 0.106% on VDD, 0.076% on VSS, fed under TopMetal2 straps at 75.6 µm | R16 sign-off |
+| DRC and LVS | clean | no marker (main and extra rules), LVS clean | R16 sign-off |
 | Density rules of the kit | met on the block's own layers | every rule met but TopMetal2's, which belongs to the top (Activ 37.03%, Metal1 to Metal5 35.85% to 44.56%, TopMetal1 28.88%) | R15, sign-off DRC with density on (`make density`) |
 | Spare cells | every register within 250 µm of a spare of each kind | 69 clusters, 151 flops, at most 241.6 µm | R15 floorplan check |
 | Cells | about 34,000, ceiling 68,000 | 60,468 synthesized, 1,093 clock gates | R15 |
-| Testbench coverage | 90% of lines and branches | 94.5% of lines, 90.9% of branches | R15 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors listed in [runs/R15.rst](runs/R15.rst)) | R15 sign-off |
+| Testbench coverage | 90% of lines and branches | 94.9% of lines, 91.2% of branches | R16 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors, which no test can catch, in [runs/R16.rst](runs/R16.rst)) | R16 sign-off |
 | OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified | `make occ-sim` |
 | Control outputs after reset | never unknown | none unknown in 5 reset phases | `make xcheck` |
 | Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make scan-sim` on R15 |
@@ -92,6 +94,11 @@ the baseline of release 2.0, and R15 ([runs/R15.rst](runs/R15.rst)) the
 layout of release 2.0.
 
 ## Status
+
+Release 2.0 (commit `4f26e9b`, layout R15) is the release that is signed
+off. The testbench of release 2.1 has passed the whole sign-off on R15 in
+record run R16 ([runs/R16.rst](runs/R16.rst)), and its release run is not yet
+made, so release 2.1 is not declared.
 
 Release 2.0 (commit `4f26e9b`, layout R15) is **signed off**. Its RTL takes
 in the change of release 1.2 and recovers power without a change of function,
@@ -162,6 +169,11 @@ capture (DR-24, [runs/DR24.rst](runs/DR24.rst)) and the gate of `dac_data` by
 `rst_dac_n` (DR-26, [runs/RESETS.rst](runs/RESETS.rst)). The flag of
 release 1.2 was then taken into the RTL from its metal-only change.
 
+Closed since release 2.0: tests of the changes of release 2.0 (runs `tables`
+and `reset_edges`, DAC resets at every word of a frame in `resets`), each
+seen to fail on its planted fault, which the sign-off's faults check plants
+again in every run.
+
 Closed since release 1.2: power at the workload, from 51.66 mW to 35.99 mW
 (release 2.0), and the reset input that one trial layout left without a port
 buffer (run record R14).
@@ -191,18 +203,21 @@ Open and not checked here:
 - The top's timing with the hand-off views has not been run. Release 2.0
   moves `dac_data`'s clock to output by up to +0.760 ns against release 1.2
   (integration notes, section 10).
-- Two mutants survive the held bench (`slot_active` stuck at 1 in the lanes'
-  load, and a lane's second-integrator gate enable stuck at 1, which changes
-  no function), and no bench run has a host or update access to the tables
-  between two pulses whose first target equals the sequencer's last read
-  ([runs/R15.rst](runs/R15.rst)). The bench is held until the release.
+- Two mutants survive (`slot_active` stuck at 1 in lane 7's load, and lane
+  7's second-integrator gate enable stuck at 1). Neither changes an output,
+  so no test can be written for them. Two planted faults (the bridge's copy
+  of a request and the observer's operand holds without the core reset) are
+  not caught for the same reason, and a CIC enable that ignores a clear other
+  than the DAC reset is not tested ([runs/R16.rst](runs/R16.rst)).
 - The own power estimate simulates the workload on a netlist in 84 to 104
   minutes and has no clock tree before it is built, so the RTL changes were
   also judged on routed trial layouts with the sign-off's check
   ([runs/R14.rst](runs/R14.rst)).
-- The record window of the update engine is not built. It would save about
-  5 mW of SRAM read energy in silicon but little in the sign-off's figure,
-  which counts the SRAMs' reads at about a tenth of their energy (DR-35).
+- The record window of the update engine is not built. It would remove
+  72,720 record reads of the workload, about 2.6 mW of SRAM read energy in
+  silicon at the macro's typical Liberty energy but 0.42 mW in the sign-off's
+  figure, which counts the SRAMs' reads at about a tenth of their energy
+  (DR-35, [SRAM power](runs/R15/sram_power.rst)).
 
 Three further items concern release 1.2 only. The frozen check's `layers`
 list holds only the layers that stay as in R10 (TopMetal1, TopMetal2 and
@@ -233,9 +248,10 @@ and then the whole sign-off with the block's one configuration,
 renews [runs/signoff.csv](runs/signoff.csv). The sign-off's faults check
 plants each failing variant of the OCC, four-state, scan shift and floorplan
 checks in a copy of the project and its build, and passes only when that
-check fails there with its stated message. The faults are listed in the
-sign-off configuration, and the scripts that damage the copy's build are in
-`tests/faults`.
+check fails there with its stated message. It also plants the RTL faults of
+the testbench's runs `tables`, `resets` and `reset_edges`, each of which must
+fail its run. The faults are listed in the sign-off configuration, and the
+patches and the scripts that damage the copy's build are in `tests/faults`.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with the IHP SG13G2 kit in `$PDK_ROOT`,
