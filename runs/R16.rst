@@ -59,26 +59,37 @@ was seen to fail. The faults stand as ``[[fault]]`` entries of the sign-off
 configuration, so every sign-off plants each one in a copy of the project and
 needs its run to fail. In R16 all eight were caught.
 
-=======================================  ===========================  ==================================================
-Planted fault                            Caught by                    First failing line
-=======================================  ===========================  ==================================================
-``table_flag_host`` (last-read flag      ``tables``                   ``DAC lane 0: slot 718 phase 0: output (-93,
-kept over a host access)                                              87), model (-139, 70)``
-``table_flag_update`` (kept over an      ``tables``                   ``DAC lane 0: slot 1590 phase 0: output (-64,
-update)                                                               115), model (-1049, 568)``
-``table_flag_reset`` (set by the core    ``tables``                   ``DAC lane 0: output (-365, 145) matches no start
-reset)                                                                of the model stream after a clear``
-``lane_load_stopped`` (lanes loaded in   ``resets``                   ``DAC lane 0: slot 528 phase 3: output (-4293,
-their slot while the schedule stops)                                  2460), model (-4504, 2582)``
-``bridge_copy_cleared_by_handshake``     ``reset_edges``              ``tables at the lowest words after the hresetn
-                                                                      sweep: 0x4000 read 0x1b4cbc85, model 0x0384fed4``
-``bridge_answer_without_settle``         ``reset_edges``              ``rst_core_n in a table access: read of 0x0014
-                                                                      ... gave OKAY 0x00000000, expected 0x00000191``
-``cic_output_without_reset``             ``reset_edges``              ``dac_data changed 3.400 ns after the last rising
-                                                                      edge of its clock``
-``observer_probe_without_reset``         ``reset_edges``              ``DAC lane 0: output (-133, 73) matches no start
-                                                                      of the model stream after a clear``
-=======================================  ===========================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Planted fault
+     - Caught by
+     - First failing line
+   * - ``table_flag_host`` (last-read flag kept over a host access)
+     - ``tables``
+     - ``DAC lane 0: slot 718 phase 0: output (-93, 87), model (-139, 70)``
+   * - ``table_flag_update`` (kept over an update)
+     - ``tables``
+     - ``DAC lane 0: slot 1590 phase 0: output (-64, 115), model (-1049, 568)``
+   * - ``table_flag_reset`` (set by the core reset)
+     - ``tables``
+     - ``DAC lane 0: output (-365, 145) matches no start of the model stream after a clear``
+   * - ``lane_load_stopped`` (lanes loaded in their slot while the schedule is stopped)
+     - ``resets``
+     - ``DAC lane 0: slot 528 phase 3: output (-4293, 2460), model (-4504, 2582)``
+   * - ``bridge_copy_cleared_by_handshake``
+     - ``reset_edges``
+     - ``tables at the lowest words after the hresetn sweep: 0x4000 read 0x1b4cbc85, model 0x0384fed4``
+   * - ``bridge_answer_without_settle``
+     - ``reset_edges``
+     - ``rst_core_n in a table access: read of 0x0014 with rst_core_n 101.2 ns after its address phase gave OKAY 0x00000000, expected 0x00000191``
+   * - ``cic_output_without_reset``
+     - ``reset_edges``
+     - ``dac_data changed 3.400 ns after the last rising edge of its clock (clock now 0), outside the first 2.74 ns``
+   * - ``observer_probe_without_reset``
+     - ``reset_edges``
+     - ``DAC lane 0: output (-133, 73) matches no start of the model stream after a clear``
 
 The ``tables`` run plays pulses whose flattop ends at point 511, so that the
 point after the last one is point 0, the first point of the next pulse, and
