@@ -151,6 +151,16 @@ The planted fault ``lane_load_stopped`` (every lane's load without
 5 Release run
 =============
 
-The release run, ``signoff run signoff/field_regulator.toml --release`` in
-the same clone on the commit that adds this record, had not been run when
-this record was written.
+On commit ``a540346``, which adds this record, in the same clone and on the
+layout that the record run had rebuilt, ``signoff run
+signoff/field_regulator.toml --release`` ended in ``SIGNOFF PASS`` in 56
+minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 566 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS field_regulator: 32 passed; not applicable: frozen, levels
+
+The list of open items, ``tb/pending``, is empty at the release. Release 2.1
+is commit ``a540346`` on layout R15.

@@ -79,6 +79,7 @@ the metal-only change on it and signs off both.
 | 1.1 | `f42a61b` | R10 | the block's own fill: decoupling cells, metal fill and wider TopMetal1 straps, so that every density rule of the kit passes but TopMetal2's, which the top fills; 69 clusters of spare cells for metal-only changes; repairs at the sign-off's RC corners (setup +0.306 ns, against +0.370 ns in 1.0) | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
 | 1.2 | `562c134` | R11 | metal-only change of R10 on 12 spare cells: `STATUS[14]` `TRIGGER_IGNORED` (W1C) flags a `trig_pulse` ignored while `run_enable` is 0, and `IRQ_ENABLE[14]` enables it onto `irq`; ports, pins, cells, clock tree and TopMetal layers of R10 unchanged | `make -j2 signoff` | `signoff run signoff/field_regulator_eco1.toml --release` |
 | 2.0 | `4f26e9b` | R15 | power recovery without a change of function: the host request in `clk_core`, operand holds in the observer, CIC lanes at rest, earlier enables in the update engine and table reads once per played point, so that 8,100 of 8,622 register bits are behind clock gates; 35.99 mW at the workload against 51.66 mW; ports, pins, outline, grid and macro places of release 1.1 | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
+| 2.1 | `a540346` | R15 | tests of the changes of release 2.0 (runs `tables` and `reset_edges`, DAC resets at every word of a frame in `resets`) with eight planted faults that the sign-off plants in every run; the SRAM power at the counted accesses and an area and path breakdown of R15 in the records; no RTL change, so the layout and every figure of release 2.0 stay | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
 
 Layout R09 ([runs/R09.rst](runs/R09.rst)) introduced the fill and the spare
 cells, and lost setup margin (+0.079 ns) where the flow's nominal wire
@@ -91,20 +92,30 @@ and views of its own. From release 2.0 on, `rtl/` and `tb/` hold that change,
 and make builds them through the whole flow. R12
 ([runs/R12.rst](runs/R12.rst)) is that build with the settings of release 1.1,
 the baseline of release 2.0, and R15 ([runs/R15.rst](runs/R15.rst)) the
-layout of release 2.0.
+layout of releases 2.0 and 2.1. R16 ([runs/R16.rst](runs/R16.rst)) is the
+record run of release 2.1, which rebuilt R15 unchanged.
 
 ## Status
 
-Release 2.0 (commit `4f26e9b`, layout R15) is the release that is signed
-off. The testbench of release 2.1 has passed the whole sign-off on R15 in
-record run R16 ([runs/R16.rst](runs/R16.rst)), and its release run is not yet
-made, so release 2.1 is not declared.
-
-Release 2.0 (commit `4f26e9b`, layout R15) is **signed off**. Its RTL takes
-in the change of release 1.2 and recovers power without a change of function,
-ports, clocks, outline or any target of the specification, and its testbench
-is that of release 1.2, held unchanged. The list of open items,
+Release 2.1 (commit `a540346`, layout R15) is **signed off**. It keeps the RTL
+and layout of release 2.0 and adds tests of the changes of release 2.0, each
+seen to fail on a planted fault. The list of open items,
 [tb/pending](tb/pending), is empty.
+
+**Release 2.1** was signed off on R15 in a clean clone of commit `6853b3f`,
+with the specification's lock beside it. `make signoff SIGNOFF_ARGS=--record
+THREADS=8` with an empty `build/` rebuilt the layout from the RTL, ran the
+project's own checks and the whole sign-off in 71 minutes (run R16), which
+ended in `SIGNOFF PASS` (31 checks passed; not applicable: frozen, levels,
+record). The layout came out equal to R15's, with the same routed timing,
+clock table and sign-off figures, and the record file and scan result that
+the run wrote equal the committed ones. On commit `a540346`, which adds the
+record of R16, in the same clone and on the layout that the record run had
+rebuilt, `signoff run signoff/field_regulator.toml --release` ended in `SIGNOFF PASS` (32 checks passed; not applicable: frozen, levels), with the lock check passing, the record check passing 19 figures against [runs/signoff.csv](runs/signoff.csv), the goal of 41.3 mW met at 35.99 mW, the 14 planted faults caught and the committed views in [views/](views) equal to the rebuilt ones,
+in 56 minutes. The record is [runs/R16.rst](runs/R16.rst).
+
+Release 2.0 (commit `4f26e9b`, layout R15) has the same RTL and layout. Its
+testbench was that of release 1.2, held unchanged.
 
 **Release 2.0** was signed off on R15 in a clean clone of commit `0b2afb5`,
 with the specification's lock beside it. `make signoff SIGNOFF_ARGS=--record
