@@ -10,14 +10,17 @@
 # clk_core and clk_dac reach their registers through the OCC clock gate and
 # mux, which pass two pulses at the functional period. clk_adc and hclk
 # registers run on scan_clk through their test clock muxes.
-create_clock -name clk_core -period  8.333 [get_ports clk_core]
-create_clock -name clk_dac  -period  5.303 [get_ports clk_dac]
-create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
+source constraints/grade.sdc
 
-set_clock_uncertainty -setup 0.250 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.160 [get_clocks clk_dac]
-set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
-set_clock_uncertainty -hold  0.050 [get_clocks {clk_core clk_dac scan_clk}]
+create_clock -name clk_core -period $::grade_period(clk_core) [get_ports clk_core]
+create_clock -name clk_dac  -period $::grade_period(clk_dac) [get_ports clk_dac]
+create_clock -name scan_clk -period $::grade_period(scan_clk) [get_ports scan_clk]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(clk_core) [get_clocks clk_core]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(clk_dac) [get_clocks clk_dac]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(scan_clk) [get_clocks scan_clk]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(clk_core) [get_clocks clk_core]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(clk_dac) [get_clocks clk_dac]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(scan_clk) [get_clocks scan_clk]
 
 # -----------------------------------------------------------------------------
 # Mode
@@ -65,16 +68,16 @@ set_output_delay {*}$scan_edge -min  0.0 $scan_outputs
 # The reset pins hold still during a pattern and reach the clear pins of their
 # domain's reset synchronizer. Each path is bounded to one functional period of
 # the domain and has no hold check.
-set_max_delay  8.333 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $::grade_period(clk_core) -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 
 # clk_dac reset, bounded to one clk_dac period. It also gates every dac_data
 # bit, and that path takes the same bound less the output delay.
-set_max_delay  5.303 -ignore_clock_latency -from [get_ports rst_dac_n]
+set_max_delay $::grade_period(clk_dac) -ignore_clock_latency -from [get_ports rst_dac_n]
 set_false_path -hold -from [get_ports rst_dac_n]
 
 # clk_adc reset, bounded to one clk_adc period
-set_max_delay 10.606 -ignore_clock_latency -from [get_ports rst_adc_n]
+set_max_delay $::grade_period(clk_adc) -ignore_clock_latency -from [get_ports rst_adc_n]
 set_false_path -hold -from [get_ports rst_adc_n]
 
 # hresetn clears the host registers, which run on scan_clk, and holds still
@@ -103,18 +106,18 @@ set_false_path -hold -to [get_ports scan_out*]
 # hclk registers) and clk_core are crossings as in functional mode: FIFO
 # pointers, handshakes, toggles and held words, bounded to one clk_core period
 # and without hold checks.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
+set_max_delay $::grade_period(clk_core) -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk_core]
 
 # Read pointers, acknowledges and read data from clk_core back to the clk_adc
 # and hclk registers on scan_clk
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
+set_max_delay $::grade_period(clk_core) -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks scan_clk]
 
 # Output FIFO into clk_dac, bounded to one clk_dac period
-set_max_delay 5.303 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dac]
+set_max_delay $::grade_period(clk_dac) -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dac]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dac]
 
 # Output FIFO read pointer, acknowledge and missing-word toggle back into clk_core
-set_max_delay 5.303 -ignore_clock_latency -from [get_clocks clk_dac] -to [get_clocks clk_core]
+set_max_delay $::grade_period(clk_dac) -ignore_clock_latency -from [get_clocks clk_dac] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_dac] -to [get_clocks clk_core]

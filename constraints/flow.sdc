@@ -7,20 +7,25 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
+source constraints/grade.sdc
+
 # test_mode and scan_en are left free, so every register behind a clock mux
 # sees its functional clock and scan_clk, and shift paths get hold repair
-create_clock -name clk_core -period  8.333 [get_ports clk_core]
-create_clock -name clk_dac  -period  5.303 [get_ports clk_dac]
-create_clock -name clk_adc  -period 10.606 [get_ports clk_adc]
-create_clock -name hclk     -period 20.000 [get_ports hclk]
-create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
-
-set_clock_uncertainty -setup 0.250 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.160 [get_clocks clk_dac]
-set_clock_uncertainty -setup 0.319 [get_clocks clk_adc]
-set_clock_uncertainty -setup 0.600 [get_clocks hclk]
-set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
-set_clock_uncertainty -hold  0.050 [get_clocks {clk_core clk_dac clk_adc hclk scan_clk}]
+create_clock -name clk_core -period $::grade_period(clk_core) [get_ports clk_core]
+create_clock -name clk_dac  -period $::grade_period(clk_dac) [get_ports clk_dac]
+create_clock -name clk_adc  -period $::grade_period(clk_adc) [get_ports clk_adc]
+create_clock -name hclk     -period $::grade_period(hclk) [get_ports hclk]
+create_clock -name scan_clk -period $::grade_period(scan_clk) [get_ports scan_clk]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(clk_core) [get_clocks clk_core]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(clk_dac) [get_clocks clk_dac]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(clk_adc) [get_clocks clk_adc]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(hclk) [get_clocks hclk]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(scan_clk) [get_clocks scan_clk]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(clk_core) [get_clocks clk_core]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(clk_dac) [get_clocks clk_dac]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(clk_adc) [get_clocks clk_adc]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(hclk) [get_clocks hclk]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(scan_clk) [get_clocks scan_clk]
 
 source constraints/common.sdc
 source constraints/functional.sdc

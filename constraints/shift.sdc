@@ -7,18 +7,23 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
+source constraints/grade.sdc
+
 # Every OCC and test clock mux passes scan_clk to its domain
-create_clock -name scan_clk -period 40.000 [get_ports scan_clk]
+create_clock -name scan_clk -period $::grade_period(scan_clk) [get_ports scan_clk]
 
 # clk_core and clk_dac keep running and clock only the pulse generators inside
-# their OCCs, which watch scan_en for the start of capture
-create_clock -name clk_core -period  8.333 [get_ports clk_core]
-create_clock -name clk_dac  -period  5.303 [get_ports clk_dac]
+# their OCCs, which watch scan_en for the start of capture. They keep the
+# grade's functional period and uncertainty.
+create_clock -name clk_core -period $::grade_period(clk_core) [get_ports clk_core]
+create_clock -name clk_dac  -period $::grade_period(clk_dac) [get_ports clk_dac]
 
-set_clock_uncertainty -setup 1.200 [get_clocks scan_clk]
-set_clock_uncertainty -setup 0.250 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.160 [get_clocks clk_dac]
-set_clock_uncertainty -hold  0.050 [get_clocks {scan_clk clk_core clk_dac}]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(scan_clk) [get_clocks scan_clk]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(clk_core) [get_clocks clk_core]
+set_clock_uncertainty -setup $::grade_setup_uncertainty(clk_dac) [get_clocks clk_dac]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(scan_clk) [get_clocks scan_clk]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(clk_core) [get_clocks clk_core]
+set_clock_uncertainty -hold  $::grade_hold_uncertainty(clk_dac) [get_clocks clk_dac]
 
 # -----------------------------------------------------------------------------
 # Mode

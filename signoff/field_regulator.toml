@@ -1,18 +1,55 @@
 # -----------------------------------------------------------------------------
 # field_regulator.toml
-# Sign-off configuration of the field regulator
+# Sign-off configuration of the field regulator, 120 MHz grade
 # -----------------------------------------------------------------------------
 
 # The feed points of the IR check are generated from the routed grid (make
-# power-sources) and stand under the chip top's TopMetal2 straps. Modes,
-# decks, scan, crossings and allowances are those of every release, and
-# stand in the common file.
+# power-sources) and stand under the chip top's TopMetal2 straps. Decks,
+# scan, crossings and allowances are those of every release and grade, and
+# stand in the common file. The 135 MHz grade signs off the same layout in
+# field_regulator_135.toml.
 include = [
     "signoff/field_regulator.limits.toml",
     "signoff/power_sources.toml",
     "signoff/field_regulator_common.toml",
 ]
 design = "design.json"
+
+# -----------------------------------------------------------------------------
+# Timing modes of the 120 MHz grade, functional first
+# -----------------------------------------------------------------------------
+
+# Each mode reads the table of grade_120.sdc
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "120" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "120" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+vars = { SPEED_GRADE = "120" }
+
+# The functional clocks keep running in shift mode, where they clock only the
+# OCC pulse generators. They are held to the grade's functional period and
+# uncertainty there as well.
+[[timing.clock]]
+name           = ["clk_core"]
+modes          = ["shift"]
+period_ns      = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name           = ["clk_dac"]
+modes          = ["shift"]
+period_ns      = 5.303
+uncertainty_ns = [0.05, 0.16]
 
 # -----------------------------------------------------------------------------
 # Build products

@@ -1,38 +1,14 @@
 # -----------------------------------------------------------------------------
 # field_regulator_common.toml
-# Modes, decks, scan and crossings of every release
+# Decks, scan and crossings of every release and grade
 # -----------------------------------------------------------------------------
 
 # -----------------------------------------------------------------------------
-# Timing modes, functional first
+# Timing modes
 # -----------------------------------------------------------------------------
 
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-# The functional clocks keep running in shift mode, where they clock only the
-# OCC pulse generators. They are held to their functional period and
-# uncertainty there as well.
-[[timing.clock]]
-name           = ["clk_core"]
-modes          = ["shift"]
-period_ns      = 8.333
-uncertainty_ns = [0.05, 0.25]
-
-[[timing.clock]]
-name           = ["clk_dac"]
-modes          = ["shift"]
-period_ns      = 5.303
-uncertainty_ns = [0.05, 0.16]
+# The modes func, shift and capture, with their constraint files, stand in
+# each grade's configuration, which gives them the grade by SPEED_GRADE.
 
 # -----------------------------------------------------------------------------
 # Decks
