@@ -43,7 +43,7 @@ module ff_sequencer (
     input  wire         host_busy,
     output wire         table_read,
     output wire [8:0]   table_address,
-    output wire         table_capture,
+    output wire         table_capture_next,
     input  wire [255:0] table_data,
     output wire         record_write,
     output wire [2:0]   record_cavity,
@@ -52,6 +52,7 @@ module ff_sequencer (
 
     // status
     output wire         pulse_active,
+    output wire         pulse_active_next,
     output wire         flattop,
     output wire         pulse_start,
     output wire         pulse_done,
@@ -249,8 +250,10 @@ module ff_sequencer (
     reg [8:0] change_point_q;
 
     wire tick;
+    wire change_next;
 
-    assign tick = word_accept & (word_cavity == 3'd0);
+    assign tick        = word_accept & (word_cavity == 3'd0);
+    assign change_next = tick & change_ready;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -266,7 +269,7 @@ module ff_sequencer (
             accept_q         <= word_accept;
             accept_cavity_q  <= word_cavity;
             tick_q           <= tick;
-            change_q         <= tick & change_ready;
+            change_q         <= change_next;
             was_pending      <= pending;
             change_flattop_q <= target_flattop;
             change_end_q     <= target_end;
@@ -274,7 +277,9 @@ module ff_sequencer (
         end
     end
 
-    assign table_capture = change_q;
+    // The table capture of a change is the next value of change_q, given one
+    // cycle ahead, so that the arbiter can register the capture enables
+    assign table_capture_next = change_next;
 
     // -------------------------------------------------------------------------
     // Next state
@@ -771,6 +776,7 @@ module ff_sequencer (
     assign input_lost    = input_lost_q;
     assign trigger_error = trigger_error_q;
     assign pulse_active  = mode != MODE_IDLE;
+    assign pulse_active_next = mode_next != MODE_IDLE;
     assign flattop       = mode == MODE_FLATTOP;
 
     // Unregistered, so that the flag is set by the edge that takes the

@@ -142,6 +142,7 @@ module field_regulator #(
 
     // pulse and update status
     wire                     pulse_active;
+    wire                     pulse_active_next;
     wire                     flattop;
     wire                     pulse_start;
     wire                     pulse_done;
@@ -162,7 +163,7 @@ module field_regulator #(
     wire                     host_busy;
     wire                     seq_table_read;
     wire [8:0]               seq_table_address;
-    wire                     seq_table_capture;
+    wire                     seq_table_capture_next;
     wire [255:0]             seq_table_data;
     wire                     seq_record_write;
     wire [2:0]               seq_record_cavity;
@@ -193,7 +194,6 @@ module field_regulator #(
     wire [31:0]              table_wdata;
     wire [1:0]               table_write_half;
     wire [3:0]               table_capture;
-    wire                     table_capture_upper;
     wire [255:0]             table_rdata;
     wire [3:0]               record_access;
     wire                     record_write;
@@ -201,7 +201,6 @@ module field_regulator #(
     wire [31:0]              record_wdata;
     wire [1:0]               record_write_half;
     wire [3:0]               record_capture;
-    wire                     record_capture_upper;
     wire [255:0]             record_rdata;
 
     // host requests
@@ -400,13 +399,14 @@ module field_regulator #(
         .host_busy            (host_busy),
         .table_read           (seq_table_read),
         .table_address        (seq_table_address),
-        .table_capture        (seq_table_capture),
+        .table_capture_next   (seq_table_capture_next),
         .table_data           (seq_table_data),
         .record_write         (seq_record_write),
         .record_cavity        (seq_record_cavity),
         .record_address       (seq_record_address),
         .record_data          (seq_record_data),
         .pulse_active         (pulse_active),
+        .pulse_active_next    (pulse_active_next),
         .flattop              (flattop),
         .pulse_start          (pulse_start),
         .pulse_done           (pulse_done),
@@ -453,11 +453,12 @@ module field_regulator #(
         .clk                  (core_clk),
         .rst_n                (core_rst_n),
         .pulse_active         (pulse_active),
+        .pulse_active_next    (pulse_active_next),
         .update_busy          (update_busy),
         .host_busy            (host_busy),
         .seq_table_read       (seq_table_read),
         .seq_table_address    (seq_table_address),
-        .seq_table_capture    (seq_table_capture),
+        .seq_table_capture_next (seq_table_capture_next),
         .seq_table_data       (seq_table_data),
         .seq_record_write     (seq_record_write),
         .seq_record_cavity    (seq_record_cavity),
@@ -488,7 +489,6 @@ module field_regulator #(
         .table_wdata          (table_wdata),
         .table_write_half     (table_write_half),
         .table_capture        (table_capture),
-        .table_capture_upper  (table_capture_upper),
         .table_rdata          (table_rdata),
         .record_access        (record_access),
         .record_write         (record_write),
@@ -496,7 +496,6 @@ module field_regulator #(
         .record_wdata         (record_wdata),
         .record_write_half    (record_write_half),
         .record_capture       (record_capture),
-        .record_capture_upper (record_capture_upper),
         .record_rdata         (record_rdata)
     );
 
@@ -504,9 +503,7 @@ module field_regulator #(
     genvar m;
     generate
         for (m = 0; m < 4; m = m + 1) begin : memory_pair
-            table_memory #(
-                .CAPTURE_WIDTH (64)
-            ) u_table (
+            table_memory u_table (
                 .clk           (core_clk),
                 .rst_n         (core_rst_n),
                 .access        (table_access[m]),
@@ -515,13 +512,10 @@ module field_regulator #(
                 .write_data    (table_wdata),
                 .write_half    (table_write_half),
                 .capture       (table_capture[m]),
-                .capture_upper (table_capture_upper),
                 .read_data     (table_rdata[64*m +: 64])
             );
 
-            table_memory #(
-                .CAPTURE_WIDTH (32)
-            ) u_record (
+            table_memory u_record (
                 .clk           (core_clk),
                 .rst_n         (core_rst_n),
                 .access        (record_access[m]),
@@ -530,7 +524,6 @@ module field_regulator #(
                 .write_data    (record_wdata),
                 .write_half    (record_write_half),
                 .capture       (record_capture[m]),
-                .capture_upper (record_capture_upper),
                 .read_data     (record_rdata[64*m +: 64])
             );
         end

@@ -9,13 +9,14 @@ module memory_arbiter (
 
     // ownership
     input  wire         pulse_active,
+    input  wire         pulse_active_next,
     input  wire         update_busy,
     output wire         host_busy,
 
     // sequencer
     input  wire         seq_table_read,
     input  wire [8:0]   seq_table_address,
-    input  wire         seq_table_capture,
+    input  wire         seq_table_capture_next,
     output wire [255:0] seq_table_data,
     input  wire         seq_record_write,
     input  wire [2:0]   seq_record_cavity,
@@ -51,8 +52,7 @@ module memory_arbiter (
     output reg  [8:0]   table_address,
     output reg  [31:0]  table_wdata,
     output reg  [1:0]   table_write_half,
-    output wire [3:0]   table_capture,
-    output wire         table_capture_upper,
+    output reg  [3:0]   table_capture,
     input  wire [255:0] table_rdata,
 
     // error records
@@ -61,8 +61,7 @@ module memory_arbiter (
     output reg  [8:0]   record_address,
     output reg  [31:0]  record_wdata,
     output reg  [1:0]   record_write_half,
-    output wire [3:0]   record_capture,
-    output wire         record_capture_upper,
+    output reg  [3:0]   record_capture,
     input  wire [255:0] record_rdata
 );
 
@@ -191,9 +190,10 @@ module memory_arbiter (
     // Read tags
     // -------------------------------------------------------------------------
 
-    // Tags follow a read of the update engine or the host: first stage enables
-    // the capture register, second stage selects the half on the way back.
-    // Sequencer table reads are captured under its own control.
+    // Tags follow a read of the update engine or the host: the first stage
+    // marks the cycle in which the capture register loads, the second selects
+    // the memory and the half on the way back. Sequencer table reads are
+    // captured under its own control.
     wire       table_read_issue;
     wire       record_read_issue;
     wire [2:0] table_read_cavity;
@@ -237,16 +237,31 @@ module memory_arbiter (
         end
     end
 
-    wire [3:0] table_tag_select;
-    wire [3:0] record_tag_select;
+    // Capture enables, registered so that each drives the clock gates of its
+    // capture registers straight from a flip-flop. Each takes in this cycle
+    // the value that the owner and the read tags give it in the next: the
+    // sequencer's capture of a point change while it owns the tables, else
+    // the capture of a tagged read of the update engine or the host.
+    wire       host_active_next;
+    wire       owner_sequencer_next;
+    wire [3:0] table_read_select;
+    wire [3:0] record_read_select;
 
-    assign table_tag_select  = 4'b0001 << table_tag_cavity[2:1];
-    assign record_tag_select = 4'b0001 << record_tag_cavity[2:1];
+    assign host_active_next     = host_accept | (host_active & ~host_finish);
+    assign owner_sequencer_next = ~host_active_next & pulse_active_next;
+    assign table_read_select    = 4'b0001 << table_read_cavity[2:1];
+    assign record_read_select   = 4'b0001 << record_read_cavity[2:1];
 
-    assign table_capture        = owner_sequencer ? {4{seq_table_capture}} : (table_tag_valid ? table_tag_select : 4'b0000);
-    assign table_capture_upper  = table_tag_cavity[0];
-    assign record_capture       = record_tag_valid ? record_tag_select : 4'b0000;
-    assign record_capture_upper = record_tag_cavity[0];
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_capture  <= 4'b0000;
+            record_capture <= 4'b0000;
+        end else begin
+            table_capture  <= owner_sequencer_next ? {4{seq_table_capture_next}} :
+                              (table_read_issue ? table_read_select : 4'b0000);
+            record_capture <= record_read_issue ? record_read_select : 4'b0000;
+        end
+    end
 
     // -------------------------------------------------------------------------
     // Read data

@@ -3,9 +3,7 @@
 // 512x64 SRAM wrapper with half-word writes
 // -----------------------------------------------------------------------------
 
-module table_memory #(
-    parameter CAPTURE_WIDTH = 64
-) (
+module table_memory (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -16,9 +14,6 @@ module table_memory #(
     input  wire [1:0]  write_half,
 
     input  wire        capture,
-    // verilator lint_off UNUSEDSIGNAL
-    input  wire        capture_upper,
-    // verilator lint_on UNUSEDSIGNAL
     output wire [63:0] read_data
 );
 
@@ -69,36 +64,20 @@ module table_memory #(
     // Read capture
     // -------------------------------------------------------------------------
 
-    generate
-        if (CAPTURE_WIDTH == 64) begin : g_full
+    // The whole word is captured straight from the macro's output pins, with
+    // no cell between: the load condition is the enable of the capture
+    // registers' clock gates, which comes from a flip-flop. The half that a
+    // reader wants is selected after the register.
+    reg [63:0] capture_word;
 
-            reg [63:0] capture_word;
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    capture_word <= 64'd0;
-                end else if (capture) begin
-                    capture_word <= macro_dout;
-                end
-            end
-
-            assign read_data = capture_word;
-
-        end else begin : g_half
-
-            reg [31:0] capture_half;
-
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    capture_half <= 32'd0;
-                end else if (capture) begin
-                    capture_half <= capture_upper ? macro_dout[63:32] : macro_dout[31:0];
-                end
-            end
-
-            assign read_data = {capture_half, capture_half};
-
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capture_word <= 64'd0;
+        end else if (capture) begin
+            capture_word <= macro_dout;
         end
-    endgenerate
+    end
+
+    assign read_data = capture_word;
 
 endmodule
