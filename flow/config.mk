@@ -39,7 +39,7 @@ export IO_CONSTRAINTS      = $(DESIGN_DIR)/pins.tcl
 export MAKE_TRACKS         = $(DESIGN_DIR)/tracks.tcl
 
 # Scan flops go in before the grid, since scan replacement fails once it exists
-export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(DESIGN_DIR)/post_floorplan.tcl
 
 # The grid script also checks the built grid
 export PDN_TCL             = $(DESIGN_DIR)/pdn.tcl
@@ -49,13 +49,13 @@ export POST_PDN_TCL        = $(DESIGN_DIR)/pdn.tcl
 # Placement
 # -----------------------------------------------------------------------------
 
-# Timing-driven placement keeps the read capture registers beside the SRAM
-# pins, whose data arrives late in the cycle
+# The read capture registers are put beside their SRAM pins after global
+# placement (sram_capture.tcl), and their read nets held from repair
 export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/global_place.tcl
 
 # Spare cells go in after the chains are stitched and the netlist repaired,
 # so that neither takes them, and before legalization places them
@@ -79,6 +79,16 @@ export PRE_CTS_TCL         = $(DESIGN_DIR)/clock_roots.tcl
 # be read again in the hook, which gets their path under its own name
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(DESIGN_DIR)/cts_repair.tcl
+
+# The SRAM read capture groups take a clock lateness chosen in the same hook
+# (capture_lateness.tcl): read paths are brought to 0.35 ns of setup slack
+# under the estimate, the paths that the capture registers launch keep
+# 0.35 ns, and no group is clocked more than 0.3 ns later, so that the
+# domain's skew stays within its limit. The cells are tried in this order.
+export CAPTURE_READ_TARGET    = 0.35
+export CAPTURE_LAUNCH_MARGIN  = 0.35
+export CAPTURE_LATENESS_MAX   = 0.30
+export CAPTURE_LATENESS_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export LAYOUT_SDC_FILE     = $(SDC_FILE)
 
 # SRAM inputs hold for up to 1.05 ns, and their extracted wires come out

@@ -17,6 +17,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 estimate_parasitics -placement
+
+# The SRAM read capture groups get their clock lateness before repair, so
+# that repair sees the paths that the lateness moves
+source $::env(DESIGN_DIR)/capture_lateness.tcl
+
 repair_timing_helper
 
 # -----------------------------------------------------------------------------
