@@ -5,7 +5,7 @@
 
 # The routed layout is read here and never made, so its files are no
 # prerequisites. Run make gds first.
-BREAKDOWN_OUT     ?= $(BUILD)/breakdown
+BREAKDOWN_OUT     ?= $(BUILD)/breakdown/$(SPEED_GRADE)
 BREAKDOWN_DEF     ?= $(FLOW_RESULTS)/6_final.def
 BREAKDOWN_NETLIST ?= $(FLOW_RESULTS)/6_final.v
 BREAKDOWN_SYNTH   ?= $(BUILD)/synth/$(DESIGN).v
@@ -50,7 +50,7 @@ PATH_CORNER := slow
 PATH_ROWS   := $(addprefix $(BREAKDOWN_OUT)/,$(addsuffix _$(PATH_CORNER).tsv,$(PATH_MODES)))
 
 $(BREAKDOWN_OUT)/%_$(PATH_CORNER).tsv: constraints/%.sdc constraints/common.sdc constraints/functional.sdc \
-		flow/path_breakdown.tcl flow/layer_rc.tcl FORCE
+		$(GRADE_SDC) flow/path_breakdown.tcl flow/layer_rc.tcl FORCE
 	@test -f $(BREAKDOWN_DB) || { echo "no $(BREAKDOWN_DB): run make gds"; exit 1; }
 	@mkdir -p $(dir $@)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_DB=$(BREAKDOWN_DB) TIMING_SDC=constraints/$*.sdc \

@@ -13,7 +13,7 @@ HANDOFF_RESULTS ?= $(FLOW_RESULTS)
 HANDOFF_DB      := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS     := $(HANDOFF_RESULTS)/6_final.gds
 
-HANDOFF_DIR     := $(BUILD)/handoff
+HANDOFF_DIR     := $(BUILD)/handoff/$(SPEED_GRADE)
 HANDOFF_WORK    := $(HANDOFF_DIR)/work
 HANDOFF_SCRIPT  := flow/handoff.tcl
 HANDOFF_MODES   := func shift capture
@@ -27,7 +27,7 @@ HANDOFF_TIMING_SDC  := $(addprefix $(HANDOFF_TIMING_ROOT)/,$(HANDOFF_CONSTRAINTS
 
 HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef)
 HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(mode)_$(corner).lib))
-HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEW)_$(mode).sdc)
+HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEW)_$(mode)_$(SPEED_GRADE).sdc)
 HANDOFF_CHECK := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/check_$(mode).txt)
 HANDOFF_COMPARE := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare_$(mode)_$(corner).txt))
 HANDOFF_EXCEPTIONS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/exceptions_$(mode).txt)
@@ -81,7 +81,7 @@ $(HANDOFF_TIMING_SDC) &: $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT)
 		HANDOFF_SDC_FILES="$(HANDOFF_CONSTRAINTS)" HANDOFF_SDC_COPY=$(abspath $(HANDOFF_TIMING_ROOT))/constraints)
 	@! grep -l '^[[:space:]]*set_driving_cell' $(HANDOFF_TIMING_SDC)
 
-$(HANDOFF_VIEW)_%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT)
+$(HANDOFF_VIEW)_%_$(SPEED_GRADE).sdc: $(HANDOFF_DB) $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT)
 	$(call handoff_session,$(HANDOFF_WORK)/sdc_$*.log,HANDOFF_STEP=constraints HANDOFF_MODE=$* \
 		$(HANDOFF_SPEF_FILES) HANDOFF_SDC_ROOT=$(CURDIR) HANDOFF_SDC=$(abspath $@))
 
@@ -131,7 +131,7 @@ $(HANDOFF_WORK)/check_%.txt: $(HANDOFF_VIEW)_%_slow.lib $(HANDOFF_VIEW)_%_fast.l
 
 # Every exception of an SDC view has its reason above it, and the view holds
 # exactly the exceptions of the mode's constraints
-$(HANDOFF_WORK)/exceptions_%.txt: $(HANDOFF_VIEW)_%.sdc $(HANDOFF_DB) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT)
+$(HANDOFF_WORK)/exceptions_%.txt: $(HANDOFF_VIEW)_%_$(SPEED_GRADE).sdc $(HANDOFF_DB) $(HANDOFF_CONSTRAINTS) $(HANDOFF_SCRIPT)
 	$(call handoff_session,$(HANDOFF_WORK)/exceptions_$*.log,HANDOFF_STEP=exceptions HANDOFF_MODE=$* \
 		HANDOFF_SDC=$(abspath $<) HANDOFF_SDC_ROOT=$(CURDIR) HANDOFF_REPORT=$(abspath $@.new))
 	@mv $@.new $@
@@ -185,12 +185,12 @@ $(HANDOFF_FAILS)/constraints/func.sdc: $(HANDOFF_CONSTRAINTS)
 	sed -i '/^[[:space:]]*#/d' $@
 
 # Bad SDC views: one exception taken out, and every reason taken out
-$(HANDOFF_FAILS)/missing_func.sdc: $(HANDOFF_VIEW)_func.sdc
+$(HANDOFF_FAILS)/missing_func.sdc: $(HANDOFF_VIEW)_func_$(SPEED_GRADE).sdc
 	@mkdir -p $(dir $@)
-	awk -v RS= -v ORS='\n\n' '!/rst_dac_n}] 5\.3030/' $< > $@
+	awk -v RS= -v ORS='\n\n' '!/-ignore_clock_latency[^\n]*\n *-from \[get_ports {rst_dac_n}\] [0-9.]+$$/' $< > $@
 	@! cmp -s $< $@
 
-$(HANDOFF_FAILS)/unexplained_func.sdc: $(HANDOFF_VIEW)_func.sdc
+$(HANDOFF_FAILS)/unexplained_func.sdc: $(HANDOFF_VIEW)_func_$(SPEED_GRADE).sdc
 	@mkdir -p $(dir $@)
 	sed '/^#/d' $< > $@
 

@@ -65,7 +65,7 @@ $(FLOW_FILL_CONFIG): scripts/fill_layers.py
 # Every step loads the wire values of layer_rc.tcl
 FLOW_SETTINGS := $(FLOW_CONFIG) flow/layer_rc.tcl
 
-FLOW_SCRIPTS_FLOORPLAN := flow/floorplan.tcl flow/pins.tcl flow/tracks.tcl flow/scan_swap.tcl
+FLOW_SCRIPTS_FLOORPLAN := flow/floorplan.tcl flow/pins.tcl flow/tracks.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/sram_capture.tcl
 
 $(eval $(call flow_step,1_synth,$(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SETTINGS),do-yosys do-1_synth))
 $(eval $(call flow_step,2_1_floorplan,$(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/1_synth.sdc $(FLOW_SETTINGS) $(FLOW_SCRIPTS_FLOORPLAN),do-2_1_floorplan))
@@ -74,7 +74,7 @@ $(eval $(call flow_step,2_3_floorplan_tapcell,$(FLOW_RESULTS)/2_2_floorplan_macr
 $(eval $(call flow_step,2_4_floorplan_pdn,$(FLOW_RESULTS)/2_3_floorplan_tapcell.odb $(FLOW_SETTINGS) flow/pdn.tcl,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call flow_step,3_1_place_gp_skip_io,$(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS),do-3_1_place_gp_skip_io))
 $(eval $(call flow_step,3_2_place_iop,$(FLOW_RESULTS)/3_1_place_gp_skip_io.odb $(FLOW_SETTINGS),do-3_2_place_iop))
-$(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) flow/scan_stitch.tcl,do-3_3_place_gp))
+$(eval $(call flow_step,3_3_place_gp,$(FLOW_RESULTS)/3_2_place_iop.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) flow/global_place.tcl flow/sram_capture.tcl flow/scan_stitch.tcl,do-3_3_place_gp))
 $(eval $(call flow_step,3_4_place_resized,$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_SETTINGS) flow/spares.tcl,do-3_4_place_resized))
 $(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_SETTINGS) flow/channels.tcl flow/place_checks.tcl,do-3_5_place_dp do-3_place do-3_place.sdc))
 
@@ -85,7 +85,7 @@ $(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLO
 # of 38 levels and 3.3 ns (run R04).
 PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.40
 
-FLOW_SCRIPTS_CTS := flow/clock_roots.tcl flow/cts_repair.tcl
+FLOW_SCRIPTS_CTS := flow/clock_roots.tcl flow/cts_repair.tcl flow/capture_lateness.tcl
 
 $(eval $(call flow_step,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_SCRIPTS_CTS),CTS_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts))
 $(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS) flow/global_route.tcl,do-5_1_grt))
@@ -137,17 +137,17 @@ $(FLOW_WORK)/%.png: $(FLOW_WORK)/%.def flow/picture.tcl
 # -----------------------------------------------------------------------------
 
 TIMING_MODES := func capture shift
-TIMING_DIR   := $(FLOW_WORK)/timing
+TIMING_DIR   := $(FLOW_WORK)/timing/$(SPEED_GRADE)
 
 $(TIMING_DIR)/%.txt: $(FLOW_RESULTS)/3_5_place_dp.odb constraints/%.sdc constraints/common.sdc \
-		constraints/functional.sdc flow/placed_timing.tcl flow/layer_rc.tcl
+		constraints/functional.sdc $(GRADE_SDC) flow/placed_timing.tcl flow/layer_rc.tcl
 	@mkdir -p $(TIMING_DIR)
 	PLACED_DB=$< PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TIMING_SDC=constraints/$*.sdc \
 		TIMING_REPORT=$@.new TIMING_PATHS=$(TIMING_DIR)/$*_paths.txt \
 		$(PNR_EXE) -no_init -threads 4 -exit flow/placed_timing.tcl > $(TIMING_DIR)/$*.log 2>&1 \
 		|| { tail -20 $(TIMING_DIR)/$*.log; exit 1; }
 	mv $@.new $@
-	@echo "$* mode, slow corner, placed:"; cat $@
+	@echo "$* mode, slow corner, placed, $(SPEED_GRADE) MHz grade:"; cat $@
 
 # -----------------------------------------------------------------------------
 # Targets
@@ -160,26 +160,26 @@ floorplan: $(FLOW_WORK)/2_floorplan.def $(FLOW_WORK)/2_floorplan.png
 place: floorplan $(FLOW_WORK)/3_place.def $(FLOW_WORK)/3_place.png \
 	$(addprefix $(TIMING_DIR)/,$(addsuffix .txt,$(TIMING_MODES)))
 
-# Sign-off's early checks run again only when the placed layout, the
-# constraints or the sign-off configuration change
-EARLY_DIR  := $(BUILD)/signoff/early
-EARLY_PASS := $(BUILD)/signoff/early.pass
+# Sign-off's early checks of each grade's configuration run again only when
+# the placed layout, the constraints or the sign-off configuration change
+EARLY_CONFIGS := $(DESIGN) $(DESIGN)_135
+EARLY_PASSES  := $(foreach config,$(EARLY_CONFIGS),$(BUILD)/signoff/early_$(config).pass)
 
-early: place $(EARLY_PASS)
+early: place $(EARLY_PASSES)
 
-$(BUILD)/signoff/early.sha: $(FLOW_WORK)/3_place.def $(wildcard constraints/*.sdc) $(CONFIG) \
-		$(wildcard signoff/*.toml) design.json FORCE
+$(BUILD)/signoff/early_%.sha: $(FLOW_WORK)/3_place.def $(wildcard constraints/*.sdc) signoff/%.toml \
+		$(wildcard signoff/*.toml) $(wildcard design*.json) FORCE
 	$(digest)
 
-$(EARLY_PASS): $(BUILD)/signoff/early.sha
+$(BUILD)/signoff/early_%.pass: $(BUILD)/signoff/early_%.sha
 	rm -f $@
 	@start=$$(date +%s); \
-	signoff run $(CONFIG) --early $(FLOW_WORK)/3_place.def --out $(EARLY_DIR) > $(BUILD)/signoff/early.log 2>&1 \
-		|| { tail -30 $(BUILD)/signoff/early.log; exit 1; }; \
-	echo "early $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
-	tail -4 $(BUILD)/signoff/early.log
-	grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff/early.log || { echo "early checks did not end in SIGNOFF PARTIAL"; exit 1; }
-	cp $(BUILD)/signoff/early.sha $@
+	signoff run signoff/$*.toml --early $(FLOW_WORK)/3_place.def --out $(BUILD)/signoff/early_$* \
+		> $(BUILD)/signoff/early_$*.log 2>&1 || { tail -30 $(BUILD)/signoff/early_$*.log; exit 1; }; \
+	echo "early $* $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
+	tail -4 $(BUILD)/signoff/early_$*.log
+	grep -q '^SIGNOFF PARTIAL' $(BUILD)/signoff/early_$*.log || { echo "early checks of $* did not end in SIGNOFF PARTIAL"; exit 1; }
+	cp $(BUILD)/signoff/early_$*.sha $@
 
 FLOW_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 
@@ -218,8 +218,8 @@ STAGE_RCX_final := TIMING_EXTRACTION_RULES=$(RCX_RULES) CLOCK_EXTRACTION_RULES=$
 
 # $(1) stage, $(2) mode, $(3) corner
 define mode_timing
-$(FLOW_WORK)/timing_$(1)/$(2)_$(3).txt: $(STAGE_DB_$(1)) constraints/$(2).sdc constraints/common.sdc \
-		constraints/functional.sdc flow/mode_timing.tcl flow/layer_rc.tcl
+$(FLOW_WORK)/timing_$(1)/$(SPEED_GRADE)/$(2)_$(3).txt: $(STAGE_DB_$(1)) constraints/$(2).sdc constraints/common.sdc \
+		constraints/functional.sdc $(GRADE_SDC) flow/mode_timing.tcl flow/layer_rc.tcl
 	@mkdir -p $$(dir $$@)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_DB=$$< TIMING_SDC=constraints/$(2).sdc \
 		TIMING_CORNER=$(3) TIMING_REPORT=$$@.new TIMING_PATHS=$$(basename $$@)_paths.txt $(STAGE_RCX_$(1)) \
@@ -227,8 +227,8 @@ $(FLOW_WORK)/timing_$(1)/$(2)_$(3).txt: $(STAGE_DB_$(1)) constraints/$(2).sdc co
 		|| { tail -20 $$(basename $$@).log; exit 1; }
 	mv $$@.new $$@
 
-$(FLOW_WORK)/clock_$(1)/$(2)_$(3).rows: $(STAGE_DB_$(1)) constraints/$(2).sdc constraints/common.sdc \
-		constraints/functional.sdc scripts/clock_table.tcl flow/layer_rc.tcl
+$(FLOW_WORK)/clock_$(1)/$(SPEED_GRADE)/$(2)_$(3).rows: $(STAGE_DB_$(1)) constraints/$(2).sdc constraints/common.sdc \
+		constraints/functional.sdc $(GRADE_SDC) scripts/clock_table.tcl flow/layer_rc.tcl
 	@mkdir -p $$(dir $$@)
 	CLOCK_STEP=measure PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CLOCK_DB=$$< CLOCK_MODE=$(2) \
 		CLOCK_CORNER=$(3) CLOCK_ROWS=$$@.new $(STAGE_RCX_$(1)) \
@@ -240,12 +240,12 @@ endef
 $(foreach stage,cts grt final,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED), \
 	$(eval $(call mode_timing,$(stage),$(mode),$(corner))))))
 
-stage_timing = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED),$(FLOW_WORK)/timing_$(1)/$(mode)_$(corner).txt))
-stage_clocks = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED),$(FLOW_WORK)/clock_$(1)/$(mode)_$(corner).rows))
+stage_timing = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED),$(FLOW_WORK)/timing_$(1)/$(SPEED_GRADE)/$(mode)_$(corner).txt))
+stage_clocks = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(CORNERS_TIMED),$(FLOW_WORK)/clock_$(1)/$(SPEED_GRADE)/$(mode)_$(corner).rows))
 
 # Slack of every mode and corner of one stage, printed in one list
 define print_timing
-	@for report in $(call stage_timing,$(1)); do echo "== $(1) $$(basename $$report .txt)"; cat $$report; done
+	@for report in $(call stage_timing,$(1)); do echo "== $(1) $$(basename $$report .txt) $(SPEED_GRADE) MHz grade"; cat $$report; done
 endef
 
 # -----------------------------------------------------------------------------
@@ -254,7 +254,7 @@ endef
 
 # The table is made from the tree stage unless CLOCK_STAGE names grt or final
 CLOCK_STAGE ?= cts
-CLOCK_DIR   := $(FLOW_WORK)/clock_$(CLOCK_STAGE)
+CLOCK_DIR   := $(FLOW_WORK)/clock_$(CLOCK_STAGE)/$(SPEED_GRADE)
 
 .PHONY: clock-table clock-table-fails
 
@@ -303,7 +303,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 EXTRACT_EXE      ?= $(shell command -v openroad)
 PDK_ROOT         ?= /opt/pdk
 SIGNOFF_RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-FILL_DIR         := $(FLOW_WORK)/fill_timing
+FILL_DIR         := $(FLOW_WORK)/fill_timing/$(SPEED_GRADE)
 FILL_VARIANTS    := as_drawn removed grounded
 FILL_SPEFS       := $(addprefix $(FILL_DIR)/,$(addsuffix .spef,$(FILL_VARIANTS)))
 
@@ -324,7 +324,7 @@ $(FILL_DIR)/compare.txt: $(FILL_SPEFS) scripts/fill_timing.tcl
 # $(1) mode, $(2) corner, $(3) variant
 define fill_timing
 $(FILL_DIR)/$(1)_$(2)_$(3).row: $(FILL_DIR)/$(3).spef $(STAGE_DB_final) constraints/$(1).sdc \
-		constraints/common.sdc constraints/functional.sdc scripts/fill_timing.tcl
+		constraints/common.sdc constraints/functional.sdc $(GRADE_SDC) scripts/fill_timing.tcl
 	FILL_STEP=time FILL_MODE=$(1) FILL_CORNER=$(2) FILL_DB=$(STAGE_DB_final) FILL_SPEF=$$< FILL_ROW=$$@.new \
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 		$(PNR_EXE) -no_init -threads 4 -exit scripts/fill_timing.tcl > $$(basename $$@).log 2>&1 \

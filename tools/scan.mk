@@ -41,7 +41,8 @@ SCAN_CORNERS     ?= fast slow
 SCAN_MTM_fast    := min
 SCAN_MTM_slow    := max
 SCAN_MODE_SDC    := constraints/shift.sdc
-SCAN_DELAY_INPUTS = $(SCAN_DB) $(SCAN_MODE_SDC) constraints/common.sdc flow/scan_delays.tcl flow/layer_rc.tcl
+SCAN_DELAY_INPUTS = $(SCAN_DB) $(SCAN_MODE_SDC) constraints/common.sdc constraints/grade.sdc \
+                    constraints/grade_$(LAYOUT_GRADE).sdc flow/scan_delays.tcl flow/layer_rc.tcl
 
 # The routed database is read here and never made, so it is not a
 # prerequisite. The SDF is written again when the content of the database,
@@ -55,7 +56,7 @@ $(SCAN_DELAYS)/%.sdf: pnr-tools-present FORCE
 	else \
 		rm -f $@ $@.inputs; echo "writing $@ from $(SCAN_DB)"; \
 		start=$$(date +%s); \
-		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_DB=$(SCAN_DB) SCAN_CORNER=$* \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_DB=$(SCAN_DB) SCAN_CORNER=$* SPEED_GRADE=$(LAYOUT_GRADE) \
 			SCAN_SDC=$(SCAN_MODE_SDC) SCAN_SDF=$@ SCAN_EXTRACTION_RULES=$(RCX_RULES) \
 			$(PNR_EXE) -no_init -threads 4 -exit flow/scan_delays.tcl > $(SCAN_DELAYS)/$*.log 2>&1 \
 			|| { tail -20 $(SCAN_DELAYS)/$*.log; rm -f $@; exit 1; }; \

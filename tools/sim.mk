@@ -17,11 +17,16 @@ SRAM_MODELS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_
                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 OCC_WRAPPERS  := rtl/sync_bit.v rtl/clock_gate.v rtl/clock_mux.v
-OCC_RESULT    := tests/occ/occ_result.txt
+# The OCC bench runs at the functional periods of each speed grade, those of
+# constraints/grade_120.sdc and grade_135.sdc in picoseconds, and writes the
+# result of each grade
+OCC_GRADES    := 120 135
+OCC_PERIODS_120 := -G CORE_PERIOD=8333 -G DAC_PERIOD=5303
+OCC_PERIODS_135 := -G CORE_PERIOD=7407 -G DAC_PERIOD=4713
 # The bridge is named apart, because its broken variant takes its place
 XCHECK_OTHERS := $(filter-out rtl/ahb_bridge.v,$(sort $(wildcard rtl/*.v)))
 
-.PHONY: occ-sim occ-sim-fails xcheck xcheck-fails sim-tools-present
+.PHONY: occ-sim $(addprefix occ-sim-,$(OCC_GRADES)) occ-sim-fails xcheck xcheck-fails sim-tools-present
 
 # -----------------------------------------------------------------------------
 # Run and judge
@@ -72,10 +77,13 @@ sim-tools-present:
 # -----------------------------------------------------------------------------
 
 # The result is written whether the bench passes or fails
-occ-sim: sim-tools-present
-	$(call sim_run,$(SIM_DIR)/occ,occ_tb,rtl/occ.v $(OCC_WRAPPERS) $(SIM_CELLS) tests/occ/occ_tb.sv)
-	{ echo "# Written by make occ-sim from tests/occ/occ_tb.sv"; echo; cat $(SIM_DIR)/occ/bench.txt; } > $(OCC_RESULT)
-	$(call sim_expect_pass,$(SIM_DIR)/occ,OCC simulation)
+occ-sim: $(addprefix occ-sim-,$(OCC_GRADES))
+
+$(addprefix occ-sim-,$(OCC_GRADES)): occ-sim-%: sim-tools-present
+	$(call sim_run,$(SIM_DIR)/occ_$*,occ_tb,$(OCC_PERIODS_$*) rtl/occ.v $(OCC_WRAPPERS) $(SIM_CELLS) tests/occ/occ_tb.sv)
+	{ echo "# Written by make occ-sim from tests/occ/occ_tb.sv, $* MHz grade"; echo; cat $(SIM_DIR)/occ_$*/bench.txt; } \
+		> tests/occ/occ_result_$*.txt
+	$(call sim_expect_pass,$(SIM_DIR)/occ_$*,OCC simulation of the $* MHz grade)
 
 occ-sim-fails: sim-tools-present
 	rm -rf $(SIM_DIR)/occ-variant

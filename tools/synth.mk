@@ -15,7 +15,7 @@ SYNTH_NETLIST    := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_FLOW_SDC   := $(SYNTH_DIR)/$(DESIGN).sdc
 SYNTH_SDC        := constraints/synthesis.sdc
 SYNTH_SDC_ALL    := constraints/synthesis.sdc constraints/func.sdc constraints/common.sdc \
-                    constraints/functional.sdc
+                    constraints/functional.sdc constraints/grade.sdc constraints/grade_$(LAYOUT_GRADE).sdc
 ifndef SYNTH_RTL
 SYNTH_RTL        := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 endif
@@ -48,7 +48,7 @@ $(SYNTH_DIR)/inputs.sha: tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC_ALL) FORCE
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	mkdir -p $(SYNTH_DIR)
 	@start=$$(date +%s); \
-	SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json \
+	SPEED_GRADE=$(LAYOUT_GRADE) SYNTH_THREADS=$(THREADS) $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json \
 		tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(SYNTH_RTL) > $(SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	echo "synth $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES)
@@ -58,18 +58,23 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 TRIAL_CAVITIES   ?= 4
 trial-cavities:
 	mkdir -p $(BUILD)/trial_cavities_$(TRIAL_CAVITIES)
-	SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS=CAVITIES=$(TRIAL_CAVITIES) $(SYNTH_EXE) \
+	SPEED_GRADE=$(LAYOUT_GRADE) SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS=CAVITIES=$(TRIAL_CAVITIES) $(SYNTH_EXE) \
 		tools/synth.tcl $(BUILD)/trial_cavities_$(TRIAL_CAVITIES) $(SYNTH_SDC) $(SYNTH_RTL) \
 		> $(BUILD)/trial_cavities_$(TRIAL_CAVITIES)/synth.log 2>&1 \
 		|| { tail -30 $(BUILD)/trial_cavities_$(TRIAL_CAVITIES)/synth.log; exit 1; }
 	@cat $(BUILD)/trial_cavities_$(TRIAL_CAVITIES)/summary.txt
 
 # The layout reads one file, so the constraints that flow.sdc sources are
-# written into it
-$(SYNTH_FLOW_SDC): constraints/flow.sdc constraints/common.sdc constraints/functional.sdc
+# written into it, with the table of the layout's grade in place of the
+# grade's choice
+$(SYNTH_FLOW_SDC): constraints/flow.sdc constraints/common.sdc constraints/functional.sdc \
+		constraints/grade_$(LAYOUT_GRADE).sdc
 	mkdir -p $(SYNTH_DIR)
-	{ echo "# Written by make synth from constraints/flow.sdc and the files it sources"; \
-	  awk '$$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $<; \
+	{ echo "# Written by make synth from constraints/flow.sdc and the files it sources,"; \
+	  echo "# with the table of the $(LAYOUT_GRADE) MHz grade"; \
+	  awk -v grade=constraints/grade_$(LAYOUT_GRADE).sdc \
+		'$$1 == "source" && $$2 == "constraints/grade.sdc" { $$2 = grade } \
+		 $$1 == "source" && $$2 ~ /^constraints\// { while ((getline line < $$2) > 0) print line; close($$2); next } { print }' $<; \
 	} > $@
 
 # -----------------------------------------------------------------------------
