@@ -14,6 +14,19 @@ THREADS     ?= 8
 
 export PYTHON ?= python3
 
+# Speed grades. The one layout is closed with the constraints of the 135 MHz
+# grade and signed off against both grades' configurations. SPEED_GRADE names
+# the table of periods and uncertainties that the constraints read
+# (constraints/grade.sdc); the project's own timing, clock, hand-off and
+# breakdown reports follow it and keep their results apart by grade.
+GRADES       := 120 135
+LAYOUT_GRADE := 135
+SPEED_GRADE  ?= $(LAYOUT_GRADE)
+export SPEED_GRADE
+GRADE_SDC    := constraints/grade.sdc constraints/grade_$(SPEED_GRADE).sdc
+CONFIG_120   := signoff/$(DESIGN).toml
+CONFIG_135   := signoff/$(DESIGN)_135.toml
+
 # -----------------------------------------------------------------------------
 # Tool invocations
 # -----------------------------------------------------------------------------
@@ -30,7 +43,7 @@ include tools/breakdown.mk
 # Function checks
 # -----------------------------------------------------------------------------
 
-.PHONY: help bench mutants coverage function lock ci signoff clean power-sources power-sources-check
+.PHONY: help bench bench-135 mutants coverage function lock ci signoff clean power-sources power-sources-check
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -64,8 +77,12 @@ help:
 lock:
 	signoff run $(CONFIG) --only lock --out $(BUILD)/signoff/lock
 
-bench:
+bench: bench-135
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
+
+# The testbench with the 135 MHz grade's clk_core period
+bench-135:
+	signoff run $(CONFIG_135) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_135
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/mutants
@@ -81,7 +98,11 @@ function:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: function occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-floorplan
+# Both grades' configurations get the bench and the early checks. Coverage
+# and mutants run on the 120 MHz grade's configuration only, since they judge
+# the RTL and the bench, which the grades share; make signoff runs them for
+# both.
+ci: function bench-135 occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-floorplan
 	@cat $(BUILD)/stage_times.txt 2>/dev/null || true
 
 # -----------------------------------------------------------------------------
@@ -103,14 +124,27 @@ power-sources-check: gds
 
 # The clock table is measured on the routed design. SIGNOFF_ARGS=--record
 # renews runs/signoff.csv after a change that moves the figures.
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS    ?=
+SIGNOFF_THREADS ?= 7
 
-# The scan shift reads the routed database without naming it, so it runs
-# once the layout is made, also under make -j
-signoff: gds power-sources-check handoff handoff-fails occ-sim occ-sim-fails xcheck xcheck-fails check-floorplan
+# The hand-off views, the clock table and the sign-off are made for each grade
+# on the one layout. The two sign-off runs go side by side, each with its own
+# threads and log; each writes its own rows of runs/signoff.csv at its end.
+GRADE_TARGETS := handoff handoff-fails
+
+signoff: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails check-floorplan
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory $(GRADE_TARGETS) SPEED_GRADE=$(grade) &&) true
 	$(MAKE) --no-print-directory scan-sim scan-sim-fails
-	$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final SPEED_GRADE=$(grade) &&) true
+	@mkdir -p $(BUILD)/signoff
+	@echo "signing off $(CONFIG_120) and $(CONFIG_135) side by side"
+	@signoff run $(CONFIG_120) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \
+	signoff run $(CONFIG_135) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(DESIGN)_135.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	for log in $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_135.log; do echo "== $$log"; cat $$log; done; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN).log || status=1; \
+	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN)_135.log || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Density run

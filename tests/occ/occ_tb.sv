@@ -11,13 +11,15 @@ module occ_tb;
   // Clocks
   // ===========================================================================
 
-  // Times are integer picoseconds. The odd periods are split into a high and
-  // a low phase one picosecond apart, so every period is exact.
-  localparam longint CORE_PERIOD = 8333;
-  localparam longint CORE_HIGH   = 4167;
+  // Times are integer picoseconds. The functional periods are those of the
+  // speed grade, given by the make file (8333 and 5303 for the 120 MHz grade,
+  // 7407 and 4713 for the 135 MHz grade). The odd periods are split into a
+  // high and a low phase one picosecond apart, so every period is exact.
+  parameter  longint CORE_PERIOD = 8333;
+  localparam longint CORE_HIGH   = (CORE_PERIOD + 1) / 2;
   localparam longint CORE_FIRST  = 1000;
-  localparam longint DAC_PERIOD  = 5303;
-  localparam longint DAC_HIGH    = 2652;
+  parameter  longint DAC_PERIOD  = 5303;
+  localparam longint DAC_HIGH    = (DAC_PERIOD + 1) / 2;
   localparam longint DAC_FIRST   = 2345;
   localparam longint SCAN_PERIOD = 40000;
   localparam longint SCAN_HIGH   = 20000;
@@ -399,6 +401,8 @@ module occ_tb;
     record(unknown_count == 0, $sformatf("an OCC output was unknown %0d times, first at %s ns",
                                          unknown_count, ns(unknown_first)));
 
+    $display("Functional periods: clk_core %s ns, clk_dac %s ns", ns(CORE_PERIOD), ns(DAC_PERIOD));
+    $display("");
     $display("Capture pulses (times in ns, phase of the scan_en fall after a rising edge of the domain's clock)");
     $display("cap  domain   scan_en fall  phase pulses  other  spacing  pulse 1 rise  width  pulse 2 rise  width");
     foreach (capture_rows[i]) begin
