@@ -121,13 +121,3 @@ reason = "clears the host registers, which run on scan_clk in test mode, and the
 what   = "unread_input"
 names  = ["ahb_trans[0]"]
 reason = "a transfer is NONSEQ or SEQ, which bit 1 alone tells apart from IDLE and BUSY"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in[31]"]
-reason = "the block has 31 scan chains, so the 32nd scan input of the test port is not used"
-
-[[allow]]
-what   = "constant_output"
-names  = ["scan_out[31]"]
-reason = "the block has 31 scan chains, so the 32nd scan output of the test port is tied low"
