@@ -60,3 +60,22 @@ $(BREAKDOWN_OUT)/%_$(PATH_CORNER).tsv: constraints/%.sdc constraints/common.sdc 
 
 path-breakdown: $(PATH_ROWS) scripts/path_breakdown.py
 	$(PYTHON) scripts/path_breakdown.py $(addprefix --rows ,$(PATH_ROWS)) --out $(BREAKDOWN_OUT)
+
+# -----------------------------------------------------------------------------
+# SRAM read capture groups
+# -----------------------------------------------------------------------------
+
+# For each SRAM: cells between A_DOUT and the capture registers, clock
+# arrivals at the macro and its registers, read and launched setup slack
+CAPTURE_REPORT := $(BREAKDOWN_OUT)/capture_func_$(PATH_CORNER).txt
+
+.PHONY: capture-report
+
+capture-report:
+	@test -f $(BREAKDOWN_DB) || { echo "no $(BREAKDOWN_DB): run make gds"; exit 1; }
+	@mkdir -p $(BREAKDOWN_OUT)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_DB=$(BREAKDOWN_DB) TIMING_SDC=constraints/func.sdc \
+		TIMING_CORNER=$(PATH_CORNER) PATH_MODE=func CAPTURE_REPORT=$(CAPTURE_REPORT) $(STAGE_RCX_final) \
+		$(PNR_EXE) -no_init -threads 4 -exit flow/capture_report.tcl > $(basename $(CAPTURE_REPORT)).log 2>&1 \
+		|| { tail -20 $(basename $(CAPTURE_REPORT)).log; exit 1; }
+	@cat $(CAPTURE_REPORT)
