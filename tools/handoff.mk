@@ -148,14 +148,20 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECK) $(HANDOFF_COMPARE) $(HANDOFF_EXCEPTIO
 
 # The LEF abstract and the Liberty views are committed under views/, where
 # the sign-off holds them to the views just built
-HANDOFF_COMMITTED := views
-HANDOFF_KEPT      := $(HANDOFF_VIEW).lef $(HANDOFF_LIBS)
+HANDOFF_COMMITTED  := views
 
 .PHONY: handoff-views
 
-handoff-views: handoff
-	@mkdir -p $(HANDOFF_COMMITTED)
-	cp $(HANDOFF_KEPT) $(HANDOFF_COMMITTED)/
+# The Liberty views of the two grades differ in the minimum pulse width of the
+# clock pins, which counts the grade's setup uncertainty (by up to 1.8% at the
+# fast corner), so each grade's Liberty and SDC views go to a folder of their
+# own. The LEF abstract is the same for both.
+handoff-views:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff SPEED_GRADE=$(grade) &&) true
+	cp $(BUILD)/handoff/$(LAYOUT_GRADE)/$(DESIGN).lef $(HANDOFF_COMMITTED)/
+	$(foreach grade,$(GRADES),mkdir -p $(HANDOFF_COMMITTED)/$(grade) && \
+		cp $(BUILD)/handoff/$(grade)/$(DESIGN)_*_*.lib $(BUILD)/handoff/$(grade)/$(DESIGN)_*_$(grade).sdc \
+		$(HANDOFF_COMMITTED)/$(grade)/ &&) true
 
 # The view check must refuse a fast view written with both corners loaded,
 # the constraints step a mode whose exceptions have lost their reasons, the
