@@ -429,6 +429,8 @@ proc source_exceptions {path} {
             continue
         }
         if {[regexp {^\s*source\s+(\S+\.sdc)\s*$} $text -> file]} {
+            # A sourced file may be named by variables, as the grade's table is
+            set file [uplevel #0 [list subst -nocommands -nobackslashes $file]]
             lappend found {*}[source_exceptions $file]
         } elseif {$name in $exception_commands} {
             lappend found [list [exception_form $name $text] $reason $path]
@@ -1020,6 +1022,7 @@ proc sdc_commands {path wanted} {
             continue
         }
         if {[regexp {^\s*source\s+(\S+\.sdc)\s*$} $text -> file]} {
+            set file [uplevel #0 [list subst -nocommands -nobackslashes $file]]
             lappend found {*}[sdc_commands $file $wanted]
         } elseif {$name eq $wanted} {
             lappend found $text
@@ -1132,6 +1135,8 @@ if {$step eq "exceptions"} {
     }
     read_sdc $view
     cd $::env(HANDOFF_SDC_ROOT)
+    # The project's exceptions take their bounds from the grade's table
+    uplevel #0 [list source constraints/grade.sdc]
     set sources [source_exceptions constraints/$mode.sdc]
 
     set failures {}
