@@ -73,15 +73,20 @@ max    = 41.3
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# make handoff-views copies the LEF abstract and the Liberty views of the
-# routed block into views/, and the views just built must equal them
+# make handoff-views copies the LEF abstract of the routed block into views/,
+# and the Liberty and SDC views of each grade into views/120 and views/135;
+# the views just built for this grade must equal them
 [[rebuilt]]
 committed = "views/*.lef"
-built     = "build/handoff/*.lef"
+built     = "build/handoff/120/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built     = "build/handoff/*.lib"
+committed = "views/120/*.lib"
+built     = "build/handoff/120/*.lib"
+
+[[rebuilt]]
+committed = "views/120/*.sdc"
+built     = "build/handoff/120/*.sdc"
 
 # -----------------------------------------------------------------------------
 # Planted faults, one for each failing variant of the project's checks

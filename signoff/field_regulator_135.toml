@@ -61,6 +61,25 @@ def   = "build/flow/6_final.def"
 gds   = "build/flow/results/ihp-sg13g2/field_regulator/base/6_final.gds"
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The LEF abstract is that of the one layout. The Liberty and SDC views are
+# the grade's own, in views/135, since the clock pins' minimum pulse width
+# counts the grade's setup uncertainty.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/handoff/135/*.lef"
+
+[[rebuilt]]
+committed = "views/135/*.lib"
+built     = "build/handoff/135/*.lib"
+
+[[rebuilt]]
+committed = "views/135/*.sdc"
+built     = "build/handoff/135/*.sdc"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 
