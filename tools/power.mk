@@ -230,3 +230,36 @@ power-compare: power-estimate
 	$(PYTHON) scripts/power_compare.py --totals $(POWER_DIR)/workload/totals.txt \
 		--instances $(POWER_DIR)/workload/instances.tsv --reference-report $(POWER_REFERENCE)/report.json \
 		--reference-instances $(POWER_REFERENCE)/power/instances.tsv --out $(POWER_DIR)/workload/compare.txt
+
+# -----------------------------------------------------------------------------
+# Power of the 135 MHz grade from the 120 MHz workload
+# -----------------------------------------------------------------------------
+
+# The 120 MHz sign-off's power table, with every LO-derived domain's dynamic
+# power scaled by the LO ratio of the grades and the hclk domain kept. The
+# routed database is read and never made, so it is no prerequisite.
+GRADE_POWER_SCALE ?= 1.125
+GRADE_POWER_DIR   ?= $(BUILD)/power/grade
+GRADE_POWER_DB    ?= $(FLOW_RESULTS)/6_final.odb
+
+.PHONY: grade-power grade-power-fails
+
+$(GRADE_POWER_DIR)/hclk_cells.tsv: constraints/func.sdc flow/domain_cells.tcl FORCE
+	@test -f $(GRADE_POWER_DB) || { echo "no $(GRADE_POWER_DB): run make gds"; exit 1; }
+	@mkdir -p $(dir $@)
+	SPEED_GRADE=120 PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_DB=$(GRADE_POWER_DB) DOMAIN_CELLS=$@.new \
+		$(PNR_EXE) -no_init -threads 4 -exit flow/domain_cells.tcl > $(GRADE_POWER_DIR)/domain_cells.log 2>&1 \
+		|| { tail -20 $(GRADE_POWER_DIR)/domain_cells.log; exit 1; }
+	mv $@.new $@
+
+grade-power: $(GRADE_POWER_DIR)/hclk_cells.tsv grade-power-fails
+	$(PYTHON) scripts/grade_power.py --instances $(POWER_TABLE) --domain-cells $< \
+		--scale $(GRADE_POWER_SCALE) --out $(GRADE_POWER_DIR)/estimate.txt
+
+# A power table without its leakage column is refused
+grade-power-fails: $(GRADE_POWER_DIR)/hclk_cells.tsv
+	@status=0; $(PYTHON) scripts/grade_power.py --instances tests/cases/power_no_switching.tsv --domain-cells $< \
+		--scale $(GRADE_POWER_SCALE) --out $(GRADE_POWER_DIR)/fails.txt 2> $(GRADE_POWER_DIR)/fails.err || status=$$?; \
+	if [ $$status != 0 ] && grep -q 'has no column' $(GRADE_POWER_DIR)/fails.err; then \
+		echo "refused as it should be: $$(cat $(GRADE_POWER_DIR)/fails.err)"; \
+	else cat $(GRADE_POWER_DIR)/fails.err; echo "grade_power did not refuse a table without its columns (exit $$status)"; exit 1; fi
