@@ -73,6 +73,9 @@ help:
 	@echo "make area-breakdown  cell area by unit and group of the routed layout"
 	@echo "make path-breakdown  ten worst path groups of each domain, slow corner"
 	@echo "make sram-power  SRAM power of R15 at the counted accesses and typical Liberty energies"
+	@echo "make read-capture-proof  the SRAM read capture proven equal to that of release 2.1"
+	@echo "make grade-power  power of the 135 MHz grade from the 120 MHz workload, an estimate"
+	@echo "make capture-report  cells, clock lateness and slack of each SRAM capture group"
 
 lock:
 	signoff run $(CONFIG) --only lock --out $(BUILD)/signoff/lock
@@ -145,6 +148,55 @@ signoff: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails check
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN).log || status=1; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN)_135.log || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# The SRAM read capture against release 2.1
+# -----------------------------------------------------------------------------
+
+# Release 3.0 changed the read capture (whole words, registered enables) and
+# meant to keep the function. The proof takes the RTL of release 2.1 out of
+# the repository's history and the current RTL, makes a miter of the two with
+# the unchanged units as black boxes (tests/formal/read_capture.ys) and
+# proves it for every reachable state. Its failing variant plants a wrong
+# record select in the current RTL and must show a difference.
+PROOF_DIR    := $(BUILD)/formal
+PROOF_GOLD   := a540346
+PROOF_SBY    := cd tests/formal && sby -f
+
+.PHONY: read-capture-proof read-capture-proof-fails
+
+define proof_sides
+	rm -rf $(PROOF_DIR)/gold $(PROOF_DIR)/gate
+	mkdir -p $(PROOF_DIR)/gold $(PROOF_DIR)/gate
+	for file in $$(git ls-tree --name-only $(PROOF_GOLD) rtl/); do \
+		git show $(PROOF_GOLD):$$file > $(PROOF_DIR)/gold/$$(basename $$file); done
+	cp rtl/*.v $(PROOF_DIR)/gate/
+endef
+
+define proof_miter
+	yosys -q -l $(PROOF_DIR)/miter.log -p "script tests/formal/read_capture.ys; write_rtlil $(PROOF_DIR)/miter.il" \
+		> /dev/null || { tail -20 $(PROOF_DIR)/miter.log; exit 1; }
+endef
+
+read-capture-proof:
+	$(proof_sides)
+	$(proof_miter)
+	@start=$$(date +%s); status=0; \
+	$(PROOF_SBY) -d ../../$(PROOF_DIR)/prove read_capture.sby prove > ../../$(PROOF_DIR)/prove.log 2>&1 || status=$$?; \
+	cd ../..; tail -3 $(PROOF_DIR)/prove.log; \
+	echo "read-capture-proof $$(( $$(date +%s) - start )) s" >> $(STAGE_TIMES); \
+	grep -q 'DONE (PASS, rc=0)' $(PROOF_DIR)/prove.log || { echo "the read capture is not proven equal to release 2.1 (exit $$status)"; exit 1; }
+	@echo "the read capture is proven equal to that of release 2.1"
+
+read-capture-proof-fails:
+	$(proof_sides)
+	patch -s -p2 -d $(PROOF_DIR)/gate < tests/formal/record_capture_wrong_select.patch
+	$(proof_miter)
+	@status=0; $(PROOF_SBY) -d ../../$(PROOF_DIR)/fails read_capture.sby bmc > ../../$(PROOF_DIR)/fails.log 2>&1 || status=$$?; \
+	cd ../..; tail -3 $(PROOF_DIR)/fails.log; \
+	if grep -q 'DONE (FAIL, rc=2)' $(PROOF_DIR)/fails.log && grep -q 'Assert failed in miter' $(PROOF_DIR)/fails.log; then \
+		echo "the proof found the planted record select, as it must"; \
+	else echo "the proof did not find the planted record select (exit $$status)"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Density run
