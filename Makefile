@@ -43,7 +43,7 @@ include tools/breakdown.mk
 # Function checks
 # -----------------------------------------------------------------------------
 
-.PHONY: help bench bench-135 mutants coverage function lock ci signoff clean power-sources power-sources-check
+.PHONY: help bench bench-135 function-grades mutants coverage function lock ci signoff clean power-sources power-sources-check
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -83,6 +83,18 @@ lock:
 bench: bench-135
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
+# The function checks of the 120 MHz configuration and the bench of the
+# 135 MHz one, side by side, each with its own log
+function-grades:
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function \
+		> $(BUILD)/signoff/function.log 2>&1 & first=$$!; \
+	signoff run $(CONFIG_135) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_135 \
+		> $(BUILD)/signoff/bench_135.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	cat $(BUILD)/signoff/function.log $(BUILD)/signoff/bench_135.log; exit $$status
+
 # The testbench with the 135 MHz grade's clk_core period
 bench-135:
 	signoff run $(CONFIG_135) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench_135
@@ -105,7 +117,7 @@ function:
 # and mutants run on the 120 MHz grade's configuration only, since they judge
 # the RTL and the bench, which the grades share; make signoff runs them for
 # both.
-ci: function bench-135 occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-floorplan
+ci: function-grades occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-floorplan
 	@cat $(BUILD)/stage_times.txt 2>/dev/null || true
 
 # -----------------------------------------------------------------------------
