@@ -16,7 +16,8 @@ Specification holds the result. DR-22 to DR-26 are weaknesses of the RTL
 that were found after the reviews. DR-27 to DR-31 come from the review of the
 plan for release 2.0 (power recovery), and DR-32 to DR-37 from the review of
 the design of its power changes, made before their RTL by a reviewer who had
-no part in it, with the requirements and the plan.
+no part in it, with the requirements and the plan. DR-38 to DR-43 come from
+the review of the plan for release 3.0 (the 135 MHz speed grade).
 
 2 Findings
 ==========
@@ -415,6 +416,73 @@ synthesis margin and the placement of record).
        parasitics, for decisions before routing. The judged figure is the
        sign-off's check on the routed layout.
      - Run record R13 (estimate against the check on R12)
+
+   * - DR-38
+     - Capture lateness
+     - A capture register clocked later than its macro launches its own paths
+       later by as much. The record capture launches the record-to-operand
+       path, which had about 0.18 ns to spare at 135 MHz, so a lateness of
+       0.5 ns with the half select after the register would miss by 0.2 to
+       0.4 ns.
+     - serious
+     - Each group's lateness is chosen after the tree from the slack of the
+       paths that its registers launch, measured in the same run, and the
+       half select costs one AND-OR level from a select registered at the
+       capture edge (Field Regulator Specification, sections 6 and 12.3).
+     - ``make capture-report`` and ``make path-breakdown`` at both grades,
+       before and after, in run record R17
+
+   * - DR-39
+     - Load condition on the SRAM path
+     - The kit has no flip-flop with an enable pin, so a load condition ahead
+       of D is a multiplexer on the read path; the plan's capture register
+       with an enable would not have gained the 0.36 to 0.49 ns of the cells
+       after the pin.
+     - serious
+     - Every capture register takes ``A_DOUT`` directly and loads through a
+       clock gate of its group, whose enable comes from a flip-flop; the
+       gate's delay is part of the group's lateness.
+     - ``make capture-report``: no cell between any ``A_DOUT`` pin and its
+       register (run record R17)
+
+   * - DR-40
+     - Basis of the SRAM margins
+     - The gains were counted on the flow's extraction, 0.042 ns kinder than
+       the sign-off's, which leaves the tables 0.06 to 0.10 ns over their
+       floor.
+     - minor
+     - The margins are judged on the sign-off's timing of the grade.
+     - Sign-off timing of ``field_regulator_135`` (run record R17)
+
+   * - DR-41
+     - Activity of the grade
+     - The bench runs the ADC and DAC at the 120 MHz grade's periods, so the
+       grade's workload run has the wrong clock ratios and a shorter update
+       window, and its power and IR figures are not the grade's.
+     - minor
+     - The grade's figures state the activity that they rest on, and the
+       project's estimate scales the 120 MHz workload's dynamic power by
+       1.125 outside the ``hclk`` domain (``make grade-power``).
+     - Power figures of both grades in run record R17
+
+   * - DR-42
+     - Eighth recursion cycle
+     - An eighth observer cycle would change the cycle count from FIFO read
+       to output FIFO write unnoticed, since the bench checks the latency
+       only against 280 ns.
+     - minor
+     - The option is not taken; the observer group meets the period. The
+       observer's RTL is that of release 2.1.
+     - The observer's RTL files unchanged since release 2.1, and the
+       netlist's equivalence with the RTL (``make equiv``) in run record R17
+
+   * - DR-43
+     - Loop delay in nanoseconds
+     - ``D`` = 4 is 301.7 ns at 135 MHz, not 339 ns.
+     - minor
+     - The specification gives the range of ``D`` in nanoseconds for each
+       grade (section 12.2); the register field is unchanged.
+     - None beyond the document
 
 3 Architecture changes
 ======================

@@ -205,6 +205,51 @@ which the block's hold timing assumes. Inputs are assumed driven by
      - half the period, less uncertainty
      - all
 
+The table gives the 120 MHz grade. At the 135 MHz grade the outside budgets
+stay in nanoseconds, since they describe the neighbours' wiring and
+registers, and the inside time shrinks with the period and its 3%
+uncertainty, as listed below (section 11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 19 19
+
+   * - Ports
+     - Clock
+     - Outside (ns)
+     - Inside, 120 MHz grade (ns)
+     - Inside, 135 MHz grade (ns)
+   * - ``adc_valid``, ``adc_frame``, ``adc_data`` in
+     - ``clk_adc``
+     - 4.2
+     - 6.09
+     - 4.94
+   * - ``dac_data`` out
+     - ``clk_dac``
+     - 2.4
+     - 2.74
+     - 2.17
+   * - AHB-Lite inputs
+     - ``hclk``
+     - 11.0
+     - 8.40
+     - 8.40
+   * - AHB-Lite outputs
+     - ``hclk``
+     - 10.0
+     - 9.40
+     - 9.40
+   * - ``trig_pulse``, ``trig_segment`` in
+     - ``clk_core``
+     - 4.2
+     - 3.88
+     - 2.98
+   * - ``irq`` out
+     - ``clk_core``
+     - 4.2
+     - 3.88
+     - 2.98
+
 ``irq`` and the AHB-Lite outputs leave the block straight from flops, and
 ``dac_data`` from flops through one AND gate with ``rst_dac_n``. The ADC bus
 and the triggers are registered at their first flop, so those paths spend
@@ -421,12 +466,18 @@ package within the 2.5% less the block's share.
 ---------
 
 ``make handoff`` builds the views from the routed database of the flow into
-``build/handoff/``. The results folder of a recorded run can be named in its
+``build/handoff/GRADE/``, with the constraints of the grade that
+``SPEED_GRADE`` names (120 or 135). The results folder of a recorded run can be named in its
 place by ``HANDOFF_RESULTS`` on the command line. A view is rebuilt only when
-the database, the constraints or the view script change. The LEF abstract and
-the six Liberty views are also committed in ``views/``, each with a header
-that names the target that made it. ``make handoff-views`` builds the views
-and copies them there, so one command refreshes them after a new layout.
+the database, the constraints or the view script change. The LEF abstract is
+committed in ``views/``, and the six Liberty views and three SDC views of each
+grade in ``views/120/`` and ``views/135/``, each with a header that names the
+target that made it. The Liberty views differ between the grades only in the
+minimum pulse width of the clock pins, which counts the grade's setup
+uncertainty (by up to 1.8% at the fast corner), and that is more than the
+sign-off lets a committed view differ from one just built, so each grade has
+its own set. ``make handoff-views`` builds the views of both grades and copies
+them there, so one command refreshes them after a new layout.
 Sign-off compares the committed views with those just built and fails while
 they differ, Liberty figures by more than 1% or 0.5 ps.
 
@@ -460,8 +511,8 @@ The views are listed below with the corners and modes that they cover.
      - func, shift and capture at slow and fast, each in a library of the
        same name with the cell ``field_regulator``
    * - SDC
-     - ``field_regulator_MODE.sdc``
-     - func, shift and capture, for both corners
+     - ``field_regulator_MODE_GRADE.sdc``
+     - func, shift and capture of each grade, for both corners
 
 The slow corner takes the kit's cells at 1.08 V and 125 °C and the SRAM at
 1.08 V and 125 °C. The fast corner takes the cells at 1.32 V and −40 °C and
@@ -774,3 +825,50 @@ must time ``dac_data`` against its DAC interface with the views of release
 2.0. The scan chains were stitched again, so patterns of release 1.2 do not
 fit release 2.0, and the scan ports' figures changed by up to 1.1 ns.
 
+
+11 The 135 MHz grade
+====================
+
+Release 3.0 signs off one layout, R17, at two grades: 120 MHz
+(``field_regulator``) and 135 MHz (``field_regulator_135``, an LO of up to
+1485 MHz). Ports, pins, outline, LEF abstract, GDS and netlist are the same
+for both; the Liberty and SDC views are per grade, in ``views/120`` and
+``views/135`` (section 7.1). At 135 MHz the top must provide:
+
+- ``clk_core`` at 7.407 ns, ``clk_dac`` at 4.713 ns and ``clk_adc`` at
+  9.427 ns, derived from one LO, each with no more jitter than its 3% setup
+  uncertainty (0.223, 0.142 and 0.283 ns); ``hclk`` at 20 ns and
+  ``scan_clk`` at 40 ns as at 120 MHz;
+- the outside budgets of section 3, unchanged in nanoseconds, so that the
+  block keeps the inside times of the 135 MHz column there;
+- a clock distribution balanced to the insertion delays below, which are
+  those of section 2 for the one layout and do not depend on the grade;
+- the observer's loop delay ``D`` set for the grade's frame of 75.4 ns (Field
+  Regulator Specification, section 12.2).
+
+The insertion delay of each domain of R17, func mode, from ``make
+clock-table`` on the routed layout (the tables of both grades' constraints
+are equal line for line), is listed below as the range over the sinks. The
+``clk_core`` sinks include the SRAM clock pins, which are the earliest
+(1.349 ns at the slow corner), and the SRAM capture registers, which are
+clocked 0.32 to 0.48 ns after their macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Domain
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - ``clk_core``
+     - 1.712 (1.349 to 1.863)
+     - 0.792 (0.624 to 0.855)
+   * - ``clk_dac``
+     - 1.161 (1.121 to 1.202)
+     - 0.525 (0.500 to 0.573)
+   * - ``clk_adc``
+     - 1.081 (1.047 to 1.108)
+     - 0.473 (0.447 to 0.489)
+   * - ``hclk``
+     - 0.750 (0.732 to 0.763)
+     - 0.325 (0.315 to 0.330)
