@@ -66,6 +66,12 @@ R15    2026-12-23  GDS and whole sign-off     +0.491        +1.082        0.000 
 R16    2026-12-23  GDS and whole sign-off     +0.491        +1.082        0.000       4 tracks  0     948,075          R15 rebuilt unchanged with
                    from a clean clone                                                                                   the tests of release 2.1;
                    (hold +0.090)                                                                                        record of release 2.1
+R17a   2026-12-23  global route, 135 MHz      -0.217        +0.589        -27.137     34 edges  --    967,947          repair buffers on the
+                   (RTL of release 3.0,                                                                                 SRAM read nets bind:
+                   no capture placement)                                                                                capture beside the pins
+R17    2026-12-23  GDS and whole sign-off     +0.253        +0.704        0.000       17 edges  0     967,947          layout of record,
+                   of both grades from a      (135 MHz)     (135 MHz)                                                   release 3.0
+                   clean clone
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 
 The sign-off command's figures of the last whole run are kept in
