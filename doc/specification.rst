@@ -779,7 +779,17 @@ upper and Q in the lower 16 bits of its half.
 The wrapper ``table_memory`` drives one 32-bit write bus to both halves and
 forms the bit mask from two half selects. ``A_DLY`` is tied to 1 and the BIST
 pins are tied inactive. A read takes two cycles (address cycle, macro cycle
-with the read data registered beside the macro). The SRAM clock-to-output is
+with the read data registered beside the macro). From release 3.0 every
+wrapper, table and record alike, captures the whole 64-bit word, and each
+``A_DOUT`` pin drives the D pin of its capture register with no cell between.
+The load condition is the enable of the capture registers' clock gates, and
+the arbiter registers it one cycle ahead for each memory, from the next
+owner, the sequencer's next point change and the read tags, so the gates take
+their enable straight from a flip-flop. The half of a record word that the
+update engine or the host reads is selected after the register, by the
+arbiter's data tag, which is registered at the capture edge. The layout puts
+each capture register beside its pin and keeps buffers off the read nets
+(section 12.3). The SRAM clock-to-output is
 6.4 to 6.7 ns at the slow corner up to its 64 fF load, which leaves about
 1.0 ns of slack at the slow corner with 5% OCV when the capture flops stand
 beside the pins. In R07 the worst ``clk_core`` endpoint of the placed design
@@ -1906,3 +1916,204 @@ In idle the observer, the input FIFO and the register file's gates still run,
 and the clock network draws 13.29 mW of the 24.54 mW. The CIC lanes are at
 rest, and the register file's configuration registers are no longer clocked.
 
+
+12 Speed grades
+===============
+
+12.1 Clocks of the grades
+-------------------------
+
+Release 3.0 adds a 135 MHz grade of the same block for an LO of up to
+1485 MHz, 1.125 times the 1320 MHz of section 2.1. The functional clocks all
+come from the LO, so they scale together; ``hclk`` and ``scan_clk`` keep
+their rates. Ports, pins, outline, macro places, grid, fill, spare cells,
+modes, registers and every cycle count of this specification are those of the
+120 MHz grade, and so is the testbench. One layout serves both grades: it is
+closed with the 135 MHz grade's constraints and signed off against each
+grade's limits (configurations ``field_regulator`` and
+``field_regulator_135``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - 120 MHz grade (ns)
+     - 135 MHz grade (ns)
+     - Setup uncertainty, 120 / 135 (ns)
+   * - ``clk_core``
+     - 8.333
+     - 7.407 (135.000 MHz)
+     - 0.250 / 0.223
+   * - ``clk_dac``
+     - 5.303
+     - 4.713 (212.143 MHz)
+     - 0.160 / 0.142
+   * - ``clk_adc``
+     - 10.606
+     - 9.427 (106.071 MHz)
+     - 0.319 / 0.283
+   * - ``hclk``
+     - 20.000
+     - 20.000
+     - 0.600 / 0.600
+   * - ``scan_clk``
+     - 40.000
+     - 40.000
+     - 1.200 / 1.200
+
+Hold uncertainty is 0.05 ns everywhere. The per-cavity rate becomes
+13.26 MS/s and a frame (eight ADC cycles) 75.4 ns. The constraints of the two
+grades differ only in ``constraints/grade_120.sdc`` and
+``constraints/grade_135.sdc``, one table of periods and uncertainties each,
+which every mode file reads through ``constraints/grade.sdc`` by the
+``SPEED_GRADE`` variable. Every bound that follows a period (resets,
+crossings, the synthesis margins) is taken from the table, and no exception
+is added for a grade. In shift mode the functional clocks that run the OCC
+pulse generators take the grade's periods, and in capture the OCCs pulse at
+them.
+
+12.2 Port budgets, latency and loop delay
+-----------------------------------------
+
+The port budgets stay in nanoseconds (ADC input 4.2 ns, DAC output 2.4 ns,
+AHB-Lite 11 ns in and 10 ns out, triggers and ``irq`` 4.2 ns), because they
+describe the neighbours' wiring and registers. The block's inside time is the
+rest of the grade's period less its uncertainty (Field Regulator Integration
+Notes, section 3).
+
+The latency of section 9.2 in cycles is unchanged. At the 135 MHz grade's
+clocks its worst-case budget is 2 × 9.427 + 4 × 7.407 + 7 × 7.407 +
+(7.407 + 4 × 4.713) + 5 × 4.713 + 2 × 4.713 = 159.6 ns, against 179.5 ns at
+120 MHz and the 280 ns limit. The testbench keeps its ADC and DAC clocks at
+the 120 MHz grade's periods and runs ``clk_core`` at the grade's period, so
+the 135 MHz configuration's ``bench_latency_ns`` comes from ADC and DAC
+clocks slower than the grade's and bounds the grade's latency from above. The
+bench's relative clock phases follow the LO in both grades, so the latency
+measured at 120 MHz, scaled by 1/1.125, is the grade's own: 140.5 ns gives
+124.9 ns.
+
+The observer's loop delay ``D`` counts frames (1 to 6, section 4.2), and the
+register field does not change. In nanoseconds its range is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Grade
+     - D = 1
+     - D = 2
+     - D = 3
+     - D = 4
+     - D = 5
+     - D = 6
+   * - 120 MHz
+     - 84.8
+     - 169.7
+     - 254.5
+     - 339.4
+     - 424.2
+     - 509.1
+   * - 135 MHz
+     - 75.4
+     - 150.8
+     - 226.2
+     - 301.7
+     - 377.1
+     - 452.5
+
+A cavity whose loop delay in nanoseconds is set for the 120 MHz grade needs
+``D`` chosen again at 135 MHz. The update cycles of section 9.3 are unchanged
+(``64 × played + 5``, 32,773 for the workload), so an update takes 1/1.125 of
+the time.
+
+12.3 SRAM read budget
+---------------------
+
+The SRAM read binds ``clk_core``. The macro's clock-to-output is 6.4 to
+6.7 ns at the slow corner over its load range by its Liberty, and about
+6.8 ns as launched with the 5% OCV derate. The capture registers are scan
+flip-flops, whose setup time at D is about 0.42 ns at the slow corner. With
+the capture register's clock at the macro's own arrival, a read therefore
+needs about 6.8 + 0.42 + 0.223 = 7.44 ns against the 7.407 ns period, so the
+budget is closed by three means:
+
+- no cell between ``A_DOUT`` and its register (section 6), with the register
+  beside the pin and the read net held from repair; in R15 a repair buffer
+  on each read net cost 0.36 to 0.49 ns;
+- a clock lateness for each capture group: the group's clock gates add their
+  own delay, and after the tree is built the layout puts one lateness cell
+  before each of the group's gates where that brings the group's read slack
+  toward its target without taking the paths that its registers launch
+  under their margin (``flow/capture_lateness.tcl``);
+- the domain's skew limit of 0.6 ns, which bounds the lateness: no group is
+  clocked more than 0.3 ns later by the lateness cell.
+
+The write side of each macro (address, data, enables and their hold padding)
+is timed against the macro's own clock arrival, which the lateness does not
+move. The capture groups of layout R17 and their figures are in
+section 12.5.
+
+12.4 What the top must provide at 135 MHz
+-----------------------------------------
+
+- ``clk_core``, ``clk_dac`` and ``clk_adc`` at 7.407 ns, 4.713 ns and
+  9.427 ns from the same LO, with the jitter that the 3% setup uncertainty
+  covers; ``hclk`` and ``scan_clk`` as at 120 MHz.
+- The outside port budgets of section 12.2, counted from the block's mean
+  clock arrival at its port registers, as the views of ``views/135`` give it.
+- The views of the grade: ``views/135`` holds its Liberty and SDC views; the
+  LEF abstract, GDS and netlist are those of the one layout.
+- The observer's ``D`` set for the grade's frame of 75.4 ns.
+
+12.5 Results
+------------
+
+R17 is the layout of release 3.0 (run record R17). Both configurations
+ended in ``SIGNOFF PASS`` on it. The sign-off's figures:
+
+=============  ==============  =============  ==============  =============
+Mode, corner   Setup, 120 MHz  Hold, 120 MHz  Setup, 135 MHz  Hold, 135 MHz
+=============  ==============  =============  ==============  =============
+func, slow     +1.059          +0.256         +0.160          +0.256
+func, fast     +2.246          +0.080         +1.674          +0.080
+shift, slow    +2.105          +0.256         +1.533          +0.256
+shift, fast    +3.956          +0.077         +3.384          +0.077
+capture, slow  +1.059          +0.256         +0.160          +0.256
+capture, fast  +2.246          +0.080         +1.674          +0.080
+=============  ==============  =============  ==============  =============
+
+Setup and hold slack in ns, 5% OCV, the sign-off's extraction. Every read
+path runs from its ``A_DOUT`` pin to its register with no cell between, and
+the capture groups are clocked 0.32 to 0.48 ns after their macro (the clock
+gate, its branch and, in four groups, a ``buf_1`` before the gates); the
+paths that they launch keep at least +1.14 ns at 135 MHz under the flow's
+extraction. Insertion delay and skew are those of one tree for both grades:
+``clk_core`` 1.349 to 1.863 ns (func, slow, skew 0.514 ns), 2.096 ns at
+most in shift, within 2.7 ns and 0.6 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 120 MHz grade
+     - 135 MHz grade
+   * - Power at the workload (sign-off)
+     - 37.20 mW (goal 41.3 mW)
+     - 39.21 mW, with the bench's ADC and DAC at 120 MHz periods
+   * - Power, project's estimate at the grade's clock ratios
+     - --
+     - 41.82 mW (the 120 MHz table, LO-derived dynamic power × 1.125)
+   * - SRAM share at the counted accesses
+     - 5.31 mW (the check counts 1.83 mW)
+     - 5.97 mW (the check counts 1.99 mW)
+   * - Static IR drop, worst rail
+     - 0.106%
+     - 0.119%
+   * - ``bench_latency_ns``
+     - 140.5 ns
+     - 129.9 ns (bound from above; 124.9 ns at the grade's clocks)
+   * - ``bench_update_cycles``
+     - 32,773
+     - 32,773

@@ -7,45 +7,48 @@ beam-loading and detuning disturbance with a nominal inverse cavity model and
 a Q-filter, closes a PI loop against a feedforward table, and sends the drive
 through sixteen CIC interpolators to the DAC at 188.57 MHz. Between pulses an
 update engine learns the feedforward tables from the recorded errors. The block
-runs at 120 MHz on `clk_core`, holds eight 512x64 SRAMs and is driven over
-AHB-Lite.
+runs at 120 MHz on `clk_core`, and at 135 MHz in its faster speed grade, holds
+eight 512x64 SRAMs and is driven over AHB-Lite.
 
-![Routed layout of run R15, release 2.0, clock nets drawn](runs/R15/route.png)
+![Routed layout of run R17, release 3.0, clock nets drawn](runs/R17/route.png)
 
 The table below sets the specification's targets against the measured
-results of release 2.1, layout R15. Sign-off figures come from run R16, the
-whole sign-off of the release 2.1 testbench on layout R15, made by `make
-signoff SIGNOFF_ARGS=--record THREADS=8` on a clean clone of commit
-`6853b3f` with an empty `build/` ([runs/R16.rst](runs/R16.rst),
-[runs/signoff.csv](runs/signoff.csv)). It rebuilt R15 with every layout
-figure unchanged.
+results of release 3.0, layout R17, at each speed grade. Sign-off figures
+come from run R17, the whole sign-off of the one layout against both
+configurations, made by `make signoff SIGNOFF_ARGS=--record THREADS=8` on a
+clean clone of commit `9b995d5` with an empty `build/`
+([runs/R17.rst](runs/R17.rst), [runs/signoff.csv](runs/signoff.csv)). The
+135 MHz grade's bench runs `clk_core` at 7.407 ns with its ADC and DAC
+clocks at the 120 MHz grade's periods, so its latency figure bounds the
+grade's from above and its power rests on that activity.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Power, workload at 120 MHz, typical corner | 41.3 mW or less (release 2.0 goal) | 35.99 mW in the sign-off's check, against which the goal is judged (release 1.2: 51.66 mW); about 40.8 mW with the SRAMs at their counted accesses, an estimate on the macro's typical Liberty data (39.5 mW with the check's whole SRAM figure replaced) | R16 sign-off; [SRAM power](runs/R15/sram_power.rst) |
-| Idle power (frames arriving, no pulse, no update) | no target | 28.69 mW (release 1.2's RTL: 46.30 mW), project's estimate | `make idle-power` on R15 and R12 |
-| Setup at the slow corner, 5% OCV, all modes | met | +0.449 ns worst (`clk_core`, func and capture) | R16 sign-off |
-| Hold at slow and fast, all modes | met | +0.090 ns worst (fast corner, shift) | R16 sign-off |
-| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 1.954 ns at most (`clk_core`, shift); `clk_dac` 1.325 ns, `clk_adc` 1.062 ns, `hclk` 0.796 ns (func) | R15, [table](runs/R15/clock_table.txt) |
-| Skew in every domain, gated branches and SRAM clock pins included | 0.6 ns or less | 0.504 ns at most (`clk_core`, the SRAM clock pins earliest) | R15, [table](runs/R15/clock_table.txt) |
-| Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | RTL |
-| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | R16 sign-off, bench workload |
-| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | R16 sign-off, bench workload |
-| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | R16 sign-off |
-| Starting utilization | 54% at the freeze | 54.00% of the frozen core | R15 floorplan check |
-| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 31 chains, at most 298 flops | R15 scan shift |
-| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | R16 sign-off |
-| Static IR drop per rail | 2.5% or less | 0.106% on VDD, 0.076% on VSS, fed under TopMetal2 straps at 75.6 µm | R16 sign-off |
-| DRC and LVS | clean | no marker (main and extra rules), LVS clean | R16 sign-off |
-| Density rules of the kit | met on the block's own layers | every rule met but TopMetal2's, which belongs to the top (Activ 37.03%, Metal1 to Metal5 35.85% to 44.56%, TopMetal1 28.88%) | R15, sign-off DRC with density on (`make density`) |
-| Spare cells | every register within 250 µm of a spare of each kind | 69 clusters, 151 flops, at most 241.6 µm | R15 floorplan check |
-| Cells | about 34,000, ceiling 68,000 | 60,468 synthesized, 1,093 clock gates | R15 |
-| Testbench coverage | 90% of lines and branches | 94.9% of lines, 91.2% of branches | R16 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (survivors, which no test can catch, in [runs/R16.rst](runs/R16.rst)) | R16 sign-off |
-| OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified | `make occ-sim` |
-| Control outputs after reset | never unknown | none unknown in 5 reset phases | `make xcheck` |
-| Scan shift through every chain | every chain | 31 of 31 at the fast and slow corners, layout delays | `make scan-sim` on R15 |
-| Hand-off Liberty against the routed design | within 0.015 ns | 0.0019 ns at most | `make handoff` on R15 |
+| Target | Specification | 120 MHz grade (`field_regulator`) | 135 MHz grade (`field_regulator_135`) | Run |
+|---|---|---|---|---|
+| Power, workload, typical corner | 41.3 mW or less at 120 MHz (release 2.0 goal); no goal at 135 MHz | 37.20 mW in the sign-off's check (release 2.1: 35.99 mW) | 39.21 mW in the sign-off's check with the bench's activity; 41.82 mW estimated from the 120 MHz workload scaled by 1.125 outside `hclk` (`make grade-power`) | R17 sign-off; [estimate](runs/R17/grade_power.txt) |
+| Setup at the slow corner, 5% OCV, all modes | met | +1.059 ns worst (`clk_core`, func and capture) | +0.160 ns worst (`clk_core`, func and capture) | R17 sign-off |
+| Hold at slow and fast, all modes | met | +0.077 ns worst (fast corner, shift) | +0.077 ns worst (fast corner, shift) | R17 sign-off |
+| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 2.096 ns at most (`clk_core`, shift); `clk_dac` 1.202 ns, `clk_adc` 1.108 ns, `hclk` 0.763 ns (func) | the same layout and table | R17, [table](runs/R17/clock_table.txt) |
+| Skew in every domain, gated branches, capture groups and SRAM clock pins included | 0.6 ns or less | 0.514 ns at most (`clk_core`, the SRAM clock pins earliest) | the same | R17, [table](runs/R17/clock_table.txt) |
+| SRAM read capture | no cell between pin and register (release 3.0) | none on any of the 512 read paths; capture groups 0.32 to 0.48 ns after their macro | the same | R17, `make capture-report` |
+| Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | 7 core cycles | RTL |
+| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns | 129.9 ns with the bench's ADC and DAC clocks; 124.9 ns at the grade's own clocks (140.5 ns / 1.125) | R17 sign-off, bench workload |
+| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | 32,773 | R17 sign-off, bench workload |
+| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | the same | R17 sign-off |
+| Starting utilization | 54% at the freeze | 53.82% of the frozen core with the synthesized cells of R17 (54.00% at the freeze) | the same | R17 floorplan |
+| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 32 chains, at most 300 flops | the same | R17 scan shift |
+| Density rules of the kit | met on the block's own layers | not run on R17; R15: every rule met but TopMetal2's, which belongs to the top | not run | R15, `make density` |
+| Spare cells | every register within 250 µm of a spare of each kind | 69 clusters, 155 flops, at most 226.9 µm | the same | R17 floorplan check |
+| Idle power (frames arriving, no pulse, no update) | no target | not measured on R17; R15: 28.69 mW, project's estimate | not measured | `make idle-power` on R15 |
+| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | the same | R17 sign-off |
+| Static IR drop per rail | 2.5% or less | 0.106% worst rail | 0.119% worst rail, with the bench's activity | R17 sign-off |
+| DRC and LVS | clean | no marker (main and extra rules), LVS clean | the same | R17 sign-off |
+| Cells | about 34,000, ceiling 68,000 | 61,223 synthesized at the 135 MHz grade's constraints, 1,110 clock gates | the same | R17 |
+| Testbench coverage | 90% of lines and branches | 94.9% of lines, 91.1% of branches | 94.9% of lines, 91.1% of branches | R17 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 27 of 30, 18 of 20 (three more survivors at the faster core period, [runs/R17.rst](runs/R17.rst)) | R17 sign-off |
+| OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified at 8.333 and 5.303 ns | 14 captures as specified at 7.407 and 4.713 ns | `make occ-sim` |
+| Control outputs after reset | never unknown | none unknown in 5 reset phases | RTL shared | `make xcheck` |
+| Scan shift through every chain | every chain | 32 of 32 at the fast and slow corners, layout delays | the same layout | `make scan-sim` on R17 |
+| Hand-off Liberty against the routed design | within 0.015 ns | 0.0043 ns at most | 0.0043 ns at most | `make handoff` on R17 |
 
 The figures of release 1.2 on R11 are in [runs/R11.rst](runs/R11.rst), and
 those of release 1.1 on R10 in [runs/R10.rst](runs/R10.rst). The power
@@ -247,16 +250,26 @@ The test command, which CI runs on every landing, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the flow through detailed placement, equivalence of the placed
-netlist with the RTL, the sign-off command's early checks on the placed
-design, the project's floorplan and scan check, the OCC simulation and the
-four-state check, each with its failing variant where it has one. `make
-help` lists the other targets. `make signoff` runs the flow to GDS, builds
-the hand-off views (`make handoff`), runs the project's own checks (OCC,
-four-state and scan shift simulations, the clock table, the floorplan check)
-and then the whole sign-off with the block's one configuration,
-`signoff/field_regulator.toml`. `make signoff SIGNOFF_ARGS=--record` also
-renews [runs/signoff.csv](runs/signoff.csv). The sign-off's faults check
+checks of the 120 MHz grade's configuration and the lock, design and bench
+checks of the 135 MHz grade's, the flow through detailed placement,
+equivalence of the placed netlist with the RTL, the sign-off command's early
+checks of both configurations on the placed design, the project's floorplan
+and scan check, the OCC simulation at each grade's periods and the
+four-state check, each with its failing variant where it has one. Coverage
+and mutants judge the RTL and the bench, which the grades share, and run for
+the 135 MHz configuration in `make signoff`, which keeps CI near 20 minutes.
+`make help` lists the other targets. `make signoff` runs the flow to GDS,
+builds the hand-off views of both grades (`make handoff`), runs the
+project's own checks (OCC, four-state and scan shift simulations, the clock
+table of each grade, the floorplan check) and then the whole sign-off of the
+one layout with both configurations side by side,
+`signoff/field_regulator.toml` (120 MHz) and
+`signoff/field_regulator_135.toml` (135 MHz); it passes only when both end
+in `SIGNOFF PASS`. `make signoff SIGNOFF_ARGS=--record` also renews
+[runs/signoff.csv](runs/signoff.csv), each configuration its own rows. The
+layout is closed with the 135 MHz grade's constraints (`LAYOUT_GRADE` in the
+Makefile), and `SPEED_GRADE=120` or `135` chooses the grade of the
+project's own timing reports. The sign-off's faults check
 plants each failing variant of the OCC, four-state, scan shift and floorplan
 checks in a copy of the project and its build, and passes only when that
 check fails there with its stated message. It also plants the RTL faults of
@@ -280,12 +293,12 @@ files.
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
 | `tb/` | top-level testbench, reference model, cavity model, cell models for simulation, and the list of open items (`pending`) |
-| `constraints/` | SDC by mode (func, shift, capture), the synthesis copy and the flow copy |
+| `constraints/` | SDC by mode (func, shift, capture), the synthesis copy and the flow copy, and one table of periods and uncertainties for each speed grade (`grade_120.sdc`, `grade_135.sdc`) |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock and hand-off settings and hooks |
 | `scripts/` | the project's own checks and the fill-rule and chain-tracing scripts |
-| `signoff/` | sign-off configuration, its common part, the specification's limits and the feed points of the IR check |
-| `views/` | LEF abstract and Liberty views of the layout that the main branch builds, copied by `make handoff-views` |
+| `signoff/` | sign-off configurations of the two grades (`field_regulator.toml`, `field_regulator_135.toml`), their common part, the specification's limits of each grade and the feed points of the IR check |
+| `views/` | LEF abstract of the layout that the main branch builds, and the Liberty and SDC views of each grade in `views/120` and `views/135`, copied by `make handoff-views` |
 | `tools/` | tool invocations, versions and log excerpts |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records and the sign-off record |
-| `tests/` | inputs and results of the project's own checks (`cases/`, `occ/`, `xcheck/`, `scan/`), and the sign-off's planted faults (`faults/`) |
+| `tests/` | inputs and results of the project's own checks (`cases/`, `occ/`, `xcheck/`, `scan/`, `formal/`), and the sign-off's planted faults (`faults/`) |
