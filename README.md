@@ -83,6 +83,7 @@ the metal-only change on it and signs off both.
 | 1.2 | `562c134` | R11 | metal-only change of R10 on 12 spare cells: `STATUS[14]` `TRIGGER_IGNORED` (W1C) flags a `trig_pulse` ignored while `run_enable` is 0, and `IRQ_ENABLE[14]` enables it onto `irq`; ports, pins, cells, clock tree and TopMetal layers of R10 unchanged | `make -j2 signoff` | `signoff run signoff/field_regulator_eco1.toml --release` |
 | 2.0 | `4f26e9b` | R15 | power recovery without a change of function: the host request in `clk_core`, operand holds in the observer, CIC lanes at rest, earlier enables in the update engine and table reads once per played point, so that 8,100 of 8,622 register bits are behind clock gates; 35.99 mW at the workload against 51.66 mW; ports, pins, outline, grid and macro places of release 1.1 | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
 | 2.1 | `a540346` | R15 | tests of the changes of release 2.0 (runs `tables` and `reset_edges`, DAC resets at every word of a frame in `resets`) with eight planted faults that the sign-off plants in every run; the SRAM power at the counted accesses and an area and path breakdown of R15 in the records; no RTL change, so the layout and every figure of release 2.0 stay | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
+| 3.0 | `388c221` | R17 | the 135 MHz speed grade: one layout closed with the 135 MHz constraints and signed off at 120 MHz (`field_regulator`) and at 135 MHz (`field_regulator_135`); SRAM read capture straight from the pins with registered enables, capture registers beside the pins, clock lateness for each capture group; constraints from one table per grade; views per grade | `make signoff` | `signoff run signoff/field_regulator.toml --release` and `signoff run signoff/field_regulator_135.toml --release`, each with its own `--out` |
 
 Layout R09 ([runs/R09.rst](runs/R09.rst)) introduced the fill and the spare
 cells, and lost setup margin (+0.079 ns) where the flow's nominal wire
@@ -96,9 +97,35 @@ and make builds them through the whole flow. R12
 ([runs/R12.rst](runs/R12.rst)) is that build with the settings of release 1.1,
 the baseline of release 2.0, and R15 ([runs/R15.rst](runs/R15.rst)) the
 layout of releases 2.0 and 2.1. R16 ([runs/R16.rst](runs/R16.rst)) is the
-record run of release 2.1, which rebuilt R15 unchanged.
+record run of release 2.1, which rebuilt R15 unchanged. R17
+([runs/R17.rst](runs/R17.rst)) is the layout of release 3.0, signed off at
+both grades.
 
 ## Status
+
+Release 3.0 (commit `388c221`, layout R17) is **signed off at both grades**:
+120 MHz (`signoff/field_regulator.toml`) and 135 MHz
+(`signoff/field_regulator_135.toml`). The list of open items,
+[tb/pending](tb/pending), is empty; the weaknesses are listed in
+[runs/R17.rst](runs/R17.rst), section 8, among them the undecided proof of
+the read capture against release 2.1 (`make read-capture-proof`).
+
+**Release 3.0** was signed off on R17 in a clean clone of commit `9b995d5`,
+with the specification's lock beside it. `make signoff SIGNOFF_ARGS=--record
+THREADS=8` with an empty `build/` rebuilt the layout from the RTL, built the
+views and clock tables of both grades, ran the project's own checks and both
+sign-off runs side by side, which ended in `SIGNOFF PASS` (120 MHz: 31 checks
+passed, not applicable frozen, levels, record; 135 MHz: 30 passed, not
+applicable frozen, levels, faults, record). On commit `388c221`, which adds
+the record of R17, in the same clone and on the layout that the record run
+had built, the release runs ended as follows: `signoff run
+signoff/field_regulator.toml --release` with `--out build/signoff/release`,
+`SIGNOFF PASS field_regulator: 32 passed; not applicable: frozen, levels` in 102 minutes, with the 41.3 mW goal met at 37.20 mW and the 14
+planted faults caught; `signoff run signoff/field_regulator_135.toml
+--release` with `--out build/signoff/release_135`, `SIGNOFF PASS field_regulator_135: 31 passed; not applicable: frozen, levels, faults` in 72
+minutes. The record check compared each run's figures with its rows of
+[runs/signoff.csv](runs/signoff.csv). Release 2.1 stays buildable from its
+commit `a540346`.
 
 Release 2.1 (commit `a540346`, layout R15) is **signed off**. It keeps the RTL
 and layout of release 2.0 and adds tests of the changes of release 2.0, each
