@@ -60,9 +60,9 @@ module adc_capture (
     assign late_marker  = follower & in_frame & (cavity == 3'd7);
     assign next_word    = follower & in_frame & (cavity != 3'd7);
     assign counted      = marker | next_word;
-    assign accept       = marker | (next_word & ~frame_dropped);
+    assign accept       = (marker & ~early_marker) | (next_word & ~frame_dropped);
     assign word_cavity  = marker ? 3'd0 : cavity + 3'd1;
-    assign word_realign = marker & (realign_pending | early_marker | shifted_marker);
+    assign word_realign = marker & (realign_pending | shifted_marker);
     assign frame_error  = early_marker | late_marker;
 
     always @(posedge clk or negedge rst_n) begin
@@ -82,9 +82,16 @@ module adc_capture (
     // holding later words back. The rest of that frame is therefore dropped,
     // though still counted for the frame check. An idle cycle outside a frame
     // sets the same flag to no effect, because only a marker clears it.
+    //
+    // An early marker's own frame is dropped whole. Its cavity-0 word would
+    // wait in the engine for the cavity it cuts short, reach the output
+    // schedule late and phase it late, so the realign is left to the next
+    // marker that is not early, which comes at least one frame later.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_dropped <= 1'b0;
+        end else if (early_marker) begin
+            frame_dropped <= 1'b1;
         end else if (marker) begin
             frame_dropped <= 1'b0;
         end else if (!valid_in) begin
@@ -111,6 +118,8 @@ module adc_capture (
     // written, because the FIFO drops words while it is closed or full.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            realign_pending <= 1'b1;
+        end else if (early_marker) begin
             realign_pending <= 1'b1;
         end else if (marker) begin
             realign_pending <= word_realign & ~fifo_ready;
