@@ -321,9 +321,15 @@ gives the ports cycle by cycle.
 
 Each crossing between two domains reopens only after a four-phase handshake
 between its sides, so both clocks of a crossing must run for a reset to
-complete. While one of them is stopped, the crossing stays closed and, for
-the bridge, the host gets ERROR. At power-up all resets may be held together
-and released in any order once the clocks run.
+complete. While ``clk_core`` is stopped, a host transfer gets ERROR if
+``rst_core_n`` is low and otherwise waits until ``clk_core`` runs, so the host
+must not access the block while ``clk_core`` is stopped and ``rst_core_n`` is
+high.
+
+At power-up all resets may be held together and released in any order.
+``rst_core_n``, ``rst_adc_n`` and ``rst_dac_n`` may be released before their
+clocks run. Each domain then stays in reset until the second edge of its
+clock, and ``dac_data`` stays 0.
 
 5 Test access
 =============
@@ -353,9 +359,9 @@ synchronizers are not on any chain. Shift runs on ``scan_clk`` at up to
 25 MHz with ``test_mode`` and ``scan_en`` high. The clock gates have their
 test enable on ``scan_en``, so every gated flop shifts.
 
-The chains are numbered by domain, largest domain first. Their use in R10 is
-listed below. The tester's pattern files come from the final netlist, which
-fixes the order.
+The chains are numbered by domain, largest domain first. Their use in R17,
+the layout of release 3.0, is listed below. The tester's pattern files come
+from the final netlist, which fixes the order.
 
 .. list-table::
    :header-rows: 1
@@ -365,26 +371,22 @@ fixes the order.
      - Domain
      - Flops
      - Flops a chain
-   * - 0 to 23
+   * - 0 to 24
      - ``clk_core``
-     - 7,119
-     - 296 to 297
-   * - 24 to 26
+     - 7,285
+     - 291 to 292
+   * - 25 to 27
      - ``clk_adc``
      - 714
      - 238
-   * - 27 to 29
+   * - 28 to 30
      - ``clk_dac``
      - 644
      - 214 to 215
-   * - 30
+   * - 31
      - ``hclk``
      - 100
      - 100
-   * - 31
-     - none
-     - 0
-     - ``scan_in[31]`` unread, ``scan_out[31]`` low
 
 5.3 Clock controls
 ------------------
@@ -531,8 +533,7 @@ cells. A fast view written with both corners loaded carries the slow
 minimum periods (8.171 ns for ``clk_core`` against 3.206 ns in R05). The
 model writer leaves out exceptions given with ``-to``, which are the
 ``scan_out`` bounds and the crossing bounds in func and capture, and warns
-that the view may then be tighter than the constraints. ``scan_out[31]`` has
-no arc, since it is tied low.
+that the view may then be tighter than the constraints.
 
 The views carry the block's on-chip variation. The model writer derates the
 setup and hold arcs but leaves the clock-to-output arcs at their nominal
