@@ -272,10 +272,10 @@ cycles moves the following words ``2g`` DAC cycles later against the slots.
      - At the next marker
      - In the round of the marker, the lanes whose slot comes before the
        marked word reaches the schedule repeat their last sample once. For a
-       gap of 1 no lane does, for a gap of 2 cavity 0 may, and for a gap of
-       ``g`` from 3 to 7 cavities 0 to ``g - 3`` do and cavity ``g - 2``
-       may, so ``OUTPUT_MISSING`` is set from a gap of 3. Then every lane is
-       cleared to 0, and the schedule restarts at the marked word.
+       gap of ``g``, cavities 0 to ``g - 3`` do and cavities ``g - 2`` and
+       ``g - 1`` may, so ``OUTPUT_MISSING`` can be set from a gap of 1 and
+       is set from a gap of 3. Then every lane is cleared to 0, and the
+       schedule restarts at the marked word.
    * - 1 to 7 cycles inside a frame, before cavity ``p``
      - Cavities ``p`` to 7 of that frame are dropped
      - At the next marker, unless it comes a whole number of frames after
@@ -342,7 +342,8 @@ The data phase of a served transfer has wait states (``ahb_readyout`` low,
 ``ahb_resp`` 0) while the request crosses into ``clk_core`` and back. Their
 number is not fixed. A register access takes about 10 ``hclk`` cycles (200 ns)
 on average, and a transfer that reaches the core completes within 32 ``hclk``
-cycles. An OKAY ends with one cycle of ``ahb_readyout`` high and
+cycles while ``clk_core`` runs.
+An OKAY ends with one cycle of ``ahb_readyout`` high and
 ``ahb_resp`` 0, in which ``ahb_rdata`` holds the read data. An ERROR ends with
 the two cycles of AHB-Lite, first ``ahb_readyout`` low with ``ahb_resp`` 1,
 then ``ahb_readyout`` high with ``ahb_resp`` 1. Wait states can come before
@@ -811,7 +812,10 @@ cavity arrives, ``snapshot_valid`` stays 0.
 A flag is set by its event and cleared by writing 1 to it. When an event and
 a clear of its flag meet in the same cycle, the event wins and the flag stays
 set. A core reset clears every flag. ``FRAME_ERROR`` and ``OUTPUT_MISSING``
-come from other domains and are set a few core cycles after their event.
+come from other domains. ``FRAME_ERROR`` is set within 2 ``clk_adc`` cycles
+and 5 ``clk_core`` cycles of the ``clk_adc`` edge that takes the early or late
+marker, and ``OUTPUT_MISSING`` within 18 ``clk_dac`` cycles and 5
+``clk_core`` cycles of the missed slot.
 ``OUTPUT_MISSING`` is raised at most once per 16-cycle round of the schedule.
 
 A reset of the ADC side or the DAC side sets neither flag. Such a reset
@@ -820,9 +824,12 @@ event whenever the toggle was 1. Events from those domains are therefore
 taken one core cycle late and dropped while the FIFO between the same two
 domains is closed, which it is from a few core cycles after the reset's fall
 until its handshake ends. A ``rst_dac_n`` alone thus never sets
-``OUTPUT_MISSING``, whatever events came before it. A frame error or a missed
-word during a reset handshake is not flagged either. A word that misses its
-slot once the schedule has restarted after the reset is flagged as usual.
+``OUTPUT_MISSING``, whatever events came before it. A frame error during the
+input FIFO's handshake or a missed word during the output FIFO's handshake is
+not flagged either. A word that misses its slot once the schedule has
+restarted after the reset is flagged as usual. Slots missed because
+``rst_adc_n`` stopped the words are flagged too, since the output FIFO stays
+open.
 
 ``TRIGGER_IGNORED`` is set on the ``clk_core`` edge that ends the cycle in
 which the sequencer takes the ``trig_pulse`` event. This is the second edge
