@@ -310,7 +310,8 @@ A frame error is either of two cases:
   current frame was received. It starts a new frame at cavity 0 at once, and
   the cavities missing from the short frame get no update.
 - A late marker is a valid word without ``adc_frame`` after cavity 7. It is
-  dropped, and words are dropped until the next marker.
+  dropped, and words are dropped until the next marker. It raises
+  ``FRAME_ERROR`` once, and the words dropped after it raise nothing.
 
 Gaps keep the output schedule at the phase of the frames (DR-24). Each
 cavity's DAC slot has a fixed phase to its data (section 2.1), and a word
@@ -468,10 +469,11 @@ A pulse runs as follows:
    unsigned operation, so the fill setpoint approaches ``sp_ft`` from 0 as a
    first-order ramp (DR-09).
 5. After ``LF`` the flattop starts at ``PS`` and plays points ``PS`` to ``LT``
-   with ``f = 65536``, so ``sp = sp_ft``.
+   with ``f = 65536``, so ``sp = sp_ft``. If ``PS`` is above ``LT``, the
+   flattop plays ``PS`` alone.
 6. After ``LT`` the pulse ends, and the words are inactive again (drive 0).
-   ``PULSE_DONE`` is set a few cycles after the last tick, once the last
-   record is written, and ``pulse_active`` stays high until then. If
+   ``PULSE_DONE`` is set within 16 core cycles of the last tick, once the
+   last record is written, and ``pulse_active`` stays high until then. If
    ``auto_update`` is 1 the update starts in that cycle, so ``pulse_active``
    and ``update_busy`` leave no gap.
 
@@ -753,9 +755,7 @@ is given in the Field Regulator Interface, section 6.
    * - ``rst_dac_n``
      - The DAC output is 0 from the fall of the pin, before any ``clk_dac``
        edge, because the pin gates every bit of ``dac_data``. The lanes and
-       the schedule clear through the synchronizer, whose flops power up
-       unknown, so that after power-up they may clear only at the first
-       ``clk_dac`` edge.
+       the schedule clear through the synchronizer.
      - The output FIFO clears. The engine goes on, and its words are dropped
        while the FIFO is closed. The schedule restarts from the first cavity-0
        word.
@@ -1103,8 +1103,10 @@ floorplan is 54.01%.
 -----------
 
 The path from an ADC pin to the first affected DAC sample must take 280 ns or
-less. The budget below is the worst case over the clock phases. Each FIFO
-read side has a register after its pointer synchronizer (section 5.1).
+less. This limit holds for every schedule, also one restarted by a realign
+mark or a reset. The budget below is the worst case over the clock phases.
+Each FIFO read side has a register after its pointer synchronizer (section
+5.1).
 
 .. list-table::
    :header-rows: 1
@@ -1218,26 +1220,29 @@ listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 11 11 11 13 28
+   :widths: 14 11 9 9 9 9 12 27
 
    * - Domain
      - Plan estimate
      - R01
      - R03
      - R08
-     - Chains in R08
-     - Flops a chain in R08
+     - R17
+     - Chains in R17
+     - Flops a chain in R17
    * - ``clk_core``
      - 6,974
      - 7,430
      - 7,121
      - 7,119
-     - 24
-     - 296 to 297
+     - 7,285
+     - 25
+     - 291 to 292
    * - ``clk_dac``
      - 1,520
      - 1,526
      - 646
+     - 644
      - 644
      - 3
      - 214 to 215
@@ -1246,9 +1251,11 @@ listed below.
      - 712
      - 712
      - 714
+     - 714
      - 3
      - 238
    * - ``hclk``
+     - 100
      - 100
      - 100
      - 100
@@ -1260,13 +1267,15 @@ listed below.
      - 9,768
      - 8,579
      - 8,577
-     - 31
+     - 8,743
+     - 32
      -
    * - Chains needed
      - 34
      - 35
      - 31
      - 31
+     - 32
      -
      -
 
@@ -1294,11 +1303,10 @@ listed below.
      - not counted alone
 
 The other RTL changes between R01 and R03 added flops, so ``clk_core`` fell
-by 309 flops net. R08 uses 31 of the 32 chains, numbered as in the Field
-Regulator Integration Notes, section 5.2. ``scan_in[31]`` is unread and
-``scan_out[31]`` stays low. The 24 chains of ``clk_core`` hold 7,200 flops,
-so ``clk_core`` has 81 flops of room in R08 before it needs a 25th chain,
-which would still fit.
+by 309 flops net. R17 uses all 32 chains, numbered as in the Field Regulator
+Integration Notes, section 5.2. The 25 chains of ``clk_core`` can hold 7,500
+flops, so ``clk_core`` has 215 flops of room in R17, and a 26th chain would
+not fit.
 
 9.6 Cell count and clock gating
 -------------------------------
