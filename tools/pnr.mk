@@ -367,3 +367,20 @@ pnr-tools-present:
 	@test -x "$(VIEW_EXE)" || { echo "missing layout viewer"; exit 1; }
 	@test -x "$(EXTRACT_EXE)" || { echo "missing sign-off extractor"; exit 1; }
 	@test -f "$(FLOW_HOME)/Makefile" || { echo "missing flow scripts in $(FLOW_HOME)"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Scan enable fall against the capture launch
+# -----------------------------------------------------------------------------
+
+# The router's timer on the routed database, slow corner, extracted wires.
+# The database is read here and never made, so it is not a prerequisite.
+SCAN_ENABLE_DB  ?= $(STAGE_DB_final)
+SCAN_ENABLE_DIR := $(FLOW_WORK)/scan_enable/$(SPEED_GRADE)
+
+# $(1) constraints, $(2) report
+define scan_enable_run
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 STAGE_DB=$(SCAN_ENABLE_DB) TIMING_SDC=$(1) \
+		TIMING_REPORT=$(2) TIMING_PATHS=$(basename $(2))_paths.txt TIMING_EXTRACTION_RULES=$(RCX_RULES) \
+		SCAN_ENABLE_SPARES='$(SCAN_SPARES)' \
+		$(PNR_EXE) -no_init -threads 4 -exit flow/scan_enable_check.tcl > $(basename $(2)).log 2>&1
+endef
