@@ -76,6 +76,7 @@ help:
 	@echo "make read-capture-proof  the SRAM read capture proven equal to that of release 2.1"
 	@echo "make grade-power  power of the 135 MHz grade from the 120 MHz workload, an estimate"
 	@echo "make capture-report  cells, clock lateness and slack of each SRAM capture group"
+	@echo "make scan-enable-check  scan_en fall against the capture launch, routed layout"
 
 lock:
 	signoff run $(CONFIG) --only lock --out $(BUILD)/signoff/lock
@@ -145,7 +146,7 @@ SIGNOFF_THREADS ?= 7
 # The hand-off views, the clock table and the sign-off are made for each grade
 # on the one layout. The two sign-off runs go side by side, each with its own
 # threads and log; each writes its own rows of runs/signoff.csv at its end.
-GRADE_TARGETS := handoff handoff-fails
+GRADE_TARGETS := handoff handoff-fails scan-enable-check scan-enable-check-fails
 
 signoff: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails check-floorplan
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory $(GRADE_TARGETS) SPEED_GRADE=$(grade) &&) true
@@ -160,6 +161,53 @@ signoff: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails check
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN).log || status=1; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN)_135.log || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# Scan enable in capture
+# -----------------------------------------------------------------------------
+
+.PHONY: scan-enable-check scan-enable-check-fails
+
+# The report must hold a row with pins and a slack of at least 0 for each of
+# the four domains and end met. A missing report or row, a domain without
+# pins or a slack that is not a number fails.
+#
+# $(1) report
+define scan_enable_judge
+{ test -s $(1) || { echo "no scan enable report $(1)"; false; }; } && \
+awk 'BEGIN { split("clk_core clk_dac clk_adc hclk", wanted, " ") } \
+	$$1 ~ /^(clk_core|clk_dac|clk_adc|hclk)$$/ && NF == 8 { \
+		if ($$4 ~ /^[0-9]+$$/ && $$4 > 0 && $$7 ~ /^-?[0-9]+\.[0-9]+$$/ && $$7 >= 0) met[$$1] = 1; \
+		rows[$$1]++ } \
+	/^result: met in every domain$$/ { result = 1 } \
+	END { status = result ? 0 : 1; \
+		for (i = 1; i <= 4; i++) if (rows[wanted[i]] != 1 || !met[wanted[i]]) { \
+			print "scan enable bound not met in " wanted[i]; status = 1 } \
+		exit status }' $(1)
+endef
+
+# Both grades run on the one layout: SPEED_GRADE=120 and SPEED_GRADE=135
+scan-enable-check: pnr-tools-present
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	rm -f $(SCAN_ENABLE_DIR)/check.txt
+	$(call scan_enable_run,constraints/capture_scan_enable.sdc,$(SCAN_ENABLE_DIR)/check.txt) \
+		|| { tail -5 $(SCAN_ENABLE_DIR)/check.log; cat $(SCAN_ENABLE_DIR)/check.txt 2>/dev/null; exit 1; }
+	@$(call scan_enable_judge,$(SCAN_ENABLE_DIR)/check.txt) || { cat $(SCAN_ENABLE_DIR)/check.txt; exit 1; }
+	@echo "scan enable fall, $(SPEED_GRADE) MHz grade:"; cat $(SCAN_ENABLE_DIR)/check.txt
+
+# A clk_dac bound cut below the tree's delay must stop the check in that
+# domain, and the judge must refuse its report
+scan-enable-check-fails: pnr-tools-present
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	rm -f $(SCAN_ENABLE_DIR)/bound_too_short.txt
+	@if $(call scan_enable_run,tests/scan_enable/bound_too_short.sdc,$(SCAN_ENABLE_DIR)/bound_too_short.txt); then \
+		echo "scan_enable_check.tcl passed a bound below the tree's delay"; exit 1; fi
+	@grep -E '^clk_dac +clk_dac ' $(SCAN_ENABLE_DIR)/bound_too_short.txt
+	@grep -q '^fault: clk_dac: slack -' $(SCAN_ENABLE_DIR)/bound_too_short.txt \
+		|| { echo "the check failed, but not on the clk_dac bound"; cat $(SCAN_ENABLE_DIR)/bound_too_short.txt; exit 1; }
+	@if $(call scan_enable_judge,$(SCAN_ENABLE_DIR)/bound_too_short.txt); then \
+		echo "the judge passed a report with a negative slack"; exit 1; fi
+	@echo "scan_enable_check.tcl and the judge refused the cut bound, as they must"
 
 # -----------------------------------------------------------------------------
 # The SRAM read capture against release 2.1
