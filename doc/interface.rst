@@ -294,6 +294,13 @@ cycles moves the following words ``2g`` DAC cycles later against the slots.
      - As for the gap, and every lane also repeats its last sample once for
        each lost frame before the realign.
 
+An early marker (a marker before cavity 7 of its frame) raises
+``FRAME_ERROR`` and its own frame is dropped. The lanes whose words the short
+frame did not bring repeat their last sample in its round, every lane repeats
+it again in the next round, and ``OUTPUT_MISSING`` is set. The next marker
+that is not early carries the realign mark, and from its round on every lane
+takes every drive word at its slot.
+
 After a realign, every lane is 0 from the DAC cycle after the marked word
 reaches the schedule. Lane pair ``c`` leaves 0 two cycles after its first
 slot, so it stays at 0 for ``2c + 4`` DAC cycles (21.2 ns for cavity 0 to

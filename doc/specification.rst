@@ -301,14 +301,18 @@ exact. All other operations apply to the I and Q components alike.
 The ADC bus is registered at the pins. Cycles with ``adc_valid`` low are gaps
 and carry nothing. A valid word with ``adc_frame`` high starts a frame as
 cavity 0, and each further valid word takes the next cavity number up to 7.
-After ``rst_adc_n`` and after a frame error, words are dropped until a valid
-word with ``adc_frame`` arrives.
+After ``rst_adc_n`` and after a late marker, words are dropped until a valid
+word with ``adc_frame`` arrives, and after an early marker until a marker that
+is not early.
 
 A frame error is either of two cases:
 
 - An early marker is a valid word with ``adc_frame`` before cavity 7 of the
-  current frame was received. It starts a new frame at cavity 0 at once, and
-  the cavities missing from the short frame get no update.
+  current frame was received. It starts a new frame at cavity 0 for the frame
+  check, but that frame is dropped whole, since its cavity-0 word would wait
+  in the engine for the cavity of the short frame (section 4.2) and phase the
+  output schedule late. Neither the dropped frame nor the cavities missing
+  from the short frame get an update.
 - A late marker is a valid word without ``adc_frame`` after cavity 7. It is
   dropped, and words are dropped until the next marker. It raises
   ``FRAME_ERROR`` once, and the words dropped after it raise nothing.
@@ -432,7 +436,9 @@ cavity can be read 7 cycles after the previous one. A busy bit per cavity, set
 when a word of the cavity is read and cleared when its state is written back,
 stalls the FIFO read while the head word's cavity is busy. In steady traffic
 two words of one cavity are at least 76 ns (9.2 core cycles) apart at the FIFO
-read, so the stall occurs only after an early frame marker. The engine writes
+read. The capture drops the frame of an early marker (section 4.1), and a
+reset of the ADC side keeps the input FIFO closed for longer than 7 core
+cycles, so no word waits for a busy bit in operation. The engine writes
 one drive word for each word it reads, ``{realign, cavity[2:0], u.i[15:0],
 u.q[15:0]}`` (36 bits), with the realign mark of the input word. The output
 FIFO drops words while it is closed or full and never stalls the engine.
@@ -611,9 +617,10 @@ lanes) takes its word at slot ``2c``. The schedule is phased from the data
   2 DAC cycles can bring cavities 0 to 2 to the head in the last slots of the
   round before their own, and they are not late.
 
-The capture keeps words that a gap has delayed out of the output FIFO (section
-4.1), so every word reaches the head at the frame phase or carries the
-realign mark.
+The capture keeps words that a gap has delayed out of the output FIFO and
+drops the frame of an early marker (section 4.1). No word waits in the engine
+(section 4.2), so every word reaches the head at the frame phase, and a
+marked word at the phase of its new frame.
 
 Each of the 16 lanes is a two-stage CIC interpolator by 16. Its input samples
 ``x[n]`` (16 bits) are taken at DAC cycles ``16n`` counted from the lane's
