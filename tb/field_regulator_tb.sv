@@ -665,6 +665,9 @@ module field_regulator_tb;
   custom_word_t custom_words[$];
   bit  custom_active = 0;
 
+  // Followers after which a marker cuts the running frame short, or -1
+  int  early_followers = -1;
+
   // Idle cycles put into the running stream
   int  gap_cycles = 0;
   int  gap_position = 0;
@@ -834,6 +837,13 @@ module field_regulator_tb;
       put_idle();
       pins_slot_word = 0;
       return;
+    end
+
+    // Early marker. The lanes of the words that never come miss in their round.
+    if (early_followers >= 0 && !slot_empty && slot_cycle == early_followers + 1) begin
+      for (int c = slot_cycle; c < CAVITIES; c++) lane_push(c, ENTRY_MISS, slot_number, 0, 0, 0, $realtime);
+      early_followers = -1;
+      slot_cycle = 0;
     end
 
     if (slot_cycle == 0) begin
@@ -1050,9 +1060,28 @@ module field_regulator_tb;
   int        latency_count = 0;
   realtime   dac_previous_edge = 0.0;
   bit        lane_checking = 1;
+  bit        word_latency_on = 0;
+  real       word_latency_max_ns = 0.0;
+  int        word_latency_count = 0;
+  int        word_latency_over = 0;
+  real       latency_budget_ns = 0.0;
   bit        cavity_feed = 0;
   int        trace_lane = -1;
   realtime   lane_seek_launch[CAVITIES];
+
+  // Latency of one word, from its ADC capture edge to the launch of its first DAC sample
+  function automatic void word_latency(int c, real latency, int slot);
+    if (!word_latency_on) return;
+    word_latency_count++;
+    if (latency > word_latency_max_ns) word_latency_max_ns = latency;
+    if (latency > latency_budget_ns) begin
+      word_latency_over++;
+      if (word_latency_over <= 4)
+        fail($sformatf("DAC lane %0d: latency %0.1f ns of the word of slot %0d over the budget of %0.1f ns", c,
+                       latency, slot, latency_budget_ns));
+      else failures++;
+    end
+  endfunction
 
   function automatic void lane_fail(int c, string message);
     lane_failures[c]++;
@@ -1158,6 +1187,7 @@ module field_regulator_tb;
       check(latency <= 280.0,
             $sformatf("DAC lane %0d: ADC-to-DAC latency %0.1f ns over 280 ns (slot %0d)", c, latency, t.slot));
       check(latency > 0.0, $sformatf("DAC lane %0d: negative latency %0.1f ns", c, latency));
+      word_latency(c, latency, t.slot);
     end
   endfunction
 
@@ -1245,6 +1275,8 @@ module field_regulator_tb;
             lane_wait_cycles[c] = 0;
             return;
           end
+        end else if (phase_before == 0 && t.misses == 0) begin
+          word_latency(c, launch - t.capture_time, t.slot);
         end
         // Drive seen by the cavity, from out[16n+3] = 3 x[n-1] + x[n]
         if (phase_before == 3) begin
@@ -1765,9 +1797,17 @@ module field_regulator_tb;
     if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
     core_period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
     core_period_ns = core_period_ps / 1000.0;
+
+    // Latency budget, 2 ADC + 12 core + 11 DAC cycles at the grade's clocks.
+    // The bench keeps the ADC and DAC clocks of the 120 MHz grade, so they
+    // are scaled with clk_core to the grade's own.
+    latency_budget_ns = 12.0 * core_period_ns +
+                        (2.0 * ADC_PERIOD_PS / 1000.0 + 11.0 * DAC_PERIOD_NS) * core_period_ns / 8.333;
     case (test_name)
       "workload": watchdog_us = 3000.0;
       "reset_edges": watchdog_us = 2500.0;
+      "frames":   watchdog_us = 2000.0;
+      "host":     watchdog_us = 2000.0;
       default:    watchdog_us = 1000.0;
     endcase
     if ($value$plusargs("watchdog_us=%f", period)) watchdog_us = period;

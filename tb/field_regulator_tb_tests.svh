@@ -758,6 +758,7 @@ task automatic test_frames();
   compare_tables(0, 13, 1, "tables after the last update");
 
   frame_gaps();
+  early_markers();
 endtask
 
 // =============================================================================
@@ -871,6 +872,124 @@ task automatic frame_gaps();
   gap_pulse(5, 4, 0, 1);
   gap_pulse(7, 1, 0, 1);
   compare_records(0, 47, 1, "records of the pulse with a gap and a lost frame");
+endtask
+
+// =============================================================================
+// Early frame markers against the output schedule
+// =============================================================================
+
+// Marker after a number of followers of the running frame. With seven the
+// frame is whole and the marker is an ordinary one.
+task automatic early_marker(int followers);
+  int guard;
+  wait_frame_slot_start();
+  if (followers >= 7) return;
+  early_followers = followers;
+  guard = 0;
+  while (early_followers >= 0) begin
+    @(negedge clk_adc);
+    if (++guard > 20) begin
+      fail("bench: early marker never driven");
+      return;
+    end
+  end
+endtask
+
+task automatic wait_relock(int locks, int expected);
+  int guard;
+  guard = 0;
+  while (lane_locks < locks + expected || !lanes_all_locked()) begin
+    @(negedge clk_dac);
+    if (++guard > 1000) break;
+  end
+endtask
+
+// One pulse of pure feedforward with a new drive in every frame. An early
+// marker drops its own frame, and the next marker realigns the schedule. The
+// lanes follow the model from the second round on, and a later gap between
+// frames realigns once more. Every word from the marker on is held to the
+// latency budget.
+task automatic early_marker_pulse(int followers, int gap);
+  int    status, realigns, locks, discarded;
+  longint compared;
+  bit    early;
+  string what;
+
+  early = followers < 7;
+  what = $sformatf("marker after %0d followers", followers);
+
+  clear_flags(32'h7F00);
+  start_pulse();
+  wait_model_point(1, 3, 1);
+  wait_lanes_locked($sformatf("%s: before the marker", what));
+  clear_flags(1 << STATUS_OUTPUT_MISSING);
+  realigns = realign_words;
+  locks = lane_locks;
+  discarded = model.discarded_words;
+  word_latency_max_ns = 0.0;
+  word_latency_count = 0;
+  word_latency_on = 1;
+
+  early_marker(followers);
+  wait_slots(2);
+  check(realign_words - realigns == early && model.discarded_words - discarded == 8 * early &&
+        model.frame_error == early,
+        $sformatf("bench: %s: %0d realign marks, %0d dropped words and frame error %0d in the model", what,
+                  realign_words - realigns, model.discarded_words - discarded, model.frame_error));
+
+  // The disturbed rounds
+  wait_relock(locks, CAVITIES * early);
+  repeat (32) @(posedge clk_dac);
+  read_status(status);
+  check(status[STATUS_FRAME_ERROR] == early,
+        $sformatf("%s: FRAME_ERROR %0d, expected %0d", what, status[STATUS_FRAME_ERROR], early));
+  check(status[STATUS_OUTPUT_MISSING] == early,
+        $sformatf("%s: OUTPUT_MISSING %0d after the marker, expected %0d", what, status[STATUS_OUTPUT_MISSING],
+                  early));
+  check(lane_locks - locks == CAVITIES * early,
+        $sformatf("%s: %0d lane locks, expected %0d", what, lane_locks - locks, CAVITIES * early));
+
+  // Nothing missed from the second round on
+  clear_flags(1 << STATUS_OUTPUT_MISSING);
+  compared = lane_compared;
+  wait_slots(100);
+  read_status(status);
+  check(!status[STATUS_OUTPUT_MISSING], $sformatf("%s: OUTPUT_MISSING from the second round after the marker", what));
+  check_lanes_locked($sformatf("%s: 100 frames after the marker", what));
+  check(lane_compared - compared >= 100 * 16 * CAVITIES,
+        $sformatf("%s: only %0d DAC samples compared in 100 frames", what, lane_compared - compared));
+
+  // A later realign by a gap between frames
+  locks = lane_locks;
+  idle_gap(gap, 0, 0, 0);
+  wait_relock(locks, CAVITIES);
+  wait_slots(4);
+  check(model.active && model.flattop, $sformatf("bench: %s: pulse ended before the later realign was checked", what));
+  check_lanes_locked($sformatf("%s: after a later gap of %0d", what, gap));
+  word_latency_on = 0;
+  check(word_latency_count >= 100 * CAVITIES,
+        $sformatf("%s: latency of only %0d words measured", what, word_latency_count));
+  note($sformatf("%s, then a gap of %0d: %0d words, latency up to %0.1f ns (budget %0.1f ns)", what, gap,
+                 word_latency_count, word_latency_max_ns, latency_budget_ns));
+  wait_pulse_end();
+endtask
+
+// Each count of followers, at clock phases moved before every pulse
+task automatic early_markers();
+  int followers[7] = '{3, 1, 7, 5, 2, 6, 4};
+  int adc_steps[7] = '{2300, 0, 6100, 1100, 8700, 4500, 3900};
+  int dac_steps[7] = '{1700, 3100, 0, 4400, 600, 2200, 3800};
+  int core_steps[7] = '{5100, 900, 2700, 0, 7300, 3300, 6500};
+  set_control(1, 0);
+  write_sequencer(1, 0, 16'h1000, 1, 1, 130);
+  for (int c = 0; c < CAVITIES; c++) write_cavity(c, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0);
+  // Points 0 to 47 keep the table values of the gap pulses
+  load_tables(48, 130);
+  for (int i = 0; i < 7; i++) begin
+    rephase(adc_steps[i], dac_steps[i], core_steps[i]);
+    early_marker_pulse(followers[i], 2 + i % 6);
+  end
+  compare_records(0, 130, 1, "records of the pulses with early markers");
 endtask
 
 // =============================================================================
@@ -1295,6 +1414,172 @@ task automatic update_meets_trigger();
   wait_slots(4);
 endtask
 
+// =============================================================================
+// STATUS read back to back through the end of pulses and updates
+// =============================================================================
+
+localparam int END_PULSE      = 0;
+localparam int END_PULSE_AUTO = 1;
+localparam int END_UPDATE     = 2;
+localparam int END_INPUT_LOSS = 3;
+localparam int END_CANCEL     = 4;
+
+int status_stream_misses = 0;
+int status_stream_ends = 0;
+
+// Reads of STATUS, each address phase in the data phase of the read before,
+// up to one read after the first that shows the stop bit
+task automatic status_stream(int stop_bit, int limit, output int values[$]);
+  bit done, error, more, stopped;
+  int rdata;
+  values = {};
+  stopped = 0;
+  ahb_align();
+  ahb_sel = 1;
+  ahb_addr = REG_STATUS;
+  ahb_trans = HTRANS_NONSEQ;
+  ahb_write = 0;
+  ahb_size = 3'd2;
+  @(posedge hclk);
+  while (!ahb_ready) @(posedge hclk);
+  forever begin
+    #1;
+    more = !stopped && values.size() + 1 < limit;
+    if (!more) ahb_idle();
+    ahb_data_phase(done, error, rdata);
+    if (!done || error) begin
+      fail("STATUS read of a back-to-back stream refused");
+      break;
+    end
+    host_accesses++;
+    values.push_back(rdata);
+    if (rdata[stop_bit]) stopped = 1;
+    if (!more) break;
+  end
+  #1;
+  ahb_idle();
+  ahb_done();
+endtask
+
+// Every read after the pulse or update was first seen shows it running or
+// its end flag
+function automatic void check_status_stream(int values[$], int kind, string what);
+  bit pulse_seen, update_seen, ended;
+  int end_bit;
+  pulse_seen = 0;
+  update_seen = 0;
+  ended = 0;
+  end_bit = kind == END_PULSE || kind == END_INPUT_LOSS ? STATUS_PULSE_DONE :
+            kind == END_CANCEL ? STATUS_INPUT_LOST : STATUS_UPDATE_DONE;
+  foreach (values[i]) begin
+    int    value;
+    string problem;
+    value = values[i];
+    problem = "";
+    if (value[STATUS_PULSE_ACTIVE]) pulse_seen = 1;
+    if (value[STATUS_UPDATE_BUSY] || (kind == END_PULSE_AUTO && value[STATUS_PULSE_DONE])) update_seen = 1;
+
+    if (kind == END_CANCEL) begin
+      if (pulse_seen && !value[STATUS_PULSE_ACTIVE] && !value[STATUS_INPUT_LOST])
+        problem = "pulse_active 0 without INPUT_LOST";
+      if (value[STATUS_PULSE_DONE]) problem = "PULSE_DONE for a pending pulse";
+    end else if (kind != END_UPDATE) begin
+      if (pulse_seen && !value[STATUS_PULSE_ACTIVE] && !value[STATUS_PULSE_DONE])
+        problem = "pulse_active 0 without PULSE_DONE";
+    end
+    if (kind == END_INPUT_LOSS && value[STATUS_PULSE_DONE] && !value[STATUS_INPUT_LOST])
+      problem = "PULSE_DONE without INPUT_LOST";
+    if (value[STATUS_UPDATE_BUSY] && kind != END_UPDATE && !(kind == END_PULSE_AUTO && value[STATUS_PULSE_DONE]))
+      problem = "update_busy 1 without PULSE_DONE";
+    if (update_seen && !value[STATUS_UPDATE_BUSY] && !value[STATUS_UPDATE_DONE])
+      problem = "update_busy 0 without UPDATE_DONE";
+    if (value[end_bit] && !ended && i > 0) status_stream_ends++;
+    if (value[end_bit]) ended = 1;
+
+    if (problem != "") begin
+      status_stream_misses++;
+      if (status_stream_misses <= 6)
+        fail($sformatf("%s: read %0d of %0d back to back: STATUS 0x%08h after 0x%08h, %s", what, i + 1,
+                       values.size(), value, i > 0 ? values[i - 1] : 0, problem));
+      else failures++;
+    end
+  end
+  check(ended, $sformatf("%s: no end seen in %0d reads of STATUS", what, values.size()));
+endfunction
+
+// Pulses of fill point 0 and flattop point 0, each held one frame, without
+// and with the automatic update, commanded updates, pulses ended by input
+// loss and pending pulses cancelled for lack of input. Before each end the
+// ADC clock moves 2.9 ns and the core clock 1.37 ns against hclk, and the
+// reads start up to eight hclk cycles late, so that they sample STATUS in
+// every core cycle round the end.
+task automatic status_at_ends();
+  int values[$];
+  int guard;
+  set_control(1, 0);
+  write_sequencer(1, 0, 16'h1000, 1, 0, 0);
+  status_stream_misses = 0;
+  status_stream_ends = 0;
+
+  for (int auto_update_enable = 0; auto_update_enable < 2; auto_update_enable++) begin
+    set_control(1, auto_update_enable);
+    for (int i = 0; i < 32; i++) begin
+      rephase(2900, 0, 1370);
+      clear_flags(32'h7F00);
+      start_pulse();
+      repeat (i % 9) @(posedge hclk);
+      status_stream(auto_update_enable ? STATUS_UPDATE_DONE : STATUS_PULSE_DONE, 100, values);
+      check_status_stream(values, auto_update_enable ? END_PULSE_AUTO : END_PULSE,
+                          $sformatf("pulse %0d with auto_update %0d", i, auto_update_enable));
+      if (auto_update_enable) model.finish_update();
+    end
+  end
+
+  set_control(1, 0);
+  for (int i = 0; i < 24; i++) begin
+    rephase(2900, 0, 1370);
+    clear_flags(32'h7F00);
+    reg_write(REG_CONTROL, 32'h5);
+    repeat (i % 9) @(posedge hclk);
+    status_stream(STATUS_UPDATE_DONE, 100, values);
+    check_status_stream(values, END_UPDATE, $sformatf("update %0d by start_update", i));
+    model.finish_update();
+  end
+
+  // Input loss in a flattop of eight frames
+  write_sequencer(1, 0, 16'h1000, 8, 0, 0);
+  for (int i = 0; i < 12; i++) begin
+    rephase(2900, 0, 1370);
+    clear_flags(32'h7F00);
+    start_pulse();
+    wait_model_point(1, 0, 2 + i % 4);
+    adc_stream_on = 0;
+    repeat (i % 9) @(posedge hclk);
+    status_stream(STATUS_PULSE_DONE, 100, values);
+    check_status_stream(values, END_INPUT_LOSS, $sformatf("pulse %0d ended by input loss", i));
+    adc_stream_on = 1;
+    wait_slots(2);
+  end
+
+  // Pending pulses without words. The ADC bus is silent, so the core clock
+  // moves alone, 1.37 ns against hclk each time.
+  adc_stream_on = 0;
+  wait_slots(2);
+  for (int i = 0; i < 12; i++) begin
+    core_pause_ps = 1370;
+    clear_flags(32'h7F00);
+    trigger_now(TRIGGER_PULSE);
+    repeat (i % 9) @(posedge hclk);
+    status_stream(STATUS_INPUT_LOST, 100, values);
+    check_status_stream(values, END_CANCEL, $sformatf("pending pulse %0d cancelled for lack of input", i));
+    for (guard = 0; model.pending && guard < 100; guard++) @(negedge clk_adc);
+  end
+  adc_stream_on = 1;
+  wait_slots(4);
+  check_status(1 << STATUS_OUTPUT_MISSING, "after the reads through the ends of pulses and updates");
+  note($sformatf("STATUS read back to back through %0d ends of pulses and updates", status_stream_ends));
+endtask
+
 task automatic test_host();
   int status;
   longint disturbance_i, disturbance_q;
@@ -1673,6 +1958,8 @@ task automatic test_host();
         $sformatf("UPDATE_CYCLES %0d after an update with %0d played points, expected %0d", update_cycles_last,
                   model.played_total, expected_update_cycles(model.played_total)));
   compare_tables(0, 31, 1, "tables after an update with nothing played");
+
+  status_at_ends();
 endtask
 
 // =============================================================================

@@ -179,8 +179,10 @@ package regulator_model_pkg;
     int  capture_cavity;
     bit  realign_next;
     bit  frame_dropped;
+    bit  frame_discarded;
     int  marker_distance;
     int  dropped_words;
+    int  discarded_words;
     int  frame_errors;
 
     // Update log for snapshot lookup, keyed by frame tag and cavity
@@ -285,6 +287,7 @@ package regulator_model_pkg;
       capture_cavity = 0;
       realign_next = 1;
       frame_dropped = 0;
+      frame_discarded = 0;
       marker_distance = 0;
     endfunction
 
@@ -303,16 +306,25 @@ package regulator_model_pkg;
         return 0;
       end
       if (frame_marker) begin
+        // An early marker's frame is counted but dropped whole, and the next
+        // marker after its cavity 7 realigns the schedule
         if (capture_synced && capture_cavity != 7) begin
           frame_error = 1;
           frame_errors++;
           realign_next = 1;
+          marker_distance = 0;
+          frame_dropped = 0;
+          frame_discarded = 1;
+          capture_cavity = 0;
+          discarded_words++;
+          return 0;
         end
 
         // Frames moved against the output schedule by a gap
         if (marker_distance % 8 != 0) realign_next = 1;
         marker_distance = 0;
         frame_dropped = 0;
+        frame_discarded = 0;
         capture_synced = 1;
         capture_cavity = 0;
         cavity = 0;
@@ -330,6 +342,10 @@ package regulator_model_pkg;
       end
       capture_cavity++;
       cavity = capture_cavity;
+      if (frame_discarded) begin
+        discarded_words++;
+        return 0;
+      end
 
       // The rest of a frame after a gap inside it is counted and dropped
       if (frame_dropped) begin
