@@ -753,27 +753,23 @@ module ff_sequencer (
     assign update_start  = start_request | (drain_done & normal_end & auto_update);
 
     reg pulse_start_q;
-    reg pulse_done_q;
-    reg input_lost_q;
     reg trigger_error_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pulse_start_q   <= 1'b0;
-            pulse_done_q    <= 1'b0;
-            input_lost_q    <= 1'b0;
             trigger_error_q <= 1'b0;
         end else begin
             pulse_start_q   <= apply_start;
-            pulse_done_q    <= drain_done;
-            input_lost_q    <= (drain_done & ~normal_end) | wait_expired;
             trigger_error_q <= (trig_pulse & run_enable & ~idle) | (trig_segment & ~segment_accept) | (start_update & ~start_request);
         end
     end
 
+    // The end events are not registered, so that the register file sets
+    // PULSE_DONE and INPUT_LOST on the edge on which pulse_active falls.
     assign pulse_start   = pulse_start_q;
-    assign pulse_done    = pulse_done_q;
-    assign input_lost    = input_lost_q;
+    assign pulse_done    = drain_done;
+    assign input_lost    = (drain_done & ~normal_end) | wait_expired;
     assign trigger_error = trigger_error_q;
     assign pulse_active  = mode != MODE_IDLE;
     assign pulse_active_next = mode_next != MODE_IDLE;

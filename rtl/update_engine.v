@@ -35,7 +35,7 @@ module update_engine (
 
     // status
     output reg          busy,
-    output reg          done,
+    output wire         done,
     output wire [15:0]  cycles
 );
 
@@ -337,17 +337,16 @@ module update_engine (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
-            done <= 1'b0;
-        end else begin
-            done <= 1'b0;
-            if (start & ~busy) begin
-                busy <= 1'b1;
-            end else if (finish) begin
-                busy <= 1'b0;
-                done <= 1'b1;
-            end
+        end else if (start & ~busy) begin
+            busy <= 1'b1;
+        end else if (finish) begin
+            busy <= 1'b0;
         end
     end
+
+    // The end is given in the cycle before busy falls, so that the register
+    // file sets UPDATE_DONE on the same edge.
+    assign done = finish;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
