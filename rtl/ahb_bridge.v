@@ -36,6 +36,7 @@ module ahb_bridge (
     localparam [2:0] STATE_ACKED     = 3'd3;
     localparam [2:0] STATE_SETTLE    = 3'd4;
     localparam [2:0] STATE_ERROR     = 3'd5;
+    localparam [2:0] STATE_LATE      = 3'd6;
 
     localparam [1:0] TRANS_NONSEQ    = 2'b10;
     localparam [1:0] TRANS_SEQ       = 2'b11;
@@ -157,9 +158,11 @@ module ahb_bridge (
                     end
                 end
                 // A core reset clears the read data in the register file at
-                // once, but is seen here two cycles later. The answer taken
-                // in WAIT is therefore given only after two more cycles, so
-                // that data cleared before it was taken ends with ERROR.
+                // once, but is seen here two cycles later, or three when the
+                // first flop of its synchronizer settles late. The answer
+                // taken in WAIT is therefore given only after three more
+                // cycles, so that data cleared before it was taken ends with
+                // ERROR.
                 STATE_ACKED: begin
                     if (core_clearing) begin
                         state <= STATE_ERROR;
@@ -170,6 +173,14 @@ module ahb_bridge (
                 end
                 STATE_SETTLE: begin
                     if (core_clearing || core_error) begin
+                        state <= STATE_ERROR;
+                        resp  <= 1'b1;
+                    end else begin
+                        state <= STATE_LATE;
+                    end
+                end
+                STATE_LATE: begin
+                    if (core_clearing) begin
                         state <= STATE_ERROR;
                         resp  <= 1'b1;
                     end else begin
