@@ -134,3 +134,32 @@ sram-access: sim-tools-present
 	@grep -q '^BENCH PASS' $(SRAM_ACCESS_DIR)/run.log && grep -q '^SRAM window' $(SRAM_ACCESS_DIR)/run.log || \
 		{ tail -20 $(SRAM_ACCESS_DIR)/run.log; echo "workload with SRAM counts failed"; exit 1; }
 	@grep '^SRAM' $(SRAM_ACCESS_DIR)/run.log
+# -----------------------------------------------------------------------------
+# Host bridge against a core reset
+# -----------------------------------------------------------------------------
+
+# The bench runs at the clk_core period of each speed grade in picoseconds.
+# The synchronizer model takes the place of rtl/sync_bit.v, so that a clear
+# request can reach hclk one cycle late.
+BRIDGE_GRADES      := 120 135
+BRIDGE_PERIODS_120 := -G CORE_PERIOD=8333
+BRIDGE_PERIODS_135 := -G CORE_PERIOD=7407
+BRIDGE_UNITS       := rtl/clear_handshake.v rtl/reset_sync.v tests/bridge/sync_bit_late.v
+BRIDGE_BENCH       := tests/bridge/bridge_tb.sv
+
+.PHONY: bridge-check $(addprefix bridge-check-,$(BRIDGE_GRADES)) bridge-check-fails
+
+bridge-check: $(addprefix bridge-check-,$(BRIDGE_GRADES))
+
+$(addprefix bridge-check-,$(BRIDGE_GRADES)): bridge-check-%: sim-tools-present
+	$(call sim_run,$(SIM_DIR)/bridge_$*,bridge_tb,$(BRIDGE_PERIODS_$*) rtl/ahb_bridge.v $(BRIDGE_UNITS) $(BRIDGE_BENCH))
+	@grep -E '^(Core period|Data phase|[0-9]+ steps)' $(SIM_DIR)/bridge_$*/bench.txt || true
+	$(call sim_expect_pass,$(SIM_DIR)/bridge_$*,bridge check of the $* MHz grade)
+
+bridge-check-fails: sim-tools-present
+	rm -rf $(SIM_DIR)/bridge-variant
+	mkdir -p $(SIM_DIR)/bridge-variant/rtl
+	cp rtl/ahb_bridge.v $(SIM_DIR)/bridge-variant/rtl/
+	patch -s -p1 -d $(SIM_DIR)/bridge-variant < tests/bridge/bridge_two_settle_cycles.patch
+	$(call sim_run,$(SIM_DIR)/bridge-fails,bridge_tb,$(BRIDGE_PERIODS_120) $(SIM_DIR)/bridge-variant/rtl/ahb_bridge.v $(BRIDGE_UNITS) $(BRIDGE_BENCH))
+	$(call sim_expect_caught,$(SIM_DIR)/bridge-fails,answer after two settle cycles)
