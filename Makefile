@@ -61,6 +61,7 @@ help:
 	@echo "make fill-timing  metal fill in the sign-off extraction and its cost in slack"
 	@echo "make occ-sim   capture pulses of each OCC"
 	@echo "make xcheck    four-state check of the control outputs after reset"
+	@echo "make bridge-check  host bridge against a core reset, late clear request"
 	@echo "make scan-sim  shift through every scan chain of the routed netlist"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC views for the top"
 	@echo "make handoff-views  copy the LEF and Liberty views just built into views/"
@@ -118,7 +119,7 @@ function:
 # and mutants run on the 120 MHz grade's configuration only, since they judge
 # the RTL and the bench, which the grades share; make signoff runs them for
 # both.
-ci: function-grades occ-sim occ-sim-fails xcheck xcheck-fails place equiv early check-floorplan
+ci: function-grades occ-sim occ-sim-fails xcheck xcheck-fails bridge-check bridge-check-fails place equiv early check-floorplan
 	@cat $(BUILD)/stage_times.txt 2>/dev/null || true
 
 # -----------------------------------------------------------------------------
@@ -148,7 +149,7 @@ SIGNOFF_THREADS ?= 7
 # threads and log; each writes its own rows of runs/signoff.csv at its end.
 GRADE_TARGETS := handoff handoff-fails scan-enable-check scan-enable-check-fails
 
-signoff: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails check-floorplan
+signoff: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails bridge-check bridge-check-fails check-floorplan
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory $(GRADE_TARGETS) SPEED_GRADE=$(grade) &&) true
 	$(MAKE) --no-print-directory scan-sim scan-sim-fails
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final SPEED_GRADE=$(grade) &&) true
