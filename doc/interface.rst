@@ -347,8 +347,8 @@ addresses are served. ``ahb_wdata`` is taken in the data phase.
 
 The data phase of a served transfer has wait states (``ahb_readyout`` low,
 ``ahb_resp`` 0) while the request crosses into ``clk_core`` and back. Their
-number is not fixed. A register access takes about 10 ``hclk`` cycles (200 ns)
-on average, and a transfer that reaches the core completes within 32 ``hclk``
+number is not fixed. A register access, address phase included, takes about
+11 ``hclk`` cycles (220 ns) on average, and a transfer that reaches the core completes within 32 ``hclk``
 cycles while ``clk_core`` runs.
 An OKAY ends with one cycle of ``ahb_readyout`` high and
 ``ahb_resp`` 0, in which ``ahb_rdata`` holds the read data. An ERROR ends with
@@ -872,8 +872,11 @@ resumes.
        handshake ends, then served.
      - From the first cycle.
    * - ``rst_core_n``
-     - Every transfer gets ERROR, and one open at the assertion ends with
-       ERROR and is not repeated. ``irq`` is 0. ADC words are dropped.
+     - Every transfer gets ERROR. One open at the assertion ends with ERROR
+       and is not repeated, unless the assertion falls in the last four
+       ``hclk`` cycles of its data phase, after its answer was taken. It
+       then ends OKAY, and a read returns the value read before the reset.
+       ``irq`` is 0. ADC words are dropped.
        ``dac_data`` becomes 0 within 4 DAC cycles. Triggers are ignored.
      - The core's own synchronizer holds it in reset for two more cycles,
        and transfers get ERROR.

@@ -207,6 +207,19 @@ scanned either and work in test mode as in function. A low reset pin clears
 its domain at once, and the release takes effect on the second shift or
 capture clock.
 
+The fall of ``scan_en`` must reach the scan enable pin (``SCE``) of every scan
+flop and clock gate before the launch pulse. The OCC takes the fall into its
+first synchronizer flop on one functional edge and into the second on the
+next, opens the window on the third and passes the fourth as the launch. The
+fall is therefore bounded from the pin, without clock latency, to three
+functional periods less the pin's setup in ``clk_core`` and ``clk_dac``
+(24.999 ns and 15.909 ns at 120 MHz, 22.221 ns and 14.139 ns at 135 MHz).
+The ``clk_adc`` and ``hclk`` flops capture on the tester's ``scan_clk`` and get
+half the scan period (20 ns), as the other tester inputs do. The bound holds
+only while the wire to the first synchronizer flop plus the earliest clock at
+a scan enable pin's register is not less than that flop's clock arrival, and
+the check confirms this on the layout (``make scan-enable-check``).
+
 3 Units and number formats
 ==========================
 
@@ -721,11 +734,12 @@ reads only ``clk_core`` registers (section 11.2). A request that the core
 issued just before it saw ``hresetn`` can still run for up to 58 ns, so
 ``hresetn`` must stay low for at least three ``hclk`` cycles before the next
 address phase replaces the write data. A core reset clears the register file's read data at once,
-but the slave sees it two ``hclk`` cycles later. The slave therefore holds an
-answer that it has taken until a core reset would have reached it, so that an
-access whose read data was cleared ends with ERROR. This costs one wait state
-per access, and the data phase of a register access lasts about 10 ``hclk``
-cycles (200 ns) on average. After ``hresetn`` alone, a transfer in the first
+but the slave sees it two ``hclk`` cycles later, or three when the first flop
+of the synchronizer settles late. The slave therefore holds an answer that it
+has taken for three cycles, until a core reset would have reached it, so that
+an access whose read data was cleared ends with ERROR. This costs two wait
+states per access, and the data phase of a register access lasts about 10
+``hclk`` cycles (200 ns) on average. After ``hresetn`` alone, a transfer in the first
 cycle is held with wait states until the handshake completes and is then
 served.
 
