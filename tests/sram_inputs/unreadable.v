@@ -1,0 +1,12 @@
+// -----------------------------------------------------------------------------
+// unreadable.v
+// Netlist cut off inside a cell instance
+// -----------------------------------------------------------------------------
+
+module sram_case (clk, rst_n, d, q);
+  input clk;
+  input rst_n;
+  input d;
+  output q;
+
+  sg13g2_dfrbpq_1 q_reg (.CLK(clk), .D(d), .RESET_B(rst_n),
