@@ -213,7 +213,8 @@ module ff_sequencer (
 
     assign read_needed = ~read_valid | (target_point != read_address);
 
-    always @(posedge clk or negedge rst_n) begin
+    // Synchronous reset, because these drive the SRAM pins through logic only
+    always @(posedge clk) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
         end else if (update_busy | host_busy) begin
@@ -223,7 +224,7 @@ module ff_sequencer (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             read_address <= 9'd0;
         end else if (change_ready) begin
@@ -335,16 +336,15 @@ module ff_sequencer (
 
     // The silence count restarts at every cavity-0 word, and in the first
     // cycle of a pending pulse, so that a pulse waits for up to 64 cycles
-    // after its trigger event as a running one does after its last tick.
-    always @(posedge clk or negedge rst_n) begin
+    // after its trigger event as a running one does after its last tick. Mode,
+    // point and segment request drive the SRAM pins through logic only, so
+    // their reset is synchronous.
+    always @(posedge clk) begin
         if (!rst_n) begin
             mode            <= MODE_IDLE;
             point           <= 9'd0;
             frame_count     <= 6'd0;
             segment_pending <= 1'b0;
-            ramp            <= 17'd0;
-            loss_count      <= 6'd0;
-            normal_end      <= 1'b0;
         end else begin
             mode <= mode_next;
 
@@ -355,18 +355,26 @@ module ff_sequencer (
                 frame_count <= frame_count + 6'd1;
             end
 
+            if (mode_next != MODE_FILL) begin
+                segment_pending <= 1'b0;
+            end else if (trig_segment) begin
+                segment_pending <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ramp       <= 17'd0;
+            loss_count <= 6'd0;
+            normal_end <= 1'b0;
+        end else begin
             if (apply_start) begin
                 ramp <= 17'd0;
             end else if (apply_flattop) begin
                 ramp <= 17'h10000;
             end else if (apply_next & (mode == MODE_FILL)) begin
                 ramp <= ramp + {1'b0, fill_rate} - ramp_high - {16'd0, ramp_low};
-            end
-
-            if (mode_next != MODE_FILL) begin
-                segment_pending <= 1'b0;
-            end else if (trig_segment) begin
-                segment_pending <= 1'b1;
             end
 
             if (~(running | pending) | tick_q | (pending & ~was_pending)) begin
@@ -416,24 +424,29 @@ module ff_sequencer (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             played_fill          <= 1'b0;
-            played_fill_last     <= 9'd0;
             played_flattop       <= 1'b0;
             played_flattop_first <= 9'd0;
-            played_flattop_last  <= 9'd0;
         end else if (apply_start) begin
             played_fill          <= 1'b1;
-            played_fill_last     <= 9'd0;
             played_flattop       <= 1'b0;
             played_flattop_first <= 9'd0;
-            played_flattop_last  <= 9'd0;
         end else if (apply_flattop) begin
             played_flattop       <= 1'b1;
             played_flattop_first <= change_point_q;
-            played_flattop_last  <= change_point_q;
+        end
+    end
+
+    // Synchronous reset, because these drive the SRAM pins through logic only
+    always @(posedge clk) begin
+        if (!rst_n | apply_start) begin
+            played_fill_last    <= 9'd0;
+            played_flattop_last <= 9'd0;
+        end else if (apply_flattop) begin
+            played_flattop_last <= change_point_q;
         end else if (apply_next & (mode == MODE_FILL)) begin
-            played_fill_last     <= change_point_q;
+            played_fill_last    <= change_point_q;
         end else if (apply_next) begin
-            played_flattop_last  <= change_point_q;
+            played_flattop_last <= change_point_q;
         end
     end
 
@@ -709,7 +722,8 @@ module ff_sequencer (
     reg signed [24:0] product_i;
     reg signed [24:0] product_q;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Synchronous reset, because these drive the SRAM pins through logic only
+    always @(posedge clk) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
         end else begin
@@ -717,7 +731,7 @@ module ff_sequencer (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             product_cavity <= 3'd0;
             product_point  <= 9'd0;

@@ -89,20 +89,28 @@ module memory_arbiter (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            host_active    <= 1'b0;
-            host_step      <= 2'd0;
             host_mem_done  <= 1'b0;
             host_mem_error <= 1'b0;
         end else begin
             host_mem_done  <= host_finish | (host_mem_req & ~host_active & host_refused);
             host_mem_error <= host_mem_req & ~host_active & host_refused;
-            if (host_accept) begin
-                host_active <= 1'b1;
-                host_step   <= 2'd0;
-            end else if (host_active) begin
-                host_active <= ~host_finish;
-                host_step   <= host_step + 2'd1;
-            end
+        end
+    end
+
+    // Every register that reaches an SRAM pin through logic only has a
+    // synchronous reset, so that a core reset changes the pins only at a
+    // clock edge. An access issued in the cycle in which the reset falls
+    // is still made whole at the next edge.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            host_active <= 1'b0;
+            host_step   <= 2'd0;
+        end else if (host_accept) begin
+            host_active <= 1'b1;
+            host_step   <= 2'd0;
+        end else if (host_active) begin
+            host_active <= ~host_finish;
+            host_step   <= host_step + 2'd1;
         end
     end
 
@@ -215,7 +223,6 @@ module memory_arbiter (
         if (!rst_n) begin
             table_tag_valid    <= 1'b0;
             table_tag_cavity   <= 3'd0;
-            table_data_cavity  <= 3'd0;
             record_tag_valid   <= 1'b0;
             record_tag_cavity  <= 3'd0;
             record_data_cavity <= 3'd0;
@@ -228,12 +235,18 @@ module memory_arbiter (
             if (record_read_issue) begin
                 record_tag_cavity <= record_read_cavity;
             end
-            if (table_tag_valid) begin
-                table_data_cavity <= table_tag_cavity;
-            end
             if (record_tag_valid) begin
                 record_data_cavity <= record_tag_cavity;
             end
+        end
+    end
+
+    // The table half feeds the update engine's write data
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            table_data_cavity <= 3'd0;
+        end else if (table_tag_valid) begin
+            table_data_cavity <= table_tag_cavity;
         end
     end
 

@@ -258,7 +258,10 @@ module register_file #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // The hold counts and the fill and flattop bounds steer the sequencer's
+    // table reads, so their reset is synchronous, like that of every register
+    // that reaches an SRAM pin through logic only.
+    always @(posedge clk) begin
         if (!rst_n) begin
             fill_hold <= 6'd0;
         end else if (write_fill_hold) begin
@@ -266,7 +269,7 @@ module register_file #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             fill_last <= 9'd0;
         end else if (write_fill_last) begin
@@ -282,7 +285,7 @@ module register_file #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             flattop_hold <= 6'd0;
         end else if (write_flattop_hold) begin
@@ -290,7 +293,7 @@ module register_file #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             flattop_start <= 9'd0;
         end else if (write_flattop_start) begin

@@ -68,16 +68,29 @@ module table_memory (
     // no cell between: the load condition is the enable of the capture
     // registers' clock gates, which comes from a flip-flop. The half that a
     // reader wants is selected after the register.
+    //
+    // The update engine writes a sum of the captured word back, so the
+    // capture registers reach the SRAM inputs and must not be cleared by the
+    // reset pin. They have no reset, because a synchronous clear would put a
+    // gate on the read path. A flag with a synchronous reset makes the word
+    // read 0 from the reset to the first capture.
     reg [63:0] capture_word;
+    reg        captured;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            capture_word <= 64'd0;
-        end else if (capture) begin
+    always @(posedge clk) begin
+        if (capture) begin
             capture_word <= macro_dout;
         end
     end
 
-    assign read_data = capture_word;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            captured <= 1'b0;
+        end else if (capture) begin
+            captured <= 1'b1;
+        end
+    end
+
+    assign read_data = capture_word & {64{captured}};
 
 endmodule

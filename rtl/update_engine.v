@@ -71,7 +71,10 @@ module update_engine (
     assign start_point    = played_fill ? 9'd0 : played_flattop_first;
     assign next_in_cavity = ~segment & played_flattop;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Every register that reaches an SRAM pin through logic only has a
+    // synchronous reset, so that a core reset changes the pins only at a
+    // clock edge.
+    always @(posedge clk) begin
         if (!rst_n) begin
             issuing <= 1'b0;
             cavity  <= 3'd0;
@@ -152,7 +155,6 @@ module update_engine (
             tag3_first   <= 1'b0;
             tag4_valid   <= 1'b0;
             tag4_first   <= 1'b0;
-            last_pipe    <= 5'd0;
         end else if (pipe_load) begin
             tag1_valid   <= issuing;
             tag1_zero    <= error_zero;
@@ -168,7 +170,14 @@ module update_engine (
             tag3_first   <= tag2_first;
             tag4_valid   <= tag3_valid;
             tag4_first   <= tag3_first;
-            last_pipe    <= {last_pipe[4:1], issuing & step_last};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            last_pipe <= 5'd0;
+        end else if (pipe_load) begin
+            last_pipe <= {last_pipe[4:1], issuing & step_last};
         end
     end
 
@@ -269,7 +278,7 @@ module update_engine (
     assign wide_bcd   = {{3{term_bcd[32]}}, term_bcd};
     assign wide_adc   = {{3{term_adc[32]}}, term_adc};
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             acc_i <= 36'sd0;
             acc_q <= 36'sd0;
@@ -291,7 +300,7 @@ module update_engine (
     reg [2:0] write_cavity;
     reg [8:0] write_point;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             write_cavity <= 3'd0;
             write_point  <= 9'd0;
@@ -334,7 +343,7 @@ module update_engine (
     assign finish       = busy & ~issuing & ~in_flight;
     assign count_enable = (start & ~busy) | (busy & (cycle_count != 16'hFFFF));
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             busy <= 1'b0;
         end else if (start & ~busy) begin
