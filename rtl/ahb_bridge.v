@@ -328,7 +328,9 @@ module ahb_bridge (
     // The request's address and write flag are copied into the core clock
     // when it is issued, so that the register file's write enables read only
     // core registers and become clock gates. They stay until the next issue.
-    always @(posedge clk or negedge rst_n) begin
+    // They reach the SRAM pins through logic only, so their reset is
+    // synchronous.
+    always @(posedge clk) begin
         if (!rst_n) begin
             request_address <= 16'd0;
             request_write   <= 1'b0;
