@@ -62,6 +62,7 @@ help:
 	@echo "make occ-sim   capture pulses of each OCC"
 	@echo "make xcheck    four-state check of the control outputs after reset"
 	@echo "make bridge-check  host bridge against a core reset, late clear request"
+	@echo "make sram-inputs  no SRAM input reached from an asynchronous clear without a register"
 	@echo "make scan-sim  shift through every scan chain of the routed netlist"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC views for the top"
 	@echo "make handoff-views  copy the LEF and Liberty views just built into views/"
@@ -119,7 +120,7 @@ function:
 # and mutants run on the 120 MHz grade's configuration only, since they judge
 # the RTL and the bench, which the grades share; make signoff runs them for
 # both.
-ci: function-grades occ-sim occ-sim-fails xcheck xcheck-fails bridge-check bridge-check-fails place equiv early check-floorplan
+ci: function-grades occ-sim occ-sim-fails xcheck xcheck-fails bridge-check bridge-check-fails sram-inputs sram-inputs-fails place equiv early check-floorplan
 	@cat $(BUILD)/stage_times.txt 2>/dev/null || true
 
 # -----------------------------------------------------------------------------
@@ -149,7 +150,7 @@ SIGNOFF_THREADS ?= 7
 # threads and log; each writes its own rows of runs/signoff.csv at its end.
 GRADE_TARGETS := handoff handoff-fails scan-enable-check scan-enable-check-fails
 
-signoff: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails bridge-check bridge-check-fails check-floorplan
+signoff: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails bridge-check bridge-check-fails sram-inputs sram-inputs-fails check-floorplan
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory $(GRADE_TARGETS) SPEED_GRADE=$(grade) &&) true
 	$(MAKE) --no-print-directory scan-sim scan-sim-fails
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final SPEED_GRADE=$(grade) &&) true
@@ -162,6 +163,42 @@ signoff: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails bridg
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN).log || status=1; \
 	grep -q '^SIGNOFF PASS' $(BUILD)/signoff/$(DESIGN)_135.log || status=1; \
 	exit $$status
+
+# -----------------------------------------------------------------------------
+# SRAM inputs at a core reset
+# -----------------------------------------------------------------------------
+
+# Every SRAM input must come through logic only from registers without an
+# asynchronous clear or set, so that a core reset moves no macro pin between
+# clock edges. The check reads the synthesized netlist and the Liberty files
+# of synthesis.
+SRAM_INPUTS_DIR   := $(BUILD)/sram_inputs
+SRAM_INPUT_CHECK  := $(PYTHON) scripts/sram_input_check.py $(addprefix --liberty ,$(SYNTH_LIBERTY))
+
+.PHONY: sram-inputs sram-inputs-fails
+
+sram-inputs: synth
+	@mkdir -p $(SRAM_INPUTS_DIR)
+	$(SRAM_INPUT_CHECK) --top $(DESIGN) --netlist $(SYNTH_NETLIST) > $(SRAM_INPUTS_DIR)/check.txt 2>&1 \
+		|| { cat $(SRAM_INPUTS_DIR)/check.txt; exit 1; }
+	@cat $(SRAM_INPUTS_DIR)/check.txt
+
+# A flop with its reset pin on a net before an address pin, a netlist without
+# a macro and a cut-off netlist are refused
+sram-inputs-fails:
+	@mkdir -p $(SRAM_INPUTS_DIR)
+	@for case in async_clear:'address_q_reg[0] (sg13g2_dfrbpq_1) RESET_B on rst_n drives u_sram/A_ADDR[0]' \
+	             no_macro:'no SRAM macro in the netlist' \
+	             unreadable:'the netlist ends early'; do \
+		status=0; $(SRAM_INPUT_CHECK) --top sram_case --netlist tests/sram_inputs/$${case%%:*}.v \
+			> $(SRAM_INPUTS_DIR)/$${case%%:*}.txt 2>&1 || status=$$?; \
+		if [ $$status = 1 ] && grep -qF "$${case#*:}" $(SRAM_INPUTS_DIR)/$${case%%:*}.txt; then \
+			echo "refused as it should be: $$(grep -F "$${case#*:}" $(SRAM_INPUTS_DIR)/$${case%%:*}.txt | head -1)"; \
+		else \
+			cat $(SRAM_INPUTS_DIR)/$${case%%:*}.txt; \
+			echo "sram_input_check did not refuse tests/sram_inputs/$${case%%:*}.v (exit $$status)"; exit 1; \
+		fi; \
+	done
 
 # -----------------------------------------------------------------------------
 # Scan enable in capture
