@@ -17,7 +17,8 @@ that were found after the reviews. DR-27 to DR-31 come from the review of the
 plan for release 2.0 (power recovery), and DR-32 to DR-37 from the review of
 the design of its power changes, made before their RTL by a reviewer who had
 no part in it, with the requirements and the plan. DR-38 to DR-43 come from
-the review of the plan for release 3.0 (the 135 MHz speed grade).
+the review of the plan for release 3.0 (the 135 MHz speed grade). DR-44 to
+DR-48 are defects of release 3.0, each mended at its cause in release 3.1.
 
 2 Findings
 ==========
@@ -483,6 +484,68 @@ synthesis margin and the placement of record).
      - The specification gives the range of ``D`` in nanoseconds for each
        grade (section 12.2); the register field is unchanged.
      - None beyond the document
+
+   * - DR-44
+     - Early marker phases the schedule late
+     - The word of an early marker waits in the engine for the cavity of the
+       frame it cuts short and reaches the output FIFO head after the frame
+       phase. The schedule starts from it, the later words arrive more than 5
+       slots early, and lanes drop drive words until a later realign (598 of
+       3,200 lane windows at 120 MHz), with later latencies up to 180.9 ns.
+     - high
+     - The capture drops the early marker's own frame, and the next marker
+       that is not early carries the realign mark, so no word waits in the
+       engine and every marked word reaches the head at its frame phase.
+     - ``frames``
+
+   * - DR-45
+     - SRAM inputs move at a core reset
+     - Registers cleared asynchronously by ``rst_core_n`` drive the macros'
+       enables, addresses, masks and data through logic, so the reset can move
+       a macro input inside its setup or hold window around ``A_CLK`` and
+       write a word that no request addressed.
+     - high
+     - Every register that reaches a macro input through logic only takes a
+       synchronous reset from the core's synchronized reset, so each macro
+       input changes only at ``clk_core`` edges and is timed against
+       ``A_CLK``.
+     - ``make sram-inputs`` and ``sram-inputs-fails`` on the synthesized
+       netlist
+
+   * - DR-46
+     - Read cleared by a core reset ends OKAY
+     - A core reset just before the ``hclk`` edge that takes a read answer
+       clears the read data at once, while its clear request can reach
+       ``hclk`` one cycle late, so the read passes both settle cycles and
+       ends OKAY with 0 or mixed bits.
+     - high
+     - The answer is given after three settle cycles, each of which turns a
+       clear request into ERROR, at one more wait state per access.
+     - ``make bridge-check`` and ``bridge-check-fails``, ``reset_edges``
+
+   * - DR-47
+     - Status shows an end before its flag
+     - ``pulse_active`` and ``update_busy`` fall one core cycle before
+       ``PULSE_DONE``, ``INPUT_LOST`` or ``UPDATE_DONE`` is set, so a host
+       that reads ``STATUS`` once in that cycle takes a finished pulse for
+       one cancelled without a flag.
+     - medium
+     - Each flag is set on the edge on which its status bit falls.
+     - ``host``
+
+   * - DR-48
+     - Scan enable untimed in capture
+     - Every mode holds the root of the scan enable tree constant, so no
+       check times the fall of ``scan_en`` at the scan enable pins against
+       the OCC launch, three functional periods after its first sampling
+       edge (15.9 ns in ``clk_dac`` at 120 MHz).
+     - low
+     - A capture variant with ``scan_en`` free bounds the fall to three
+       functional periods less setup in ``clk_core`` and ``clk_dac``, and to
+       half the scan period in the ``scan_clk`` domains (Field Regulator
+       Specification, section 2.2).
+     - ``make scan-enable-check`` and ``scan-enable-check-fails`` at both
+       grades
 
 3 Architecture changes
 ======================
