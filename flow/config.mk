@@ -81,12 +81,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(DESIGN_DIR)/cts_repair.tcl
 
 # The SRAM read capture groups take a clock lateness chosen in the same hook
-# (capture_lateness.tcl): read paths are brought to 0.35 ns of setup slack
-# under the estimate, the paths that the capture registers launch keep
-# 0.35 ns, and no group is clocked more than 0.3 ns later, so that the
-# domain's skew stays within its limit. The cells are tried in this order.
-export CAPTURE_READ_TARGET    = 0.35
-export CAPTURE_LAUNCH_MARGIN  = 0.35
+# (capture_lateness.tcl): read paths are brought to 0.5 ns of setup slack
+# under the estimate, since they lost up to 0.26 ns from this step to the
+# extracted routed timing in R18d, and no group is clocked more than 0.3 ns
+# later, so that the domain's skew stays within its limit. The cells are
+# tried in this order.
+# The paths that a table group launches cross the SRAM rows into the update
+# engine and the SRAM data pins, where the estimate detours round closed
+# layers: the worst read -0.503 ns at this step and +0.787 ns once routed and
+# extracted (R18a), so their margin here is -0.7 ns, which still keeps
+# 0.49 ns after the largest lateness.
+export CAPTURE_READ_TARGET    = 0.50
+export CAPTURE_LAUNCH_MARGIN  = -0.70
 export CAPTURE_LATENESS_MAX   = 0.30
 export CAPTURE_LATENESS_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export LAYOUT_SDC_FILE     = $(SDC_FILE)
