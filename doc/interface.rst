@@ -695,7 +695,7 @@ gives 1 from release 1.2 on.
 Locked registers and the memory windows are refused with ERROR from the cycle
 in which a pulse becomes pending until its end or its cancel, and until the end
 of the automatic update that follows it. A pulse ends when ``PULSE_DONE`` is
-set, a few cycles after its last frame tick, once its last records are written.
+set within 16 core cycles of its last frame tick, once its last records are written.
 ``pulse_active`` stays 1 until then, and an automatic update sets
 ``update_busy`` in the same cycle, so the lock has no gap. A host write and a
 trigger or update start that reach the core in the same cycle are taken in
@@ -816,7 +816,10 @@ cavity arrives, ``snapshot_valid`` stays 0.
 5.4 Status flags
 ----------------
 
-A flag is set by its event and cleared by writing 1 to it. When an event and
+A flag is set by its event and cleared by writing 1 to it. ``PULSE_DONE``,
+``INPUT_LOST`` and ``UPDATE_DONE`` are set on the ``clk_core`` edge on which
+``pulse_active`` or ``update_busy`` falls, so every ``STATUS`` read shows a
+pulse or update either running or flagged. When an event and
 a clear of its flag meet in the same cycle, the event wins and the flag stays
 set. A core reset clears every flag. ``FRAME_ERROR`` and ``OUTPUT_MISSING``
 come from other domains. ``FRAME_ERROR`` is set within 2 ``clk_adc`` cycles
@@ -876,7 +879,9 @@ resumes.
        and is not repeated, unless the assertion falls in the last four
        ``hclk`` cycles of its data phase, after its answer was taken. It
        then ends OKAY, and a read returns the value read before the reset.
-       ``irq`` is 0. ADC words are dropped.
+       A memory write issued in the cycle in which ``rst_core_n`` falls is
+       completed although its transfer ends with ERROR, and each word is
+       written whole or not at all. ``irq`` is 0. ADC words are dropped.
        ``dac_data`` becomes 0 within 4 DAC cycles. Triggers are ignored.
      - The core's own synchronizer holds it in reset for two more cycles,
        and transfers get ERROR.
@@ -906,5 +911,6 @@ resumes.
        later, and each lane's output first changes 2 DAC cycles after its
        slot.
 
-The memories keep their contents through all resets. In test mode the
+The memories keep their contents through all resets, and every SRAM input
+changes only at ``clk_core`` edges, whatever the timing of a reset. In test mode the
 reset synchronizers work as in function, on the shift and capture clocks.

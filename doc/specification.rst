@@ -763,7 +763,13 @@ is given in the Field Regulator Interface, section 6.
      - Other domains
    * - ``rst_core_n``
      - Registers return to their reset values, pulse and update end, engine
-       state and busy bits clear, the bridge's core side clears.
+       state and busy bits clear, the bridge's core side clears. The
+       registers that drive the SRAM inputs through logic have a synchronous
+       reset and clear on the first ``clk_core`` edge of the reset, so the
+       SRAM inputs change only at ``clk_core`` edges. An access issued in the
+       cycle in which the reset falls is made whole at that edge, and none
+       follows until the release. The capture registers have no reset, and
+       read data reads 0 from that edge to the first capture.
      - Both FIFOs clear through their handshakes, so the lanes clear and the
        DAC output is 0 until a new schedule (DR-18). The AHB slave answers
        ERROR until the core is out of reset and the handshake is done.
