@@ -12,9 +12,11 @@
 # lateness cell is tried in turn, before each of the group's clock gates,
 # and its read and launched slack measured in this run. The group keeps the
 # smallest cell that brings its read slack to CAPTURE_READ_TARGET while its
-# launched paths keep CAPTURE_LAUNCH_MARGIN and its lateness stays within
-# CAPTURE_LATENESS_MAX. Where none reaches the target, it keeps the cell
-# with the best read slack that respects the other two, or none.
+# launched paths keep CAPTURE_LAUNCH_MARGIN, its lateness stays within
+# CAPTURE_LATENESS_MAX and its latest register is clocked no more than
+# CAPTURE_SKEW_MAX after the earliest SRAM clock pin, the domain's earliest
+# sinks. Where none reaches the target, it keeps the cell with the best read
+# slack that respects the other three, or none.
 
 global block
 set block [ord::get_db_block]
@@ -23,6 +25,7 @@ set read_target    $::env(CAPTURE_READ_TARGET)
 set launch_margin  $::env(CAPTURE_LAUNCH_MARGIN)
 set lateness_max   $::env(CAPTURE_LATENESS_MAX)
 set lateness_cells $::env(CAPTURE_LATENESS_CELLS)
+set skew_max       $::env(CAPTURE_SKEW_MAX)
 
 # Worst setup slack over a list of pins
 proc capture_worst {pins} {
@@ -37,6 +40,19 @@ proc capture_worst {pins} {
         error "capture_lateness: no timed path at [get_full_name [lindex $pins 0]]"
     }
     return $worst
+}
+
+# Latest clock arrival over a list of clock pins
+proc capture_latest {pins} {
+    set latest -1e30
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            error "capture_lateness: no clock arrival at [get_full_name $pin]"
+        }
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return $latest
 }
 
 # The clock gate above a register: clock buffers and inverters are passed
@@ -63,6 +79,7 @@ proc capture_gate {register} {
 
 # Capture groups by SRAM, from the read nets
 set groups {}
+set sram_clock_pins {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -81,10 +98,16 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set gates [lsort -unique [lmap register $registers {capture_gate $register}]]
     set d_pins [lmap register $registers {get_pins [get_full_name [$register findITerm D]]}]
     set q_pins [lmap register $registers {get_pins [get_full_name [$register findITerm Q]]}]
-    lappend groups [list [$inst getName] $gates $d_pins $q_pins]
+    set clock_pins [lmap register $registers {get_pins [get_full_name [$register findITerm CLK]]}]
+    lappend groups [list [$inst getName] $gates $d_pins $q_pins $clock_pins]
+    lappend sram_clock_pins [get_pins [get_full_name [$inst findITerm A_CLK]]]
 }
 if {[llength $groups] != 8} {
     error "capture_lateness: found [llength $groups] SRAM capture groups, expected 8"
+}
+set sram_earliest 1e30
+foreach pin $sram_clock_pins {
+    set sram_earliest [expr {min($sram_earliest, [get_property $pin arrival_max_rise])}]
 }
 
 # One lateness cell before each clock gate of a group; the names are returned
@@ -119,7 +142,7 @@ proc capture_remove {names} {
 set rows {}
 set index 0
 foreach group $groups {
-    lassign $group sram gates d_pins q_pins
+    lassign $group sram gates d_pins q_pins clock_pins
     set read [capture_worst $d_pins]
     set launch [capture_worst $q_pins]
     set chosen none
@@ -131,10 +154,11 @@ foreach group $groups {
             set names [capture_insert $index $gates $cell]
             set cell_read [capture_worst $d_pins]
             set cell_launch [capture_worst $q_pins]
+            set cell_skew [expr {[capture_latest $clock_pins] - $sram_earliest}]
             capture_remove $names
             set lateness [expr {$cell_read - $read}]
-            lappend tried [format "%s %+.3f/%+.3f" $cell $cell_read $cell_launch]
-            if {$cell_launch < $launch_margin || $lateness > $lateness_max} {
+            lappend tried [format "%s %+.3f/%+.3f/%.3f" $cell $cell_read $cell_launch $cell_skew]
+            if {$cell_launch < $launch_margin || $lateness > $lateness_max || $cell_skew > $skew_max} {
                 continue
             }
             if {$chosen eq "none" || $cell_read > $chosen_read} {
@@ -152,13 +176,14 @@ foreach group $groups {
     }
     set final_read [capture_worst $d_pins]
     set final_launch [capture_worst $q_pins]
-    lappend rows [format "%-30s %5d %-22s %+8.3f %+8.3f %+8.3f %+8.3f %+8.3f" $sram [llength $gates] \
-        $chosen $read $final_read $launch $final_launch [expr {$final_read - $read}]]
+    set final_skew [expr {[capture_latest $clock_pins] - $sram_earliest}]
+    lappend rows [format "%-30s %5d %-22s %+8.3f %+8.3f %+8.3f %+8.3f %+8.3f %8.3f" $sram [llength $gates] \
+        $chosen $read $final_read $launch $final_launch [expr {$final_read - $read}] $final_skew]
     utl::info FLW 951 "capture_lateness: $sram tried [join $tried {, }]"
     incr index
 }
 
-set header [format "%-30s %5s %-22s %8s %8s %8s %8s %8s" group gates cell read read_now launch launch_now lateness]
+set header [format "%-30s %5s %-22s %8s %8s %8s %8s %8s %8s" group gates cell read read_now launch launch_now lateness skew]
 utl::info FLW 952 "capture_lateness: read and launched setup slack of each capture group, ns\n$header\n[join $rows \n]"
 foreach row $rows {
     # A launched path under its margin is the one failure this step may not

@@ -84,8 +84,10 @@ export POST_CTS_TCL        = $(DESIGN_DIR)/cts_repair.tcl
 # (capture_lateness.tcl): read paths are brought to 0.5 ns of setup slack
 # under the estimate, since they lost up to 0.26 ns from this step to the
 # extracted routed timing in R18d, and no group is clocked more than 0.3 ns
-# later, so that the domain's skew stays within its limit. The cells are
-# tried in this order.
+# later. The latest register of a group may be clocked at most 0.5 ns after
+# the earliest SRAM clock pin, which keeps the domain's skew under its 0.6 ns
+# limit: without that bound R18e reached 0.790 ns. The cells are tried in
+# this order.
 # The paths that a table group launches cross the SRAM rows into the update
 # engine and the SRAM data pins, where the estimate detours round closed
 # layers: the worst read -0.503 ns at this step and +0.787 ns once routed and
@@ -94,6 +96,7 @@ export POST_CTS_TCL        = $(DESIGN_DIR)/cts_repair.tcl
 export CAPTURE_READ_TARGET    = 0.50
 export CAPTURE_LAUNCH_MARGIN  = -0.70
 export CAPTURE_LATENESS_MAX   = 0.30
+export CAPTURE_SKEW_MAX       = 0.50
 export CAPTURE_LATENESS_CELLS = sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 export LAYOUT_SDC_FILE     = $(SDC_FILE)
 
