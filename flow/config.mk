@@ -105,11 +105,13 @@ export LAYOUT_SDC_FILE     = $(SDC_FILE)
 export HOLD_SLACK_MARGIN   = 0.1
 
 # Estimates take the sign-off's corners (layer_rc.tcl), so repairs aim at
-# the sign-off's slack. Setup is repaired to 0.3 ns, close to the margin of
-# R08 (+0.370 ns), so that extraction after routing, fill and the change from
-# estimates to routed wires stay within it.
+# the sign-off's slack. Setup is repaired to 0.5 ns, so that extraction after
+# routing, fill and the change from estimates to routed wires stay within
+# it: on R18g the update engine's operand paths from the record data select,
+# which cross the die on long wires, read 0.31 ns worse at sign-off than in
+# the flow's routed extraction (+0.229 against -0.077 ns).
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/layer_rc.tcl
-export SETUP_SLACK_MARGIN    = 0.3
+export SETUP_SLACK_MARGIN    = 0.5
 
 # -----------------------------------------------------------------------------
 # Routing
