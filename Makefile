@@ -43,7 +43,7 @@ include tools/breakdown.mk
 # Function checks
 # -----------------------------------------------------------------------------
 
-.PHONY: help bench bench-135 function-grades mutants coverage function lock ci signoff clean power-sources power-sources-check
+.PHONY: help bench bench-135 function-grades mutants coverage function lock ci signoff signoff-inputs clean power-sources power-sources-check
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -150,10 +150,14 @@ SIGNOFF_THREADS ?= 7
 # threads and log; each writes its own rows of runs/signoff.csv at its end.
 GRADE_TARGETS := handoff handoff-fails scan-enable-check scan-enable-check-fails
 
-signoff: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails bridge-check bridge-check-fails sram-inputs sram-inputs-fails check-floorplan
+# The layout, views, clock tables and the project's own checks, which the
+# sign-off runs read
+signoff-inputs: gds power-sources-check occ-sim occ-sim-fails xcheck xcheck-fails bridge-check bridge-check-fails sram-inputs sram-inputs-fails check-floorplan
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory $(GRADE_TARGETS) SPEED_GRADE=$(grade) &&) true
 	$(MAKE) --no-print-directory scan-sim scan-sim-fails
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory clock-table clock-table-fails CLOCK_STAGE=final SPEED_GRADE=$(grade) &&) true
+
+signoff: signoff-inputs
 	@mkdir -p $(BUILD)/signoff
 	@echo "signing off $(CONFIG_120) and $(CONFIG_135) side by side"
 	@signoff run $(CONFIG_120) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & first=$$!; \
