@@ -8,8 +8,8 @@ Field Regulator Integration Notes
 The field regulator is a hardened block with a die of 2,559.8 µm by 1,598.9 µm
 (4,093,031 µm²) and a core of 2,544.5 µm by 1,583.8 µm, with its eight SRAMs
 along the north edge. The outline was frozen with the RTL and does not change
-with later netlists. The layout of record is R10 for release 1.1 and R11 for
-release 1.2 (section 10). The ADC bus enters at the
+with later netlists. The layout of record is R18 for release 3.1, and the
+earlier releases' layouts are listed in section 10. The ADC bus enters at the
 west edge, the DAC bus leaves at the east edge, and the host, timing and test
 ports are on the south edge. The north edge has no pins. Signals and clocks are routed on
 Metal1 to Metal5, and the block's power grid ends on TopMetal1. TopMetal2
@@ -359,8 +359,8 @@ synchronizers are not on any chain. Shift runs on ``scan_clk`` at up to
 25 MHz with ``test_mode`` and ``scan_en`` high. The clock gates have their
 test enable on ``scan_en``, so every gated flop shifts.
 
-The chains are numbered by domain, largest domain first. Their use in R17,
-the layout of release 3.0, is listed below. The tester's pattern files come
+The chains are numbered by domain, largest domain first. Their use in R18,
+the layout of release 3.1, is listed below. The tester's pattern files come
 from the final netlist, which fixes the order.
 
 .. list-table::
@@ -373,7 +373,7 @@ from the final netlist, which fixes the order.
      - Flops a chain
    * - 0 to 24
      - ``clk_core``
-     - 7,285
+     - 7,290
      - 291 to 292
    * - 25 to 27
      - ``clk_adc``
@@ -830,7 +830,7 @@ fit release 2.0, and the scan ports' figures changed by up to 1.1 ns.
 11 The 135 MHz grade
 ====================
 
-Release 3.0 signs off one layout, R17, at two grades: 120 MHz
+Release 3.1 signs off one layout, R18, at two grades: 120 MHz
 (``field_regulator``) and 135 MHz (``field_regulator_135``, an LO of up to
 1485 MHz). Ports, pins, outline, LEF abstract, GDS and netlist are the same
 for both; the Liberty and SDC views are per grade, in ``views/120`` and
@@ -847,12 +847,12 @@ for both; the Liberty and SDC views are per grade, in ``views/120`` and
 - the observer's loop delay ``D`` set for the grade's frame of 75.4 ns (Field
   Regulator Specification, section 12.2).
 
-The insertion delay of each domain of R17, func mode, from ``make
+The insertion delay of each domain of R18, func mode, from ``make
 clock-table`` on the routed layout (the tables of both grades' constraints
 are equal line for line), is listed below as the range over the sinks. The
 ``clk_core`` sinks include the SRAM clock pins, which are the earliest
-(1.349 ns at the slow corner), and the SRAM capture registers, which are
-clocked 0.32 to 0.48 ns after their macro.
+(1.304 ns at the slow corner), and the SRAM capture registers, which are
+clocked 0.44 to 0.49 ns after their macro.
 
 .. list-table::
    :header-rows: 1
@@ -862,14 +862,14 @@ clocked 0.32 to 0.48 ns after their macro.
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``clk_core``
-     - 1.712 (1.349 to 1.863)
-     - 0.792 (0.624 to 0.855)
+     - 1.655 (1.304 to 1.796)
+     - 0.753 (0.605 to 0.826)
    * - ``clk_dac``
-     - 1.161 (1.121 to 1.202)
-     - 0.525 (0.500 to 0.573)
+     - 1.182 (1.159 to 1.228)
+     - 0.535 (0.521 to 0.594)
    * - ``clk_adc``
-     - 1.081 (1.047 to 1.108)
-     - 0.473 (0.447 to 0.489)
+     - 1.056 (1.025 to 1.073)
+     - 0.488 (0.470 to 0.503)
    * - ``hclk``
-     - 0.750 (0.732 to 0.763)
-     - 0.325 (0.315 to 0.330)
+     - 0.871 (0.854 to 0.885)
+     - 0.384 (0.376 to 0.390)

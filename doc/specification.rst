@@ -1254,15 +1254,15 @@ listed below.
      - R01
      - R03
      - R08
-     - R17
-     - Chains in R17
-     - Flops a chain in R17
+     - R18
+     - Chains in R18
+     - Flops a chain in R18
    * - ``clk_core``
      - 6,974
      - 7,430
      - 7,121
      - 7,119
-     - 7,285
+     - 7,290
      - 25
      - 291 to 292
    * - ``clk_dac``
@@ -1294,7 +1294,7 @@ listed below.
      - 9,768
      - 8,579
      - 8,577
-     - 8,743
+     - 8,748
      - 32
      -
    * - Chains needed
@@ -1330,9 +1330,9 @@ listed below.
      - not counted alone
 
 The other RTL changes between R01 and R03 added flops, so ``clk_core`` fell
-by 309 flops net. R17 uses all 32 chains, numbered as in the Field Regulator
+by 309 flops net. R18 uses all 32 chains, numbered as in the Field Regulator
 Integration Notes, section 5.2. The 25 chains of ``clk_core`` can hold 7,500
-flops, so ``clk_core`` has 215 flops of room in R17, and a 26th chain would
+flops, so ``clk_core`` has 210 flops of room in R18, and a 26th chain would
 not fit.
 
 9.6 Cell count and clock gating
@@ -2082,11 +2082,12 @@ budget is closed by three means:
   toward its target without taking the paths that its registers launch
   under their margin (``flow/capture_lateness.tcl``);
 - the domain's skew limit of 0.6 ns, which bounds the lateness: no group is
-  clocked more than 0.3 ns later by the lateness cell.
+  clocked more than 0.3 ns later by the lateness cell, and no group's latest
+  register more than 0.5 ns after the earliest SRAM clock pin.
 
 The write side of each macro (address, data, enables and their hold padding)
 is timed against the macro's own clock arrival, which the lateness does not
-move. The capture groups of layout R17 and their figures are in
+move. The capture groups of layout R18 and their figures are in
 section 12.5.
 
 12.4 What the top must provide at 135 MHz

@@ -72,6 +72,23 @@ R17a   2026-12-23  global route, 135 MHz      -0.217        +0.589        -27.13
 R17    2026-12-23  GDS and whole sign-off     +0.253        +0.704        0.000       17 edges  0     967,947          layout of record,
                    of both grades from a      (135 MHz)     (135 MHz)                                                   release 3.0
                    clean clone
+R18a   2026-12-24  GDS, 135 MHz               -0.011        +0.626        -0.011      --        --    980,383          release 3.1 RTL: table
+                   (fixes of release 3.0,                                                                               capture groups get no
+                   R17's settings)                                                                                      lateness
+R18b   2026-12-24  GDS, 135 MHz               -0.043        +0.624        -0.196      --        --    980,383          a repair before the
+                                                                                                                        lateness gains nothing
+R18c   2026-12-24  GDS, 135 MHz               -0.002        +0.565        -0.002      --        --    980,383          launch margin -0.6 ns
+R18d   2026-12-24  GDS, 135 MHz               +0.102        +0.634        0.000       --        --    980,383          launch margin -0.7 ns
+R18e   2026-12-24  GDS, 135 MHz               +0.178        +0.622        0.000       --        --    980,383          read target 0.5 ns:
+                                                                                                                        skew 0.790 ns, over
+R18f   2026-12-24  GDS, 135 MHz               +0.110        +0.631        0.000       --        --    980,383          lateness bounded by skew;
+                                                                                                                        sign-off -0.182 ns
+R18g   2026-12-24  GDS, 135 MHz               +0.122        +0.664        0.000       --        --    980,383          slew held to 1.0 ns at
+                                                                                                                        global route; sign-off
+                                                                                                                        -0.077 ns
+R18    2026-12-24  GDS and sign-off of both   +0.396        +0.431        0.000       6 edges   0     980,383          setup margin 0.5 ns;
+                   grades (R18h)              (135 MHz)     (135 MHz)                                                   layout of record,
+                                                                                                                        release 3.1
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 
 The sign-off command's figures of the last whole run are kept in
