@@ -208,13 +208,24 @@ that had ended had passed:
   passed), lvs (10 of 10 items passed), bench (18 of 18 items passed),
   parasitics (3 of 3 items passed), electrical (28 of 28 items passed), slack
   (63 of 63 items passed), corners (15 of 15 items passed), coverage (3 of 3
-  items passed), grid (7 of 7 items passed).
+  items passed), grid (7 of 7 items passed), drc (3 of 3 items passed), power
+  (7 of 7 items passed), rtl (7 of 7 items passed), macros (7 of 7 items
+  passed), routing (6 of 6 items passed), gatesim (22 of 22 items passed),
+  exceptions (3 of 3 items passed), clocks (30 of 30 items passed),
+  constrained (26 of 26 items passed), sdc (33 of 33 items passed), mutants (2
+  of 2 items passed), ir (2 of 2 items passed), goals (4 of 4 items passed).
 - ``field_regulator_135``: lock (3 of 3 items passed), design (14 of 14 items
   passed), rebuilt (10 of 10 items passed), size (2 of 2 items passed),
   structure (7 of 7 items passed), equiv (6 of 6 items passed), placement (3
   of 3 items passed), crossings (14 of 14 items passed), antenna (1 of 1 items
   passed), grid (7 of 7 items passed), coverage (3 of 3 items passed), rtl (7
   of 7 items passed), lvs (10 of 10 items passed), macros (7 of 7 items
+  passed), routing (6 of 6 items passed), electrical (28 of 28 items passed),
+  parasitics (3 of 3 items passed), slack (63 of 63 items passed), corners (15
+  of 15 items passed), drc (3 of 3 items passed), bench (18 of 18 items
+  passed), power (7 of 7 items passed), exceptions (3 of 3 items passed),
+  clocks (30 of 30 items passed), constrained (26 of 26 items passed), sdc (33
+  of 33 items passed), gatesim (22 of 22 items passed), mutants (2 of 2 items
   passed).
 
 Release 3.1 is therefore not signed off. The planted faults of the 120 MHz

@@ -41,11 +41,11 @@ grade's from above and its power rests on that activity.
 | Spare cells | every register within 250 µm of a spare of each kind | 68 clusters, 156 flops, at most 243.6 µm | the same | R18 floorplan check |
 | Idle power (frames arriving, no pulse, no update) | no target | not measured on R18; R15: 28.69 mW, project's estimate | not measured | `make idle-power` on R15 |
 | Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | the same | R18 sign-off |
-| Static IR drop per rail | 2.5% or less | not measured yet on R18 (R17: 0.106%) | not measured yet on R18 (R17: 0.119%) | R18 release runs, CI on `7303903` |
-| DRC and LVS | clean | LVS clean in both release runs; DRC not yet ended on R18 (R17: no marker) | the same | R18 release runs, CI on `7303903` |
+| Static IR drop per rail | 2.5% or less | 0.14% worst rail (VDD, the IR tool's log of the release run) | passed in the release run, figure not read (R17: 0.119%) | R18 release runs, CI on `7303903` |
+| DRC and LVS | clean | no DRC marker and LVS clean in both release runs | the same | R18 release runs, CI on `7303903` |
 | Cells | about 34,000, ceiling 68,000 | 62,587 synthesized at the 135 MHz grade's constraints, 1,109 clock gates | the same | R18 |
 | Testbench coverage | 90% of lines and branches | 95.1% of lines, 91.5% of branches | passed in the release run (same RTL and bench) | R18 release runs, CI on `7303903` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | not yet ended on R18 (R17: 27 of 30, 18 of 20) | R18 release runs, CI on `7303903` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | passed in the release run; four survivors listed (`output_scheduler.v:166`, `ff_sequencer.v:601` twice, `cic_interpolator.v:60`) | R18 release runs, CI on `7303903` |
 | OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified at 8.333 and 5.303 ns | 14 captures as specified at 7.407 and 4.713 ns | `make occ-sim` |
 | Control outputs after reset | never unknown | none unknown in 5 reset phases | RTL shared | `make xcheck` |
 | Scan shift through every chain | every chain | 32 of 32 at the fast and slow corners, layout delays | the same layout | `make scan-sim` on R18 |
