@@ -295,11 +295,12 @@ cycles moves the following words ``2g`` DAC cycles later against the slots.
        each lost frame before the realign.
 
 An early marker (a marker before cavity 7 of its frame) raises
-``FRAME_ERROR`` and its own frame is dropped. The lanes whose words the short
-frame did not bring repeat their last sample in its round, every lane repeats
-it again in the next round, and ``OUTPUT_MISSING`` is set. The next marker
-that is not early carries the realign mark, and from its round on every lane
-takes every drive word at its slot.
+``FRAME_ERROR`` and its own frame is dropped. Every lane whose word did not
+come repeats its last sample at its slot until the next marked word reaches
+the schedule, so ``OUTPUT_MISSING`` is set. With frames back to back after a
+short frame of ``k`` words, the next marker comes ``k`` cycles after the
+frame phase and acts as after a gap of ``k`` cycles between frames. From the
+round of that marker on, every lane takes every drive word at its slot.
 
 After a realign, every lane is 0 from the DAC cycle after the marked word
 reaches the schedule. Lane pair ``c`` leaves 0 two cycles after its first
