@@ -55,15 +55,26 @@ foreach name {rst_core_n rst_dac_n rst_adc_n hresetn} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $buffered
-    set box [$bterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
+    # At the mean of its loads, inside the rows
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $loads {
+        set location [[$iterm getInst] getLocation]
+        incr x_sum [lindex $location 0]
+        incr y_sum [lindex $location 1]
+    }
+    $buffer setLocation [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
     utl::info FLW 942 "Reset input $name drove [llength $loads] loads without a buffer, port_buffer_$name added"
 }
 global_connect
 
-detailed_placement
+# The diamond legalizer places the added cells on the nearest free sites. The
+# default one, after a cell was added outside the repair, moved 75,000 cells
+# by 11 um on average (R19a), the SRAM capture registers up to 349 um away
+# from their pins, over the macros' output capacitance limit at sign-off.
+detailed_placement -use_diamond_legalizer
 check_placement -verbose
 
 estimate_parasitics -placement
