@@ -18,7 +18,8 @@ plan for release 2.0 (power recovery), and DR-32 to DR-37 from the review of
 the design of its power changes, made before their RTL by a reviewer who had
 no part in it, with the requirements and the plan. DR-38 to DR-43 come from
 the review of the plan for release 3.0 (the 135 MHz speed grade). DR-44 to
-DR-48 are defects of release 3.0, each mended at its cause in release 3.1.
+DR-48 are defects of release 3.0, each mended at its cause in release 3.1,
+and DR-49 is a further case of DR-44's cause, mended in the same release.
 
 2 Findings
 ==========
@@ -546,6 +547,21 @@ synthesis margin and the placement of record).
        Specification, section 2.2).
      - ``make scan-enable-check`` and ``scan-enable-check-fails`` at both
        grades
+
+   * - DR-49
+     - Followers of a refused marker go ahead of the realign
+     - After ``rst_adc_n`` a marker can meet the input FIFO while the clear
+       handshake still keeps it closed. The capture cleared its frame-drop
+       flag at that marker anyway, so the followers written once the FIFO
+       opened reached the output FIFO ahead of the next marker's realign
+       word. The schedule restarted from that word's late arrival, and the
+       output FIFO then dropped a drive word every 14 core cycles until a
+       later realign, with ``OUTPUT_MISSING`` set in steady traffic.
+     - high
+     - A marker that the FIFO does not take, closed or full, drops its whole
+       frame, so the first word written after it is the next marker's
+       marked cavity-0 word, which reaches the head at its frame phase.
+     - ``resets``
 
 3 Architecture changes
 ======================

@@ -897,7 +897,8 @@ resumes.
        pulse is cancelled.
      - The capture's synchronizer holds it in reset for two more cycles.
        Words are dropped until the input FIFO is open and a frame marker
-       arrives.
+       arrives. A marker that meets the closed FIFO is dropped with its
+       frame.
      - The FIFO opens within 16 ``clk_adc`` cycles of the release. The
        first cavity-0 word written carries the realign mark, which clears
        the lanes and restarts the schedule.

@@ -350,7 +350,8 @@ Each frame error raises the status flag ``FRAME_ERROR``. The first cavity-0
 word written into the input FIFO after ``rst_adc_n``, after a frame error or
 after a gap that moved the frame phase carries the realign mark. The mark
 stays pending while the FIFO drops words (while it is closed or full), so it
-is never lost with a dropped word. It travels with its word through the
+is never lost with a dropped word. A marker that the FIFO does not take drops
+its whole frame, so no follower is written ahead of the next marked word. It travels with its word through the
 engine and the output FIFO and restarts the output schedule (section 4.5).
 
 The input FIFO word has 76 bits: ``{realign, cavity[2:0], probe_i[17:0],
@@ -1434,8 +1435,14 @@ its clock.
        an update clears ``TRIGGER_IGNORED``. Eight DAC resets in a flattop,
        released at each word position of a frame, so that words of every
        cavity reach the output FIFO's head while the schedule is stopped,
-       each followed by the order of the lanes' first changes.
-     - DR-04, DR-05, DR-18, DR-20, DR-21, DR-22, DR-26, DR-32
+       each followed by the order of the lanes' first changes. Ten ADC
+       resets of random length (20 to 170 ns) and phase in two flattops of
+       pure feedforward with a new drive in every frame and frames back to
+       back, each released so that the first marker meets capture edge 2
+       to 6, where the input FIFO is still closed: every lane against the
+       model and ``OUTPUT_MISSING`` and ``FRAME_ERROR`` clear from frame 20
+       to 80 after the release.
+     - DR-04, DR-05, DR-18, DR-20, DR-21, DR-22, DR-26, DR-32, DR-49
    * - ``resets``, random start
      - The same run from a random start state of every flop and memory
        (Verilator's ``+verilator+rand+reset+2 +verilator+seed+2``). On the

@@ -87,13 +87,17 @@ module adc_capture (
     // wait in the engine for the cavity it cuts short, reach the output
     // schedule late and phase it late, so the realign is left to the next
     // marker that is not early, which comes at least one frame later.
+    //
+    // So is the frame of a marker that the FIFO does not take, closed by a
+    // reset handshake or full. Its followers would otherwise reach the output
+    // schedule ahead of the next marked word and phase it late.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             frame_dropped <= 1'b0;
         end else if (early_marker) begin
             frame_dropped <= 1'b1;
         end else if (marker) begin
-            frame_dropped <= 1'b0;
+            frame_dropped <= ~fifo_ready;
         end else if (!valid_in) begin
             frame_dropped <= 1'b1;
         end
