@@ -960,10 +960,14 @@ module field_regulator_tb;
     if (!in_reset) accepted = model.capture_word(adc_valid, adc_frame, cavity_number, realign);
     if (!adc_valid) return;
 
-    // Taken by the capture but dropped by the closed FIFO, so the realign mark stays pending
+    // Taken by the capture but dropped by the closed FIFO, so the realign mark
+    // stays pending. A marker's followers are dropped with it.
     if (accepted && write_closed) begin
       if (realign) model.realign_next = 1;
-      if (cavity_number == 0) adc_closed_markers++;
+      if (cavity_number == 0) begin
+        adc_closed_markers++;
+        model.frame_dropped = 1;
+      end
       accepted = 0;
     end
     if (!accepted) begin
@@ -1806,6 +1810,7 @@ module field_regulator_tb;
     case (test_name)
       "workload": watchdog_us = 3000.0;
       "reset_edges": watchdog_us = 2500.0;
+      "resets":   watchdog_us = 2500.0;
       "frames":   watchdog_us = 2000.0;
       "host":     watchdog_us = 2000.0;
       default:    watchdog_us = 1000.0;

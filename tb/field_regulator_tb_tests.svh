@@ -471,6 +471,91 @@ task automatic schedule_restarts();
   check_status(1 << STATUS_OUTPUT_MISSING, "after DAC resets at every word of a frame");
 endtask
 
+// ADC reset in back-to-back frames of a flattop. rst_adc_n falls 62 to 78 ns
+// after a frame marker's capture edge, when that marker has surely passed the
+// input FIFO and the next one has not come, so the model's frame count is the
+// block's. The followers captured from 45 ns on may or may not pass, so the
+// lanes are not compared from there to the realign. The release, at a fraction
+// phase of an ADC period, is placed so that the first frame marker after it
+// meets capture edge marker_edge (2 to 6). The input FIFO is closed there at
+// any clock phase, so that marker and its followers are dropped, and the next
+// marker carries the realign mark. The reset lasts 20 to 170 ns, and the
+// frames run on through it. From the round after the realign every lane follows the model and no slot is
+// missed. A marker at edges 7 to 9, where the FIFO may or may not be open yet,
+// is not placed, because the model cannot tell whether its frame was taken.
+task automatic adc_reset_in_frames(int marker_edge, real fall_ns, int extra_frames, real phase, string what);
+  realtime marker_time, fall_time, release_time;
+  real     period_ns;
+  int      closed, realigns, status, frames;
+  longint  compared;
+  period_ns = ADC_PERIOD_PS / 1000.0;
+  wait_frame_slot_start();
+  @(posedge clk_adc);
+  marker_time = $realtime;
+  fall_time = marker_time + fall_ns;
+  // Capture edge 8 * frames + 7 - marker_edge after the marker is the last
+  // one before the release, so the marker of frame frames + 1 meets edge
+  // marker_edge after it. The reset lasts 20 ns or more.
+  frames = 0;
+  do begin
+    frames++;
+    release_time = marker_time + (8 * frames + 7 - marker_edge + phase) * period_ns;
+  end while (release_time - fall_time < 20.0);
+  // One frame longer where that stays within 170 ns
+  if (release_time + 8 * period_ns - fall_time <= 170.0) frames += extra_frames;
+  release_time = marker_time + (8 * frames + 7 - marker_edge + phase) * period_ns;
+  #(marker_time + 45.0 - $realtime);
+  lanes_push_all(ENTRY_SUSPEND, 0);
+  #(fall_time - $realtime);
+  closed = adc_closed_markers;
+  realigns = realign_words;
+  rst_adc_n = 0;
+  #(release_time - $realtime);
+  rst_adc_n = 1;
+  note($sformatf("%s: low for %0.1f ns", what, release_time - fall_time));
+  wait_slots(20);
+  check(adc_closed_markers == closed + 1 && realign_words == realigns + 1,
+        $sformatf("bench: %s: %0d markers met the closed FIFO and %0d realign marks, expected 1 and 1", what,
+                  adc_closed_markers - closed, realign_words - realigns));
+  clear_flags(32'h7F00);
+  compared = lane_compared;
+  wait_slots(60);
+  read_status(status);
+  check(!status[STATUS_OUTPUT_MISSING], $sformatf("%s: OUTPUT_MISSING from frame 20 to 80 after the release", what));
+  check(!status[STATUS_FRAME_ERROR], $sformatf("%s: FRAME_ERROR from frame 20 to 80 after the release", what));
+  check_lanes_locked($sformatf("%s: 80 frames after the release", what));
+  check(lane_compared - compared >= 59 * 16 * CAVITIES,
+        $sformatf("%s: only %0d DAC samples compared in 60 frames", what, lane_compared - compared));
+  check(model.active && model.flattop, $sformatf("bench: %s: the flattop ended before the check", what));
+endtask
+
+// Two flattops of pure feedforward with a new drive in every frame, five ADC
+// resets in each, of random length (20 to 170 ns) and phase
+task automatic adc_resets_in_frames();
+  int edges[10] = '{2, 6, 4, 3, 5, 5, 3, 6, 2, 4};
+  set_control(1, 0);
+  write_sequencer(1, 0, 16'h1000, 1, 1, 511);
+  for (int c = 0; c < CAVITIES; c++) write_cavity(c, 0, 0, 0, 0, 0, 0, 1, 0, 0, 0, 0, 0);
+  load_tables(16, 511);
+  for (int pulse = 0; pulse < 2; pulse++) begin
+    clear_flags(32'h7F00);
+    start_pulse();
+    wait_model_point(1, 3, 1);
+    wait_lanes_locked($sformatf("flattop %0d before the ADC resets", pulse));
+    for (int i = 0; i < 5; i++) begin
+      real fall_ns, phase;
+      int  marker_edge, extra_frames;
+      marker_edge = edges[5 * pulse + i];
+      fall_ns = 62.0 + ($urandom % 161) / 10.0;
+      extra_frames = $urandom % 2;
+      phase = 0.1 + ($urandom % 81) / 100.0;
+      adc_reset_in_frames(marker_edge, fall_ns, extra_frames, phase,
+                          $sformatf("ADC reset, marker at capture edge %0d after the release", marker_edge));
+    end
+    wait_pulse_end();
+  end
+endtask
+
 task automatic test_resets();
   delay_offset = 2;
   bench_start();
@@ -571,6 +656,9 @@ task automatic test_resets();
   compare_records(0, 15, 1, "records of the recovery pulse");
   compare_tables(0, 15, 1, "tables after the recovery update");
   check_status(1 << STATUS_OUTPUT_MISSING, "after the recovery pulse");
+
+  // ADC resets in back-to-back frames
+  adc_resets_in_frames();
 endtask
 
 // =============================================================================
