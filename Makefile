@@ -238,7 +238,8 @@ scan-enable-check: pnr-tools-present
 	@echo "scan enable fall, $(SPEED_GRADE) MHz grade:"; cat $(SCAN_ENABLE_DIR)/check.txt
 
 # A clk_dac bound cut below the tree's delay must stop the check in that
-# domain, and the judge must refuse its report
+# domain, and the judge must refuse its report. A margin that asks more clock
+# latency allowance than any layout has must stop it in clk_core and clk_dac.
 scan-enable-check-fails: pnr-tools-present
 	@mkdir -p $(SCAN_ENABLE_DIR)
 	rm -f $(SCAN_ENABLE_DIR)/bound_too_short.txt
@@ -250,6 +251,13 @@ scan-enable-check-fails: pnr-tools-present
 	@if $(call scan_enable_judge,$(SCAN_ENABLE_DIR)/bound_too_short.txt); then \
 		echo "the judge passed a report with a negative slack"; exit 1; fi
 	@echo "scan_enable_check.tcl and the judge refused the cut bound, as they must"
+	rm -f $(SCAN_ENABLE_DIR)/margin_too_small.txt
+	@if $(call scan_enable_run,tests/scan_enable/margin_too_small.sdc,$(SCAN_ENABLE_DIR)/margin_too_small.txt); then \
+		echo "scan_enable_check.tcl passed a clock latency allowance below its margin"; exit 1; fi
+	@grep -q '^fault: clk_core: clock latency allowance ' $(SCAN_ENABLE_DIR)/margin_too_small.txt \
+		&& grep -q '^fault: clk_dac: clock latency allowance ' $(SCAN_ENABLE_DIR)/margin_too_small.txt \
+		|| { echo "the check failed, but not on the allowances"; cat $(SCAN_ENABLE_DIR)/margin_too_small.txt; exit 1; }
+	@echo "scan_enable_check.tcl refused allowances below the margin, as it must"
 
 # -----------------------------------------------------------------------------
 # The SRAM read capture against release 2.1

@@ -31,13 +31,16 @@ set_case_analysis 0 [get_pins {u_core_occ.u_mux.u_cell/S u_dac_occ.u_mux.u_cell/
 # sampling edge, less the pin's setup, which the timer takes off. The bound
 # counts from the port and ignores clock latency. That holds while the wire
 # to the first synchronizer flop and the gated clock's arrival at the scan
-# enable pins outweigh that flop's own clock arrival, which the check weighs
-# on the layout.
+# enable pins outweigh that flop's own clock arrival, less a margin that the
+# bound gives up; the check weighs this on the layout. With no margin, R19c's
+# synchronizer clock came 0.009 ns too late in clk_core.
 set scan_enable_cycles 3
 set scan_enable_root   [get_pins scan_enable_gate/X]
+set ::scan_enable_latency_margin 0.5
 
 foreach clock {clk_core clk_dac} {
-    set ::scan_enable_bound($clock) [expr {$scan_enable_cycles * $::grade_period($clock)}]
+    set ::scan_enable_bound($clock) \
+        [expr {$scan_enable_cycles * $::grade_period($clock) - $::scan_enable_latency_margin}]
     set_max_delay $::scan_enable_bound($clock) -ignore_clock_latency \
         -fall_from [get_ports scan_en] -through $scan_enable_root -to [get_clocks $clock]
 }

@@ -542,7 +542,8 @@ synthesis margin and the placement of record).
        edge (15.9 ns in ``clk_dac`` at 120 MHz).
      - low
      - A capture variant with ``scan_en`` free bounds the fall to three
-       functional periods less setup in ``clk_core`` and ``clk_dac``, and to
+       functional periods less setup and a 0.5 ns clock latency margin in
+       ``clk_core`` and ``clk_dac``, and to
        half the scan period in the ``scan_clk`` domains (Field Regulator
        Specification, section 2.2).
      - ``make scan-enable-check`` and ``scan-enable-check-fails`` at both

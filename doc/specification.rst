@@ -212,13 +212,14 @@ flop and clock gate before the launch pulse. The OCC takes the fall into its
 first synchronizer flop on one functional edge and into the second on the
 next, opens the window on the third and passes the fourth as the launch. The
 fall is therefore bounded from the pin, without clock latency, to three
-functional periods less the pin's setup in ``clk_core`` and ``clk_dac``
-(24.999 ns and 15.909 ns at 120 MHz, 22.221 ns and 14.139 ns at 135 MHz).
-The ``clk_adc`` and ``hclk`` flops capture on the tester's ``scan_clk`` and get
-half the scan period (20 ns), as the other tester inputs do. The bound holds
-only while the wire to the first synchronizer flop plus the earliest clock at
-a scan enable pin's register is not less than that flop's clock arrival, and
-the check confirms this on the layout (``make scan-enable-check``).
+functional periods less a clock latency margin of 0.5 ns and the pin's setup
+in ``clk_core`` and ``clk_dac`` (24.499 ns and 15.409 ns at 120 MHz,
+21.721 ns and 13.639 ns at 135 MHz). The ``clk_adc`` and ``hclk`` flops
+capture on the tester's ``scan_clk`` and get half the scan period (20 ns), as
+the other tester inputs do. The bound holds only while the wire to the first
+synchronizer flop plus the earliest clock at a scan enable pin's register is
+not less than that flop's clock arrival less the margin, and the check
+confirms this on the layout (``make scan-enable-check``).
 
 3 Units and number formats
 ==========================

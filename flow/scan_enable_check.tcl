@@ -199,7 +199,11 @@ if {[llength $unbounded] > 0} {
 # The bound ignores clock latency, which holds while the fall's wire to the
 # OCC's first synchronizer flop and the gated clock's arrival at the scan
 # enable pins outweigh that flop's own clock arrival. The allowance is that
-# sum at its worst and must not be negative.
+# sum at its worst and must not fall below the margin that the constraints
+# take off the bound for it.
+if {![info exists ::scan_enable_latency_margin]} {
+    error "scan_enable_check: the constraints set no scan_enable_latency_margin"
+}
 set allowances [dict create]
 foreach {domain occ} {clk_core u_core_occ clk_dac u_dac_occ} {
     set sync_data  [get_pins $occ.u_scan_en_sync.stage1*/D]
@@ -214,8 +218,9 @@ foreach {domain occ} {clk_core u_core_occ clk_dac u_dac_occ} {
     set wire_delay [get_property [lindex [get_property $wire points] end] arrival]
     set allowance [expr {$wire_delay + $clock_early - $sync_late}]
     dict set allowances $domain [list $wire_delay $sync_late $clock_early $allowance]
-    if {$allowance < 0} {
-        lappend faults "$domain: clock latency allowance [format %.3f $allowance] ns"
+    if {$allowance < -$::scan_enable_latency_margin} {
+        lappend faults "$domain: clock latency allowance [format %.3f $allowance] ns,\
+            below [format %.3f [expr {-$::scan_enable_latency_margin}]] ns, the bound's margin"
     }
 }
 
@@ -249,7 +254,8 @@ foreach domain [dict keys $capture_clock] {
 puts $report ""
 puts $report "Clock latency left out of the bound: wire to the first synchronizer flop (early),"
 puts $report "that flop's clock (late), the earliest clock at a scan enable pin's register, and the"
-puts $report "allowance, the first plus the third less the second"
+puts $report "allowance, the first plus the third less the second, which must be at least"
+puts $report "[format %.3f [expr {-$::scan_enable_latency_margin}]] ns, the margin taken off the bound"
 puts $report [format "%-9s %8s %8s %8s %10s" domain wire sync gated allowance]
 dict for {domain figures} $allowances {
     puts $report [format "%-9s %8.3f %8.3f %8.3f %10.3f" $domain {*}$figures]
