@@ -27,7 +27,7 @@ FLOW_SDC       ?= $(BUILD)/synth/$(DESIGN).sdc
 # after do-5_3_fillcell) are not ordered and would copy a stale database.
 FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
-	OPENROAD_EXE=$(PNR_EXE) \
+	OPENROAD_EXE=$(PNR_EXE) PNR_HOOKS=$(abspath tools/pnr_hooks.tcl) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC))
 
 # A digest of the inputs' content, rewritten only when it changes
@@ -85,7 +85,7 @@ $(eval $(call flow_step,3_5_place_dp,$(FLOW_RESULTS)/3_4_place_resized.odb $(FLO
 # of 38 levels and 3.3 ns (run R04).
 PNR_CTS_ARGS ?= -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.40
 
-FLOW_SCRIPTS_CTS := flow/clock_roots.tcl flow/cts_repair.tcl flow/capture_lateness.tcl
+FLOW_SCRIPTS_CTS := flow/clock_roots.tcl flow/cts_repair.tcl flow/capture_lateness.tcl tools/pnr_hooks.tcl
 
 $(eval $(call flow_step,4_1_cts,$(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_SCRIPTS_CTS),CTS_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts))
 $(eval $(call flow_step,5_1_grt,$(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_SETTINGS) flow/global_route.tcl,do-5_1_grt))
