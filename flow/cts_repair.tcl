@@ -70,11 +70,15 @@ foreach name {rst_core_n rst_dac_n rst_adc_n hresetn} {
 }
 global_connect
 
-# The diamond legalizer places the added cells on the nearest free sites. The
-# default one, after a cell was added outside the repair, moved 75,000 cells
-# by 11 um on average (R19a), the SRAM capture registers up to 349 um away
-# from their pins, over the macros' output capacitance limit at sign-off.
-detailed_placement -use_diamond_legalizer
+# A plain legalization after a cell was added outside the repair moved 75,000
+# cells by 11 um on average (R19a), the SRAM capture registers up to 349 um
+# from their pins, over the macros' output capacitance limit at sign-off. The
+# router's hook places only the added cells.
+if {![info exists ::env(PNR_HOOKS)]} {
+    error "cts_repair: PNR_HOOKS names no file with legalize_added_cells"
+}
+source $::env(PNR_HOOKS)
+legalize_added_cells
 check_placement -verbose
 
 estimate_parasitics -placement
