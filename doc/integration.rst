@@ -8,7 +8,7 @@ Field Regulator Integration Notes
 The field regulator is a hardened block with a die of 2,559.8 µm by 1,598.9 µm
 (4,093,031 µm²) and a core of 2,544.5 µm by 1,583.8 µm, with its eight SRAMs
 along the north edge. The outline was frozen with the RTL and does not change
-with later netlists. The layout of record is R18 for release 3.1, and the
+with later netlists. The layout of record is R19 for release 3.1, and the
 earlier releases' layouts are listed in section 10. The ADC bus enters at the
 west edge, the DAC bus leaves at the east edge, and the host, timing and test
 ports are on the south edge. The north edge has no pins. Signals and clocks are routed on
@@ -60,7 +60,7 @@ views give the latency that the top balances to.
 The insertion delay of each domain in the layout of record, from the block
 pin to the flops and SRAM clock pins through the OCC or test mux, is listed
 below as the mean over the sinks with the range in brackets (late arrival
-with the 5% derate, extracted wires, written by ``make clock-table`` on R10).
+with the 5% derate, extracted wires, written by ``make clock-table`` on R19).
 The top balances to these figures. In the test modes the ``clk_adc`` and
 ``hclk`` domains, and the shift of all domains, run on ``scan_clk``.
 
@@ -76,43 +76,43 @@ The top balances to these figures. In the test modes the ``clk_adc`` and
    * - ``clk_core``
      - func, capture
      - ``clk_core``
-     - 1.827 (1.435 to 2.006)
-     - 0.861 (0.654 to 0.918)
+     - 1.686 (1.339 to 1.815)
+     - 0.770 (0.608 to 0.817)
    * - ``clk_core``
      - shift
      - ``scan_clk``
-     - 1.723 (1.331 to 1.903)
-     - 0.814 (0.607 to 0.871)
+     - 1.782 (1.436 to 1.912)
+     - 0.827 (0.664 to 0.874)
    * - ``clk_dac``
      - func, capture
      - ``clk_dac``
-     - 0.920 (0.910 to 0.950)
-     - 0.431 (0.421 to 0.469)
+     - 1.185 (1.162 to 1.208)
+     - 0.532 (0.516 to 0.568)
    * - ``clk_dac``
      - shift
      - ``scan_clk``
-     - 1.729 (1.719 to 1.759)
-     - 0.821 (0.811 to 0.858)
+     - 1.721 (1.698 to 1.745)
+     - 0.806 (0.790 to 0.843)
    * - ``clk_adc``
      - func
      - ``clk_adc``
-     - 1.036 (0.991 to 1.067)
-     - 0.460 (0.446 to 0.471)
+     - 1.052 (0.993 to 1.076)
+     - 0.468 (0.435 to 0.480)
    * - ``clk_adc``
      - shift, capture
      - ``scan_clk``
-     - 1.868 (1.822 to 1.899)
-     - 0.861 (0.847 to 0.872)
+     - 1.804 (1.745 to 1.828)
+     - 0.840 (0.807 to 0.853)
    * - ``hclk``
      - func
      - ``hclk``
-     - 0.897 (0.872 to 0.927)
-     - 0.384 (0.368 to 0.396)
+     - 0.785 (0.770 to 0.797)
+     - 0.341 (0.334 to 0.346)
    * - ``hclk``
      - shift, capture
      - ``scan_clk``
-     - 1.839 (1.814 to 1.869)
-     - 0.821 (0.805 to 0.832)
+     - 1.759 (1.743 to 1.770)
+     - 0.787 (0.780 to 0.792)
 
 The functional clocks are derived from one LO but have no known phase at the
 block, so the top must not time paths between them, and there are none
@@ -250,6 +250,55 @@ uncertainty, as listed below (section 11).
      - 3.88
      - 2.98
 
+The port timing of R19 is listed below as its Liberty views give it for the
+func mode at the slow corner (``field_regulator_func_slow.lib`` in
+``views/120`` and ``views/135``). Each figure is that of the worst port of
+the group at the first point of its tables, with sharp edges at the clock
+and data pins and no load outside the pin. Unlike the budgets, these figures
+are counted from the block's clock pin and include the insertion delay of
+section 2. The views of the two grades give the same figures, because they
+differ only in the minimum period of the clock pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 14 22
+
+   * - Ports
+     - Clock
+     - Arc
+     - R19 (ns)
+     - Worst port
+   * - ``adc_valid``, ``adc_frame``, ``adc_data`` in
+     - ``clk_adc``
+     - setup
+     - 0.279
+     - ``adc_data[13]``
+   * - ``dac_data`` out
+     - ``clk_dac``
+     - clock to output
+     - 2.388
+     - ``dac_data[267]``
+   * - AHB-Lite inputs
+     - ``hclk``
+     - setup
+     - 1.457
+     - ``ahb_sel``
+   * - AHB-Lite outputs
+     - ``hclk``
+     - clock to output
+     - 1.579
+     - ``ahb_rdata[20]``
+   * - ``trig_pulse``, ``trig_segment`` in
+     - ``clk_core``
+     - setup
+     - −0.761
+     - ``trig_pulse``
+   * - ``irq`` out
+     - ``clk_core``
+     - clock to output
+     - 2.443
+     - ``irq``
+
 ``irq`` and the AHB-Lite outputs leave the block straight from flops, and
 ``dac_data`` from flops through one AND gate with ``rst_dac_n``. The ADC bus
 and the triggers are registered at their first flop, so those paths spend
@@ -359,7 +408,7 @@ synchronizers are not on any chain. Shift runs on ``scan_clk`` at up to
 25 MHz with ``test_mode`` and ``scan_en`` high. The clock gates have their
 test enable on ``scan_en``, so every gated flop shifts.
 
-The chains are numbered by domain, largest domain first. Their use in R18,
+The chains are numbered by domain, largest domain first. Their use in R19,
 the layout of release 3.1, is listed below. The tester's pattern files come
 from the final netlist, which fixes the order.
 
@@ -553,8 +602,10 @@ are listed apart, because the view times them as plain clock checks and is
 tighter than the constraints there, and so is ``dac_data`` in shift mode,
 whose path from ``rst_dac_n`` is bounded to the scan period. The
 combinational arcs from ``rst_dac_n`` to ``dac_data`` are derated as the
-clock-to-output arcs are, and are not compared. The largest differences on
-the R10 database are listed below, as the view's figure less the design's.
+clock-to-output arcs are, and are not compared. The largest differences of
+R19 at the 120 MHz grade are listed below, as the view's figure less the
+design's. The views of the 135 MHz grade gave the same figures in every mode
+and corner.
 
 .. list-table::
    :header-rows: 1
@@ -567,78 +618,87 @@ the R10 database are listed below, as the view's figure less the design's.
      - Clock-to-output (ns)
    * - func
      - slow
-     - 0.0023
-     - 0.0001, ``ahb_ready`` setup
-     - 0.0023 at ``irq``
+     - 0.0018
+     - 0.0002, ``ahb_ready`` setup
+     - −0.0018 at ``dac_data[259]``, early
    * - func
      - fast
-     - 0.0010
-     - 0.0003, ``ahb_ready`` setup
-     - 0.0010 at ``dac_data[23]``
+     - 0.0012
+     - 0.0012, ``ahb_ready`` setup
+     - 0.0008 at ``ahb_rdata[31]``, late, and −0.0008 at ``dac_data[37]``,
+       early
    * - shift
      - slow
-     - 0.0046
-     - 0.0001, ``ahb_ready`` setup
-     - 0.0046 at ``scan_out[0]``
+     - 0.0032
+     - 0.0002, ``ahb_sel`` setup
+     - 0.0032 at ``scan_out[3]``, late
    * - shift
      - fast
-     - 0.0015
-     - 0.0003, ``ahb_trans[1]`` setup
-     - 0.0015 at ``scan_out[0]``
+     - 0.0013
+     - 0.0012, ``ahb_ready`` setup
+     - −0.0013 at ``scan_out[3]``, early
    * - capture
      - slow
-     - 0.0023
-     - 0.0001, ``ahb_ready`` setup
-     - 0.0023 at ``irq``
+     - 0.0027
+     - 0.0002, ``ahb_sel`` setup
+     - 0.0027 at ``ahb_rdata[11]``, late
    * - capture
      - fast
      - 0.0012
-     - 0.0004, ``ahb_ready`` setup
-     - 0.0012 at ``ahb_rdata[2]``
+     - 0.0012, ``ahb_ready`` setup
+     - −0.0009 at ``ahb_rdata[18]``, early
 
-The setup differences are on the pessimistic side, and the hold arcs agree
-to 0.1 ps. Before the scaling, the clock-to-output arcs differed by up to
-0.134 ns (``irq``, func, slow, on a rebuild of R07).
+The setup differences are all positive, on the pessimistic side, and the
+hold arcs agree to 0.1 ps. Before the scaling, the clock-to-output arcs
+differed by up to 0.134 ns (``irq``, func, slow, on a rebuild of R07).
 
 Both Liberty views of a mode are also read back in one session and
 instantiated in a test netlist. The build stops unless each view has exactly
 the ports of the netlist view, and the fast view is faster than the slow view
 in clock-to-output at ``dac_data`` and in the minimum period of every clock.
-The check gave the figures below on the R10 database, with 532 ports in
-every view.
+The check gave the figures below for R19, with 532 ports in every view. The
+``dac_data`` figures are the same at both grades, and the ``clk_core``
+minimum period is given for each grade.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 14 14 24 24 24
 
    * - Mode
      - Corner
      - ``dac_data`` clock-to-output (ns)
-     - ``clk_core`` minimum period (ns)
+     - ``clk_core`` minimum period, 120 MHz grade (ns)
+     - ``clk_core`` minimum period, 135 MHz grade (ns)
    * - func
      - slow
-     - 2.058
-     - 7.997
+     - 2.388
+     - 7.126
+     - 7.099
    * - func
      - fast
-     - 0.845
-     - 3.093
+     - 0.978
+     - 2.807
+     - 2.780
    * - shift
      - slow
-     - 2.853
-     - 3.458
+     - 2.875
+     - 3.315
+     - 3.288
    * - shift
      - fast
-     - 1.204
-     - 1.547
+     - 1.210
+     - 1.527
+     - 1.500
    * - capture
      - slow
-     - 2.058
-     - 7.997
+     - 2.388
+     - 7.126
+     - 7.099
    * - capture
      - fast
-     - 0.845
-     - 3.093
+     - 0.978
+     - 2.807
+     - 2.780
 
 7.3 SDC views and checks
 ------------------------
@@ -688,18 +748,20 @@ to later work.
 9 Fill and spare cells
 ======================
 
-The layout of record, R10, carries the block's own fill and spare cells,
-which layout R09 introduced. The views of release 1.1 are built from it
-(section 10).
+The block's own fill and spare cells were introduced with layout R09 and
+first handed off in release 1.1, built from R10 (section 10). The layout of
+record, R19, carries both.
 
-The row gaps hold decoupling cells (``sg13g2_decap_8`` and ``_4``, 107,614
-cells), which bring Activ to 37.0%. Metal1 to Metal5 carry square fill in
-the block's top cell, kept clear of the SRAM read nets, the slowest paths
-and the clock nets. The TopMetal1 straps are 4.40 µm wide on the centres
-given in section 6, so the feed points do not move. The density that the
-top can count on over the block is listed below, measured on the filled GDS
-of R10 over the die and in 800 µm windows. The kit's density rules, run by
-the sign-off command's DRC on the same GDS, pass on every layer but
+The row gaps hold decoupling cells (``sg13g2_decap_8`` and ``_4``), 106,196
+cells in R19. Metal1 to Metal5 carry square fill in the block's top cell,
+kept clear of the SRAM read nets, the slowest paths and the clock nets. The
+TopMetal1 straps are 4.40 µm wide on the centres given in section 6, so the
+feed points do not move.
+
+The density figures below are those of R10, measured on its filled GDS over
+the die and in 800 µm windows, when 107,614 decoupling cells brought Activ to
+37.0%. The density was not measured again on R19. The kit's density rules,
+run by the sign-off command's DRC on the R10 GDS, passed on every layer but
 TopMetal2, which the block leaves to the top.
 
 .. list-table::
@@ -731,10 +793,43 @@ TopMetal2, which the block leaves to the top.
      - 0%
      - the top's fill
 
-Spare cells stand in 69 clusters over the logic band, 759 gates, 156 scan
-flops and 346 tie cells in all (1.9% of the cell area), so that every
-register lies within 250 µm of a spare of each kind (235.4 µm at most in
-R10). A metal-only change
+Spare cells stand in 67 clusters over the logic band of R19, so that every
+register lies within 250 µm of a spare of each kind. The floorplan check of
+R19 finds 237.6 µm at most, from a ``clk_adc`` register to a spare flop. The
+spare cells of R19 are listed below. With their tie cells they take
+18,227 µm² (1.86% of the synthesized cell area).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Cell
+     - Count
+   * - ``sg13g2_inv_1``
+     - 134
+   * - ``sg13g2_nand2_1``
+     - 134
+   * - ``sg13g2_nor2_1``
+     - 134
+   * - ``sg13g2_a22oi_1``
+     - 67
+   * - ``sg13g2_o21ai_1``
+     - 67
+   * - ``sg13g2_a21oi_1``
+     - 67
+   * - ``sg13g2_xnor2_1``
+     - 67
+   * - ``sg13g2_buf_2``
+     - 67
+   * - ``sg13g2_sdfrbpq_1`` (scan flop)
+     - 151
+   * - ``sg13g2_tiehi``
+     - 67
+   * - ``sg13g2_tielo``
+     - 269
+
+The 151 spare flops are split by domain as 114 in ``clk_core``, 18 in
+``clk_dac``, 13 in ``clk_adc`` and 6 in ``hclk``. A metal-only change
 finds them by the name prefix ``spare_c<N>_``, for example with
 ``get_cells spare_*`` in the timing tool or by the DEF component names. Their
 inputs are tied low through their own tie cells (the flops' reset high) and
@@ -830,7 +925,7 @@ fit release 2.0, and the scan ports' figures changed by up to 1.1 ns.
 11 The 135 MHz grade
 ====================
 
-Release 3.1 signs off one layout, R18, at two grades: 120 MHz
+Release 3.1 signs off one layout, R19, at two grades: 120 MHz
 (``field_regulator``) and 135 MHz (``field_regulator_135``, an LO of up to
 1485 MHz). Ports, pins, outline, LEF abstract, GDS and netlist are the same
 for both; the Liberty and SDC views are per grade, in ``views/120`` and
@@ -847,12 +942,13 @@ for both; the Liberty and SDC views are per grade, in ``views/120`` and
 - the observer's loop delay ``D`` set for the grade's frame of 75.4 ns (Field
   Regulator Specification, section 12.2).
 
-The insertion delay of each domain of R18, func mode, from ``make
+The insertion delay of each domain of R19, func mode, from ``make
 clock-table`` on the routed layout (the tables of both grades' constraints
-are equal line for line), is listed below as the range over the sinks. The
-``clk_core`` sinks include the SRAM clock pins, which are the earliest
-(1.304 ns at the slow corner), and the SRAM capture registers, which are
-clocked 0.44 to 0.49 ns after their macro.
+are equal line for line), is listed below as the mean over the sinks with
+the range in brackets. The ``clk_core`` sinks include the SRAM clock pins,
+reached at 1.340 to 1.383 ns at the slow corner against 1.339 ns for the
+earliest sink of the domain, and the SRAM capture registers, which are
+clocked 0.39 to 0.48 ns after their macro.
 
 .. list-table::
    :header-rows: 1
@@ -862,14 +958,14 @@ clocked 0.44 to 0.49 ns after their macro.
      - Slow corner (ns)
      - Fast corner (ns)
    * - ``clk_core``
-     - 1.655 (1.304 to 1.796)
-     - 0.753 (0.605 to 0.826)
+     - 1.686 (1.339 to 1.815)
+     - 0.770 (0.608 to 0.817)
    * - ``clk_dac``
-     - 1.182 (1.159 to 1.228)
-     - 0.535 (0.521 to 0.594)
+     - 1.185 (1.162 to 1.208)
+     - 0.532 (0.516 to 0.568)
    * - ``clk_adc``
-     - 1.056 (1.025 to 1.073)
-     - 0.488 (0.470 to 0.503)
+     - 1.052 (0.993 to 1.076)
+     - 0.468 (0.435 to 0.480)
    * - ``hclk``
-     - 0.871 (0.854 to 0.885)
-     - 0.384 (0.376 to 0.390)
+     - 0.785 (0.770 to 0.797)
+     - 0.341 (0.334 to 0.346)

@@ -1256,9 +1256,9 @@ listed below.
      - R01
      - R03
      - R08
-     - R18
-     - Chains in R18
-     - Flops a chain in R18
+     - R19
+     - Chains in R19
+     - Flops a chain in R19
    * - ``clk_core``
      - 6,974
      - 7,430
@@ -1332,9 +1332,9 @@ listed below.
      - not counted alone
 
 The other RTL changes between R01 and R03 added flops, so ``clk_core`` fell
-by 309 flops net. R18 uses all 32 chains, numbered as in the Field Regulator
+by 309 flops net. R19 uses all 32 chains, numbered as in the Field Regulator
 Integration Notes, section 5.2. The 25 chains of ``clk_core`` can hold 7,500
-flops, so ``clk_core`` has 210 flops of room in R18, and a 26th chain would
+flops, so ``clk_core`` has 210 flops of room in R19, and a 26th chain would
 not fit.
 
 9.6 Cell count and clock gating
@@ -2095,7 +2095,7 @@ budget is closed by three means:
 
 The write side of each macro (address, data, enables and their hold padding)
 is timed against the macro's own clock arrival, which the lateness does not
-move. The capture groups of layout R18 and their figures are in
+move. The capture groups of layout R19 and their figures are in
 section 12.5.
 
 12.4 What the top must provide at 135 MHz

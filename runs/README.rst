@@ -88,6 +88,17 @@ R18g   2026-12-24  GDS, 135 MHz               +0.122        +0.664        0.000 
                                                                                                                         -0.077 ns
 R18    2026-12-24  GDS and sign-off of both   +0.396        +0.431        0.000       6 edges   0     980,383          setup margin 0.5 ns;
                    grades (R18h)              (135 MHz)     (135 MHz)                                                   layout of record,
+                                                                                                                        release 3.1 (not signed
+                                                                                                                        off)
+R19a   2026-12-25  GDS, 135 MHz               +0.145        +0.677        0.000       --        --    981,824          refused FIFO marker drops
+                   (refused marker drops                                                                                its frame; capture
+                   its frame, R18's                                                                                     registers moved 300 um by
+                   settings)                                                                                            a legalization, two read
+                                                                                                                        nets over 64 fF
+R19b   2026-12-25  clock tree (stopped)       --            --            --          --        --    981,824          port buffer at its loads
+                                                                                                                        changes nothing
+R19    2026-12-25  GDS and sign-off of both   +0.314        +0.472        0.000       --        0     981,824          added cells legalized
+                   grades (R19c)              (135 MHz)     (135 MHz)                                                   alone; layout of record,
                                                                                                                         release 3.1
 =====  ==========  =========================  ============  ============  ==========  ========  ====  ===============  =========================
 
