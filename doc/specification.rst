@@ -2113,28 +2113,30 @@ section 12.5.
 12.5 Results
 ------------
 
-R17 is the layout of release 3.0 (run record R17). Both configurations
-ended in ``SIGNOFF PASS`` on it. The sign-off's figures:
+R19 is the layout of release 3.1 (run record R19). The sign-off's figures:
 
 =============  ==============  =============  ==============  =============
 Mode, corner   Setup, 120 MHz  Hold, 120 MHz  Setup, 135 MHz  Hold, 135 MHz
 =============  ==============  =============  ==============  =============
-func, slow     +1.059          +0.256         +0.160          +0.256
-func, fast     +2.246          +0.080         +1.674          +0.080
-shift, slow    +2.105          +0.256         +1.533          +0.256
-shift, fast    +3.956          +0.077         +3.384          +0.077
-capture, slow  +1.059          +0.256         +0.160          +0.256
-capture, fast  +2.246          +0.080         +1.674          +0.080
+func, slow     +1.009          +0.275         +0.295          +0.275
+func, fast     +2.224          +0.086         +1.634          +0.086
+shift, slow    +2.197          +0.275         +1.625          +0.275
+shift, fast    +3.949          +0.086         +3.377          +0.086
+capture, slow  +1.009          +0.275         +0.295          +0.275
+capture, fast  +2.224          +0.086         +1.634          +0.086
 =============  ==============  =============  ==============  =============
 
 Setup and hold slack in ns, 5% OCV, the sign-off's extraction. Every read
 path runs from its ``A_DOUT`` pin to its register with no cell between, and
-the capture groups are clocked 0.32 to 0.48 ns after their macro (the clock
-gate, its branch and, in four groups, a ``buf_1`` before the gates); the
-paths that they launch keep at least +1.14 ns at 135 MHz under the flow's
-extraction. Insertion delay and skew are those of one tree for both grades:
-``clk_core`` 1.349 to 1.863 ns (func, slow, skew 0.514 ns), 2.096 ns at
+the capture groups are clocked 0.39 to 0.48 ns after their macro (the clock
+gate, its branch and a ``buf_1`` before the gates); the paths that they
+launch keep at least +1.22 ns at 135 MHz under the flow's extraction.
+Insertion delay and skew are those of one tree for both grades:
+``clk_core`` 1.339 to 1.815 ns (func, slow, skew 0.476 ns), 1.912 ns at
 most in shift, within 2.7 ns and 0.6 ns.
+
+The workload figures of both grades are given below, from the release runs
+of R19.
 
 .. list-table::
    :header-rows: 1
@@ -2144,20 +2146,14 @@ most in shift, within 2.7 ns and 0.6 ns.
      - 120 MHz grade
      - 135 MHz grade
    * - Power at the workload (sign-off)
-     - 37.20 mW (goal 41.3 mW)
-     - 39.21 mW, with the bench's ADC and DAC at 120 MHz periods
-   * - Power, project's estimate at the grade's clock ratios
-     - --
-     - 41.82 mW (the 120 MHz table, LO-derived dynamic power × 1.125)
-   * - SRAM share at the counted accesses
-     - 5.31 mW (the check counts 1.83 mW)
-     - 5.97 mW (the check counts 1.99 mW)
+     - 37.38 mW (goal 41.3 mW)
+     - 39.17 mW, with the bench's ADC and DAC at 120 MHz periods
    * - Static IR drop, worst rail
-     - 0.106%
-     - 0.119%
+     - 0.107%
+     - 0.120%
    * - ``bench_latency_ns``
      - 140.5 ns
-     - 129.9 ns (bound from above; 124.9 ns at the grade's clocks)
+     - 133.9 ns
    * - ``bench_update_cycles``
      - 32,773
      - 32,773

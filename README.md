@@ -10,46 +10,46 @@ update engine learns the feedforward tables from the recorded errors. The block
 runs at 120 MHz on `clk_core`, and at 135 MHz in its faster speed grade, holds
 eight 512x64 SRAMs and is driven over AHB-Lite.
 
-![Routed layout of run R18, release 3.1, clock nets drawn](runs/R18/route.png)
+![Routed layout of run R19, release 3.1, clock nets drawn](runs/R19/route.png)
 
 The table below sets the specification's targets against the measured
-results of release 3.1, layout R18, at each speed grade. Sign-off figures
-come from the record runs of R18 and the release runs on commit `8f3bc84`
+results of release 3.1, layout R19, at each speed grade. Sign-off figures
+come from the record runs of R19 and the release runs on commit `60267d9`
 in a clean clone, which rebuilt the layout with an empty `build/`
-([runs/R18.rst](runs/R18.rst), [runs/signoff.csv](runs/signoff.csv)). The
+([runs/R19.rst](runs/R19.rst), [runs/signoff.csv](runs/signoff.csv)). The
 135 MHz grade's bench runs `clk_core` at 7.407 ns with its ADC and DAC
 clocks at the 120 MHz grade's periods, so its latency figure bounds the
 grade's from above and its power rests on that activity.
 
 | Target | Specification | 120 MHz grade (`field_regulator`) | 135 MHz grade (`field_regulator_135`) | Run |
 |---|---|---|---|---|
-| Power, workload, typical corner | 41.3 mW or less at 120 MHz (release 2.0 goal); no goal at 135 MHz | 37.18 mW in the sign-off's check (R17: 37.20 mW) | 38.88 mW in the sign-off's check with the bench's activity; not estimated again at the grade's own clocks (R17: 41.82 mW, [estimate](runs/R17/grade_power.txt)) | R18 sign-off |
-| Setup at the slow corner, 5% OCV, all modes | met | +0.992 ns worst (func and capture) | +0.390 ns worst (`clk_core`, func and capture) | R18 sign-off |
-| Hold at slow and fast, all modes | met | +0.038 ns worst (fast corner) | +0.038 ns worst (fast corner) | R18 sign-off |
-| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 1.809 ns at most (`clk_core`, shift); `clk_dac` 1.228 ns, `clk_adc` 1.073 ns, `hclk` 0.885 ns (func) | the same layout and table | R18, [table](runs/R18/clock_table.txt) |
-| Skew in every domain, gated branches, capture groups and SRAM clock pins included | 0.6 ns or less | 0.492 ns at most (`clk_core`, the SRAM clock pins earliest) | the same | R18, [table](runs/R18/clock_table.txt) |
-| SRAM read capture | no cell between pin and register (release 3.0) | none on any of the 512 read paths; capture groups 0.44 to 0.49 ns after their macro | the same | R18, `make capture-report` |
-| SRAM inputs at a core reset | change only at `clk_core` edges (release 3.1) | every SRAM input driven by registers without an asynchronous clear | RTL shared | `make sram-inputs` |
-| Scan enable fall in capture | before the OCC's launch pulse (release 3.1) | +19.925 ns `clk_core`, +11.795 ns `clk_dac` | +17.147 ns `clk_core`, +10.025 ns `clk_dac` | `make scan-enable-check` on R18 |
+| Power, workload, typical corner | 41.3 mW or less at 120 MHz (release 2.0 goal); no goal at 135 MHz | 37.38 mW in the sign-off's check (goal 41.3 mW) | 39.17 mW in the sign-off's check with the bench's activity | R19 release runs |
+| Setup at the slow corner, 5% OCV, all modes | met | +1.009 ns worst (func and capture) | +0.295 ns worst (`clk_core`, func and capture) | R19 sign-off |
+| Hold at slow and fast, all modes | met | +0.086 ns worst (fast corner) | +0.086 ns worst (fast corner) | R19 sign-off |
+| Insertion delay, pin to flop through the OCC or mux | 2.7 ns or less | 1.912 ns at most (`clk_core`, shift); `clk_dac` 1.208 ns, `clk_adc` 1.076 ns, `hclk` 0.797 ns (func) | the same layout and table | R19, [table](runs/R19/clock_table.txt) |
+| Skew in every domain, gated branches, capture groups and SRAM clock pins included | 0.6 ns or less | 0.476 ns at most (`clk_core`) | the same | R19, [table](runs/R19/clock_table.txt) |
+| SRAM read capture | no cell between pin and register (release 3.0) | none on any of the 512 read paths; capture groups 0.39 to 0.48 ns after their macro | the same | R19, `make capture-report` |
+| SRAM inputs at a core reset | change only at `clk_core` edges (release 3.1) | every SRAM input driven by registers without an asynchronous clear (526 registers in the cones) | RTL shared | `make sram-inputs` on R19's synthesis |
+| Scan enable fall in capture | before the OCC's launch pulse (release 3.1) | +18.810 ns `clk_core`, +11.424 ns `clk_dac` | +16.032 ns `clk_core`, +9.654 ns `clk_dac` | `make scan-enable-check` on R19 |
 | Observer recursion per cavity | within 8 core cycles | 7 core cycles (engine pipeline) | 7 core cycles | RTL |
-| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns (144.2 ns at most over the bench's runs) | 133.9 ns with the bench's ADC and DAC clocks | R18 sign-off, bench |
-| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | 32,773 | R18 sign-off, bench workload |
-| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | the same | R18 sign-off |
-| Starting utilization | 54% at the freeze | 54.13% of the frozen core with the synthesized cells of R18 (54.00% at the freeze) | the same | R18 floorplan |
-| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 32 chains, 8,748 flops, at most 292 a chain | the same | R18 scan shift |
-| Density rules of the kit | met on the block's own layers | not run on R18; R15: every rule met but TopMetal2's, which belongs to the top | not run | R15, `make density` |
-| Spare cells | every register within 250 µm of a spare of each kind | 68 clusters, 156 flops, at most 243.6 µm | the same | R18 floorplan check |
-| Idle power (frames arriving, no pulse, no update) | no target | not measured on R18; R15: 28.69 mW, project's estimate | not measured | `make idle-power` on R15 |
-| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | the same | R18 sign-off |
-| Static IR drop per rail | 2.5% or less | 0.14% worst rail (VDD, the IR tool's log of the release run) | passed in the release run, figure not read (R17: 0.119%) | R18 release runs, CI on `7303903` |
-| DRC and LVS | clean | no DRC marker and LVS clean in both release runs | the same | R18 release runs, CI on `7303903` |
-| Cells | about 34,000, ceiling 68,000 | 62,587 synthesized at the 135 MHz grade's constraints, 1,109 clock gates | the same | R18 |
-| Testbench coverage | 90% of lines and branches | 95.1% of lines, 91.5% of branches | passed in the release run (same RTL and bench) | R18 release runs, CI on `7303903` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | passed in the release run; four survivors listed (`output_scheduler.v:166`, `ff_sequencer.v:601` twice, `cic_interpolator.v:60`) | R18 release runs, CI on `7303903` |
+| ADC pin to first affected DAC sample | 280 ns or less | 140.5 ns (140.5 to 144.2 ns over the bench's runs) | 133.9 ns (129.9 to 133.9 ns over the bench's runs) | R19 release runs, bench |
+| Update of all cavities, 512 points | 36,000 core cycles or less | 32,773 | 32,773 | R19 release runs, bench workload |
+| Die area (outline goal) | 4,100,000 µm² or less | 4,093,031 µm², 2,559.8 µm by 1,598.9 µm (1.601:1) | the same | R19 sign-off |
+| Starting utilization | 54% at the freeze | 54.16% of the frozen core with the synthesized cells of R19 (54.00% at the freeze) | the same | R19 floorplan |
+| Scan chains | 32 or fewer, 300 flops or fewer, one domain each | 32 chains, 8,748 flops, at most 292 a chain | the same | R19 scan shift |
+| Density rules of the kit | met on the block's own layers | not run on R19; R15: every rule met but TopMetal2's, which belongs to the top | not run | R15, `make density` |
+| Spare cells | every register within 250 µm of a spare of each kind | 67 clusters, 151 flops, at most 237.6 µm | the same | R19 floorplan check |
+| Idle power (frames arriving, no pulse, no update) | no target | not measured on R19; R15: 28.69 mW, project's estimate | not measured | `make idle-power` on R15 |
+| Routing layers | Metal1 to Metal5, TopMetal1 for the grid | signals on Metal2 to Metal5, nothing on TopMetal2 | the same | R19 sign-off |
+| Static IR drop per rail | 2.5% or less | 0.107% worst rail (VSS); VDD 0.091%, VSS 0.107% | 0.120% worst rail (VSS); VDD 0.102%, VSS 0.120% | R19 release runs |
+| DRC and LVS | clean | no DRC marker, LVS clean (compared 212719 instances, 77818 nets and 534 ports) | no DRC marker, LVS clean (compared 212719 instances, 77818 nets and 534 ports) | R19 release runs |
+| Cells | about 34,000, ceiling 68,000 | 62,816 synthesized at the 135 MHz grade's constraints, 1,107 clock gates | the same | R19 |
+| Testbench coverage | 90% of lines and branches | 95.1% of lines, 91.5% of branches | 95.1% of lines, 91.5% of branches | R19 release runs |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | 28 of 30, 17 of 20 in control | R19 release runs |
 | OCC capture pulses | two full-width pulses a period apart, none in shift | 14 captures as specified at 8.333 and 5.303 ns | 14 captures as specified at 7.407 and 4.713 ns | `make occ-sim` |
 | Control outputs after reset | never unknown | none unknown in 5 reset phases | RTL shared | `make xcheck` |
-| Scan shift through every chain | every chain | 32 of 32 at the fast and slow corners, layout delays | the same layout | `make scan-sim` on R18 |
-| Hand-off Liberty against the routed design | within 0.015 ns | 0.0033 ns at most | 0.0033 ns at most | `make handoff` on R18 |
+| Scan shift through every chain | every chain | 32 of 32 at the fast and slow corners, layout delays | the same layout | `make scan-sim` on R19 |
+| Hand-off Liberty against the routed design | within 0.015 ns | 0.0032 ns at most | 0.0032 ns at most | `make handoff` on R19 |
 
 The figures of release 1.2 on R11 are in [runs/R11.rst](runs/R11.rst), and
 those of release 1.1 on R10 in [runs/R10.rst](runs/R10.rst). The power
@@ -85,7 +85,7 @@ the metal-only change on it and signs off both.
 | 2.0 | `4f26e9b` | R15 | power recovery without a change of function: the host request in `clk_core`, operand holds in the observer, CIC lanes at rest, earlier enables in the update engine and table reads once per played point, so that 8,100 of 8,622 register bits are behind clock gates; 35.99 mW at the workload against 51.66 mW; ports, pins, outline, grid and macro places of release 1.1 | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
 | 2.1 | `a540346` | R15 | tests of the changes of release 2.0 (runs `tables` and `reset_edges`, DAC resets at every word of a frame in `resets`) with eight planted faults that the sign-off plants in every run; the SRAM power at the counted accesses and an area and path breakdown of R15 in the records; no RTL change, so the layout and every figure of release 2.0 stay | `make signoff` | `signoff run signoff/field_regulator.toml --release` |
 | 3.0 | `388c221` | R17 | the 135 MHz speed grade: one layout closed with the 135 MHz constraints and signed off at 120 MHz (`field_regulator`) and at 135 MHz (`field_regulator_135`); SRAM read capture straight from the pins with registered enables, capture registers beside the pins, clock lateness for each capture group; constraints from one table per grade; views per grade | `make signoff` | `signoff run signoff/field_regulator.toml --release` and `signoff run signoff/field_regulator_135.toml --release`, each with its own `--out` |
-| 3.1 | `8f3bc84` | R18 | defects of release 3.0 mended: an early frame marker's own frame is dropped so the output schedule keeps its phase; every SRAM input changes only at `clk_core` edges; a read cleared by a core reset ends with ERROR (one more wait state); `PULSE_DONE`, `INPUT_LOST` and `UPDATE_DONE` set with the fall of their status bit; the fall of `scan_en` timed against the capture launch | `make signoff-inputs` | `signoff run signoff/field_regulator.toml --release` and `signoff run signoff/field_regulator_135.toml --release`, each with its own `--out` |
+| 3.1 | `60267d9` | R19 | defects of release 3.0 mended: an early frame marker's own frame is dropped, and so is the frame of a marker that the input FIFO refuses, so the output schedule keeps its phase; every SRAM input changes only at `clk_core` edges; a read cleared by a core reset ends with ERROR (one more wait state); `PULSE_DONE`, `INPUT_LOST` and `UPDATE_DONE` set with the fall of their status bit; the fall of `scan_en` timed against the capture launch | `make signoff-inputs` | `signoff run signoff/field_regulator.toml --release` and `signoff run signoff/field_regulator_135.toml --release`, each with its own `--out` |
 
 Layout R09 ([runs/R09.rst](runs/R09.rst)) introduced the fill and the spare
 cells, and lost setup margin (+0.079 ns) where the flow's nominal wire
@@ -101,20 +101,29 @@ the baseline of release 2.0, and R15 ([runs/R15.rst](runs/R15.rst)) the
 layout of releases 2.0 and 2.1. R16 ([runs/R16.rst](runs/R16.rst)) is the
 record run of release 2.1, which rebuilt R15 unchanged. R17
 ([runs/R17.rst](runs/R17.rst)) is the layout of release 3.0, signed off at
-both grades, and R18 ([runs/R18.rst](runs/R18.rst)) that of release 3.1.
+both grades. R18 ([runs/R18.rst](runs/R18.rst)) was the first layout of
+release 3.1, on commit `8f3bc84`; its release runs did not end, and a further
+case of the early-marker defect (design review DR-49) was found in its RTL.
+R19 ([runs/R19.rst](runs/R19.rst)) carries that mend and is the layout of
+release 3.1.
 
 ## Status
 
-Release 3.0 (commit `388c221`, layout R17) is the release **signed off at
-both grades**. Release 3.1 (commit `8f3bc84`, layout R18) mends the defects
-of release 3.0 (design review DR-44 to DR-48) and is **not yet signed off**:
-its release runs, `signoff run signoff/field_regulator.toml --release` and
-`signoff run signoff/field_regulator_135.toml --release` in a clean clone of
-`8f3bc84` with an empty `build/` built by `make signoff-inputs`, had passed
-every check that had ended when this was written, and had not ended. The
-checks that had ended are listed in [runs/R18.rst](runs/R18.rst), section 6,
-with the record runs' figures of both grades. The list of open items,
-[tb/pending](tb/pending), is empty.
+Release 3.1 (commit `60267d9`, layout R19) is the release **signed off at
+both grades**. It mends the defects of release 3.0 (design review DR-44 to
+DR-49). Its release runs, in a clean clone of `60267d9` with an empty
+`build/` built by `make signoff-inputs THREADS=8` and the specification's
+lock beside it, ended in `SIGNOFF PASS field_regulator: 32 passed; not
+applicable: frozen, levels` (120 MHz, with the 14 planted faults caught and
+the 41.3 mW goal met at 37.38 mW) and `SIGNOFF PASS field_regulator_135: 31
+passed; not applicable: frozen, levels, faults` (135 MHz), run side by side
+with seven threads each, each with its own `--out`. The record check compared
+19 figures of each with [runs/signoff.csv](runs/signoff.csv). The first
+candidate of release 3.1, commit `8f3bc84` with layout R18, was never signed
+off. The weaknesses of release 3.1 are listed in
+[runs/R19.rst](runs/R19.rst), section 7. The list of open items,
+[tb/pending](tb/pending), is empty. Release 3.0 (commit `388c221`, layout
+R17) stays signed off on its own commit.
 
 Release 3.0 was signed off at 120 MHz (`signoff/field_regulator.toml`) and 135 MHz
 (`signoff/field_regulator_135.toml`). Its weaknesses are listed in
