@@ -492,23 +492,42 @@ between these two domains.
 6 Power
 =======
 
-The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, 2.2 µm
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps, 4.40 µm
 wide, which run north-south over the whole block, one of each rail every
 30.24 µm (84 a rail). The top connects them from its TopMetal2 straps by vias,
 and places no other TopMetal1 wire over the block. The top's grid and the
 package are the top's design.
 
-The block's static IR figure assumes TopMetal2 straps running east-west at a
+The block's static IR figures assume TopMetal2 straps running east-west at a
 pitch of 75.6 µm for each rail, ``VDD`` centred 13.6 µm and ``VSS`` 51.4 µm
 above the block's south edge, each joined to every TopMetal1 strap of its rail
-that it crosses (1,764 feed points a rail). With these feeds the sign-off IR
-check of R15 (release 2.0) gives 0.106% on ``VDD`` and 0.076% on ``VSS`` at
-the workload's 35.99 mW (typical corner), which is about 4% of the chip's 2.5%
-budget. Release 1.2 drew 51.66 mW there. In idle (ADC frames arriving, no
-pulse, no update, host idle) the project's own estimate gives 28.69 mW for
-release 2.0 and 46.30 mW for the RTL of release 1.2 (run record R15). A
-wider strap pitch raises this share. The top must keep its own grid and the
-package within the 2.5% less the block's share.
+that it crosses (1,764 feed points a rail). With these feeds the sign-off's
+IR check of release 3.1 (layout R19, release runs, workload power in the
+typical corner) gives the drops below. Each is the block's share of the
+chip's 2.5% budget on that rail, and the top must keep its own grid and the
+package within the 2.5% less the block's share. A wider strap pitch raises
+the share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Grade
+     - Power at the workload
+     - ``VDD`` drop (share of 2.5%)
+     - ``VSS`` drop (share of 2.5%)
+   * - 120 MHz
+     - 37.38 mW
+     - 0.0915% (3.7%)
+     - 0.107% (4.3%)
+   * - 135 MHz
+     - 39.17 mW
+     - 0.102% (4.1%)
+     - 0.120% (4.8%)
+
+In idle (ADC frames arriving, no pulse, no update, host idle) the project's
+own estimate gives 28.69 mW for release 2.0 (run record R15); it was not run
+for release 3.1.
 
 7 Hand-off views
 ================

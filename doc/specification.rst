@@ -351,9 +351,10 @@ Each frame error raises the status flag ``FRAME_ERROR``. The first cavity-0
 word written into the input FIFO after ``rst_adc_n``, after a frame error or
 after a gap that moved the frame phase carries the realign mark. The mark
 stays pending while the FIFO drops words (while it is closed or full), so it
-is never lost with a dropped word. A marker that the FIFO does not take drops
-its whole frame, so no follower is written ahead of the next marked word. It travels with its word through the
-engine and the output FIFO and restarts the output schedule (section 4.5).
+is never lost with a dropped word. It travels with its word through the
+engine and the output FIFO and restarts the output schedule (section 4.5). A
+marker that the FIFO does not take drops its whole frame, so no follower is
+written ahead of the next marked word.
 
 The input FIFO word has 76 bits: ``{realign, cavity[2:0], probe_i[17:0],
 probe_q[17:0], fwd_i[17:0], fwd_q[17:0]}``.

@@ -249,5 +249,6 @@ and 18 of 20 in control at 120 MHz.
   ``ff_sequencer.v:601`` at 120 MHz, and at 135 MHz also ``sync_bit.v:18``
   (a read-pointer synchronizer flop of the input FIFO stuck at 0) and a
   second mutant at ``ff_sequencer.v:601``.
-- The integration notes keep R10's density figures and release 2.0's IR
-  figure in section 6.
+- The integration notes keep R10's density figures in section 9. Their
+  section 6 gives R19's IR drops of both rails at both grades, and the idle
+  power of release 2.0, since idle power was not run on R19.
